@@ -1,0 +1,193 @@
+=====================
+Scan and reset test
+=====================
+
+amf_chip is full scan. After synthesis every flop is a kit flop with
+asynchronous reset (``sg13g2_dfrbp_*`` or ``sg13g2_dfrbpq_*``). The layout
+flow swaps each one for its mux-D twin and stitches the twins into four chains
+that share data pads with the ADC input and the video output. The MBIST logic,
+the reset synchronizers and the clock-crossing synchronizers are scanned like
+any other flop.
+
+1. Scan ports
+=============
+
+The scan ports are listed below. Only test_mode and scan_en are dedicated pads.
+
+===========  =============  ===========================================================
+Signal       Pad            Function in shift
+===========  =============  ===========================================================
+test_mode    test_mode      1: clock gates pass the clock, reset synchronizers bypassed
+scan_en      scan_en        1: flops load SCD, vid_data[3:0] carry the chain outputs
+scan_in[i]   adc_data[i]    Head of chain i (i = 0 to 3)
+scan_out[i]  vid_data[i]    Tail of chain i through ``u_scan_out_mux_<i>``
+===========  =============  ===========================================================
+
+``u_scan_out_mux_<i>`` are ``sg13g2_mux2_1`` cells instantiated in amf_chip.
+A1 is tied low in the RTL and is joined to the last element of chain i by the
+stitch. S is the scan_en pad, so vid_data[3:0] keep their function while
+scan_en is low.
+
+2. Shift mode
+=============
+
+In shift, test_mode and scan_en are held at 1 and clk, adc_clk and ring_clk
+are driven in phase at 20 MHz (50 ns period, rising edge first). rst_n must be
+held high. Scan-in data changes after the falling edge and scan-out is
+strobed before the next rising edge, because the vid_clk divider at the head
+of chain 0 takes its bit on the falling edge of the same pulse. A chain of N
+flops therefore returns bit k on the strobe before pulse k + N.
+
+3. Chains
+=========
+
+3.1 Clock domains
+-----------------
+
+The stitch finds the domain of each flop by tracing its clock pin back to a
+clock pad through buffers, inverters and clock gates. Flops behind a gate
+(the SRAM wrappers, MBIST, solver, lanes, video FIFO entries and gates that
+synthesis inferred) belong to the domain of the gate's input clock. The
+domains are clk, clk_fall (the vid_clk divider, which is clocked through an
+inverter), adc_clk and ring_clk.
+
+3.2 Order and balance
+---------------------
+
+Each small domain (clk_fall, adc_clk, ring_clk) is kept whole in one chain.
+The clk flops are split into four horizontal bands of the core, sized so that
+every chain has the same number of flops to within the size of one unit. Within
+a domain segment, flops are ordered in horizontal strips of alternate
+direction, about two flop pitches high, with an even strip count so that the
+chain returns to the west side where the scan pads and the scan-out
+multiplexers are placed. A chain is made of the falling-edge segment (if any),
+then its clk band, then its other small domain.
+
+The chains of the trial layout (synthesized RTL, own floorplan and global
+placement) are listed below. The stitch report of each build is the reference,
+since counts move with synthesis.
+
+=====  =====  ==============  ================  =======  ========
+Chain  Flops  Scan in         Domains in order  Latches  Wire
+=====  =====  ==============  ================  =======  ========
+0      1552   adc_data[0]     clk_fall, clk     0        38.2 mm
+1      1552   adc_data[1]     clk, ring_clk     1        39.5 mm
+2      1552   adc_data[2]     clk, adc_clk      1        39.7 mm
+3      1549   adc_data[3]     clk               0        36.3 mm
+=====  =====  ==============  ================  =======  ========
+
+3.3 Lockup latches
+------------------
+
+Where a chain passes from one domain to another, an ``sg13g2_dllrq_1`` is
+inserted between the last flop of the launching domain and the first flop of
+the next. GATE_N is the launching flop's clock net and RESET_B is tied high by
+its own ``sg13g2_tiehi``. The latch is transparent while the launching clock
+is low, so the capturing domain sees the new bit half a period late and skew
+between the clock trees of up to half a period cannot cause a hold failure.
+Latches are named ``scan_lockup_<chain>_<n>``.
+
+No latch is inserted between the falling-edge divider and the clk flops behind
+it. The divider launches half a period before the next rising edge of the same
+clock, which already gives that margin. A latch clocked by the divider's
+inverted clock would open on the capture edge and race it.
+
+3.4 Synchronizers
+-----------------
+
+A synchronizer first stage (``stage1_q`` in ``sync_2ff`` and ``reset_sync``)
+is always stitched directly into its own second stage. Its output then feeds
+exactly one flop, as the crossing check requires, and no chain can end on a
+first stage. The stitch stops with an error if a chain would end on one.
+
+4. Test-mode reset bypass
+=========================
+
+In test_mode each ``reset_sync`` passes the rst_n pad straight to its output,
+so every flop of the core is reset by rst_n alone and scan can control the
+reset. The two flops inside each ``reset_sync`` are cleared by ``rst_in_n``,
+which for the fe, dp and adc synchronizers also contains the dp_reset and
+mbist_active flops. Those are scan flops, so in shift a 1 passing through
+either of them clears six flops of the chain. The clear of the synchronizer
+flops must therefore also be bypassed in test_mode (``test_mode ? rst_pad_n :
+rst_in_n``). Until then the flush fails on the chain that holds these flops.
+
+5. Clock gate test enable
+=========================
+
+Every clock gate is an ``sg13g2_slgcp_1`` with SCE joined to the test_mode pad,
+so in test_mode each gate passes its clock whatever its enable. The RTL gates
+in the ``clock_gate`` wrapper get test_mode from their instance. Gates that
+Yosys infers have SCE tied low, and these are joined to test_mode by
+``flow/scan_replace.tcl``, which also removes a tie cell that is left without
+loads. The same step joins any gate whose SCE is undriven.
+
+6. Flow steps
+=============
+
+Two scripts of the layout flow insert the scan logic. Both work on the loaded
+database through odb.
+
+===========================  ===========================================  ========================================
+Script                       Point in the flow                            Work
+===========================  ===========================================  ========================================
+``flow/scan_replace.tcl``    After macro placement and row cutting,       Swaps flops for ``sg13g2_sdfrbp*`` twins
+                             before the power grid                        (same drive), SCE to scan_en, clock gate
+                                                                          SCE to test_mode
+``flow/scan_stitch.tcl``     After global placement, before detailed      Orders and connects the chains, inserts
+                             placement                                    lockup latches, writes the reports
+===========================  ===========================================  ========================================
+
+The swap runs by odb because OpenROAD's ``scan_replace`` crashes on this kit
+once the power grid exists. The flops keep their instance names.
+
+The stitch writes two files into ``$FLOW_DIR`` (or ``$RESULTS_DIR``, default
+``build/flow``). ``scan_chains.rpt`` has one row per chain (flops, latches,
+estimated wire, scan ports, domain crossings) and the flop count of each
+domain. ``scan_chains.lst`` lists every chain element in shift order, scan_in
+first, with its domain.
+
+7. Checks
+=========
+
+7.1 Scan flush
+--------------
+
+``scripts/scan_flush NETLIST [REPORT]`` simulates shift mode on a netlist
+written by the flow. The report defaults to ``scan_chains.rpt`` beside the
+netlist. Cell models come from the slow-corner Liberty functions, with the
+clock gate and the signal pads modelled in ``scripts/scan_cells.v``. SRAM
+macros are empty and physical-only cells get empty modules. The bench
+(``scripts/scan_flush_tb.sv``, built with Verilator) shifts random bits into
+all four chains for the longest chain plus 512 cycles. Every bit at scan-out
+must equal the bit shifted in exactly the reported length earlier. A chain
+that fails is reported with the length that fits, or with none. The script
+exits with 0 only after ``SCAN FLUSH PASS``. It takes about a minute, most
+of it in the Verilator build.
+
+7.2 Four-state reset check
+--------------------------
+
+``scripts/reset_xcheck [RTL_DIR]`` simulates the RTL (default ``rtl/``) in
+Icarus with the kit's Verilog models of the pads, cells and SRAMs. Every flop
+starts at X. All three clocks run at their functional rates with unrelated
+phases, test_mode and scan_en are 0, rst_n is low for 1 us and then released,
+and the run ends at 4 us. From 100 ns on, vid_clk, vid_valid and ring_do must
+never be X or Z and vid_data must be 0 on every edge of clk. The script exits
+with 0 only after ``RESET XCHECK PASS``.
+
+7.3 Results
+-----------
+
+The results on the trial layout are listed below.
+
+=====================================================  =======================================
+Input                                                  Result
+=====================================================  =======================================
+reset_xcheck on ``rtl/``                               PASS, 899 samples, no X
+reset_xcheck, vid_clk divider without reset            FAIL, vid_clk X on all 899 samples
+scan_flush, RTL as it stands                           FAIL on chain 2 (reset synchronizers)
+scan_flush, synchronizer clear bypassed in test_mode   PASS, all four chains
+scan_flush, same netlist after clock tree synthesis    PASS, all four chains
+scan_flush, same netlist with one SCD tied low         FAIL on chain 1, no length fits
+=====================================================  =======================================

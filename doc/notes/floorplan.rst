@@ -1,0 +1,299 @@
+=====================================
+Floorplan, power grid and constraints
+=====================================
+
+1. Outline
+==========
+
+The chip is placed and routed flat: the pad ring, ``amf_core`` and its twelve
+SRAMs in one database. Synthesis runs in ORFS (``flow/config.mk``), and every
+later stage is the project's own OpenROAD script in ``flow/``. The Makefile
+runs them in order, and each stage reads the database of the one before.
+
+===========  =========================  ===========================
+Target       Script                     Database
+===========  =========================  ===========================
+synth        flow/config.mk, synth.tcl  build/flow/orfs/.../1_2_yosys.v
+floorplan    flow/floorplan.tcl         build/flow/floorplan.odb
+pdn          flow/pdn.tcl               build/flow/pdn.odb
+place        flow/place.tcl             build/flow/place.odb
+===========  =========================  ===========================
+
+1.1 Core size
+-------------
+
+Utilization is the standard-cell area (without fill and decap) plus the macro
+area, over the core area less the keep-out. The target is 53%, within two
+points, on the routed database.
+
+``flow/floorplan.tcl`` derives the outline from the synthesized netlist each
+time it runs. ABC's buffers are removed first, so the logic area is that of
+the mapped logic alone. Scan replacement, the clock tree and timing repair add
+15 to 20% to it, and 17.5% is allowed. The first synthesis at ``LANES = 4``
+gives the figures below.
+
+==================================  ==================
+Quantity                            Value
+==================================  ==================
+Logic cells, without buffers        53,484
+Logic area                          767,854 um2
+Logic area with 17.5% growth        902,229 um2
+Macro area (twelve SRAMs)           925,099 um2
+Keep-out                            90,000 um2
+Core area                           3,537,789 um2
+==================================  ==================
+
+The pad ring and margin take 360 um from every die edge (70 um seal ring,
+70 um bond pads, 180 um pads and a 40 um margin for the core ring and its pad
+straps). With the die 1.25 times as wide as tall, a core of height h is
+(1.25 h + 180) um wide, and h solves (1.25 h + 180) h = 3,537,789. The result
+is rounded to whole micrometres for the die and to the site grid (0.48 um) and
+row height (3.78 um) for the core.
+
+==========  ====================  ======================
+Outline     Width x height (um)   Lower-left corner (um)
+==========  ====================  ======================
+Die         2,915 x 2,332         0, 0
+Core        2,194.56 x 1,610.28   360.00, 362.88
+==========  ====================  ======================
+
+The macro bands need at least 1,450 um of core height and 1,787 um of width,
+so the script never makes the core smaller than 1,530 um tall.
+
+2. Pad ring
+===========
+
+The 60 pads sit on the sides given in the table below. Each side's pads are
+spread evenly along it, except on the east side, where they stop below the
+keep-out. An I/O filler fills every gap, because some supply pads break the
+kit's rules where they abut another pad. The ports are the bond pads.
+
+======  ===============================================================  ======
+Side    Pads, in order (west and east bottom to top, others left to right)  Count
+======  ===============================================================  ======
+West    adc_data[0:6], VSS, adc_clk, VDD, adc_data[7:13]                  17
+South   IOVSS, IOVDD, vid_data[0:7], VSS, vid_clk, VDD, vid_valid,        24
+        vid_data[8:15], IOVDD, IOVSS
+East    VSS, clk, VDD, rst_n, trig, ring_clk, ring_sel, ring_di, IOVDD,   13
+        ring_do, IOVSS, scan_en, test_mode
+North   VDD, VSS, IOVDD, IOVSS, VDD, VSS                                  6
+======  ===============================================================  ======
+
+adc_clk and vid_clk sit in the middle of the buses they time, so that every
+bit of a bus is within about 800 um of its clock pad. The north and south sides
+hold up to 28 pads and the east and west sides up to 21.
+
+3. Macro bands
+==============
+
+A row of SRAMs blocks Metal1 to Metal4, and Metal5 runs horizontally, so
+vertical routing crosses a macro row only in the 40 um channels between its
+macros. The bands follow the data flow from the video pads on the south edge
+upward. The core is 160 um taller than the stack of bands below, and that
+height is shared between the lane channel and the solver band. The vec
+memories stay flush with the north core edge.
+
+The bands are listed below, from the south core edge up.
+
+==================  =====================================================================
+Band (core y, um)   Contents
+==================  =====================================================================
+0 to 151            magnitude and video_out, next to the video pads
+151 to 342          u_bank_b0 to u_bank_b3, MX (pins up toward the lane channel)
+342 to 820          Lane channel: front end at the west end, bank read registers along
+                    both pin edges, rotation and lanes in the middle, reg_ring, mbist
+                    and reset control at the east end
+820 to 1,012        u_bank_a0 to u_bank_a3, R0 (pins down toward the lane channel)
+1,012 to 1,092      Tap and BIST bus channel
+1,092 to 1,157      u_taps0 and u_taps1, MX (pins up toward the solver)
+1,157 to 1,489      solver, with the tap read registers along the taps' pin edge
+1,489 to 1,609      u_vec0 and u_vec1, R0 (pins down toward the solver), west of the keep-out
+==================  =====================================================================
+
+The bank rows are centred, which leaves about 200 um on either side for
+vertical routing and logic. Each macro is placed by an instance-name query
+(``*u_bank_a?.u_macro`` and so on), on the site grid and on rows, and fixed.
+Soft placement blockages cover the 40 um channels between the macros of a
+row, so that the placer leaves them to routing.
+
+4. Keep-out
+===========
+
+A 300 x 300 um square at the northeast core corner is reserved for the process
+monitor and fuse bank that are added at chip assembly. It has a hard
+placement blockage and a routing obstruction on every routing layer, Metal1
+to TopMetal2. Rows are cut back to its west edge, so that filler and decap
+cannot land in it, and the power grid is not drawn over it.
+
+5. Power grid
+=============
+
+The grid is fed only at the five VDD and five VSS core pads. The core ring,
+5 um wide on TopMetal1 and TopMetal2, is joined to the pad ring by straps at
+those ten pads alone. The straps that ``add_pdn_ring -connect_to_pads`` draws
+to the supply bus of the other pads are removed.
+
+==================  ================  ===========  ===========  ======================
+Layer               Direction         Width (um)   Pitch (um)   Purpose
+==================  ================  ===========  ===========  ======================
+Metal1              horizontal        0.44         3.78 (rows)  Standard-cell rails
+Metal5              horizontal        2.0          12.0         SRAM supply pins
+TopMetal1           vertical          2.2          75.6         Core straps
+TopMetal2           horizontal        2.2          75.6         Core straps
+TopMetal1, 2        ring              5.0          -            Core ring
+==================  ================  ===========  ===========  ======================
+
+The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4. The
+Metal5 stripes cross them over each macro and are joined to Metal4 below and
+TopMetal1 above. Both supply nets pass ``check_power_grid`` at the pdn stage.
+Decap and spare cells are placed at a later stage.
+
+6. Clocks
+=========
+
+Each clock enters on its own pad and is distributed by its own tree, built at
+the clock tree stage.
+
+==========  ==============  ==================================================
+Clock       Pad             Domain
+==========  ==============  ==================================================
+clk         east            Core, through 106 clock gates (sg13g2_slgcp_1)
+adc_clk     west            adc_capture and the FIFO write side
+ring_clk    east            Ring shift and update registers
+vid_clk     south (output)  Divider in video_out on the falling edge of clk
+==========  ==============  ==================================================
+
+Clock gates come from two sources: the ``clock_gate`` wrapper in the RTL, and
+Yosys ``clockgate`` in synthesis, which puts every group of four or more
+flops that share an enable behind one sg13g2_slgcp_1. The test enable (SCE) of
+every gate is joined to test_mode before placement, so that the clock passes
+in scan shift. The synthesized gates have SCE tied low until then.
+
+All flops are replaced by scan flops (sg13g2_sdfrbpq_1) at the floorplan
+stage, because ``scan_replace`` fails on this kit once the power grid exists.
+Their scan enable (SCE) is joined to scan_en. The chains are stitched after
+placement.
+
+7. Constraints
+==============
+
+Each mode has its own SDC in ``sdc/``. All three source ``sdc/common.sdc``,
+which sets the margins and the board. Every path is closed at the slow corner
+(1.08 V, 125 C) and held at the fast corner.
+
+7.1 Settings common to all modes
+--------------------------------
+
+The settings below apply in every mode.
+
+===================  ==========================================
+Setting              Value
+===================  ==========================================
+Setup uncertainty    0.26 ns
+Hold uncertainty     0.05 ns
+Derate               0.95 early, 1.05 late, cells and nets
+Driver               sg13g2_buf_4 on every input, clocks too
+Load                 5 pF on every output
+===================  ==========================================
+
+7.2 Clocks and mode settings
+----------------------------
+
+The clocks and the case analysis of each mode are given below.
+
+=======  ================  ==================  ====================  ========================
+Mode     clk               adc_clk, ring_clk   vid_clk               Case analysis
+=======  ================  ==================  ====================  ========================
+func     8.68 ns           17.36 ns, 100 ns    clk edges 2, 4, 6     test_mode 0, scan_en 0
+shift    50 ns             50 ns, 50 ns        clk edges 2, 4, 6     test_mode 1, scan_en 1
+mbist    8.68 ns           17.36 ns, 100 ns    clk edges 2, 4, 6     as func, mbist_active 1
+=======  ================  ==================  ====================  ========================
+
+vid_clk is a generated clock on the vid_clk output port, because the receiver
+times the video bus against the clock at that pin. It rises at the first
+falling edge of clk (4.34 ns) and has a period of 17.36 ns. The MBIST run bit
+and mbist_active are left free in func, so the MBIST controller, the wrapper
+clock gates and the soft reset are timed at 8.68 ns there. The mbist mode holds
+mbist_active at 1, which is the state of the chip during a march: datapath
+in reset and every wrapper clock gate open.
+
+7.3 Port budgets
+----------------
+
+Port delays are given against the clock at its pin. The budgets are listed
+below.
+
+==========================  ========  =========  ========  ========
+Ports                       Mode      Clock      Min (ns)  Max (ns)
+==========================  ========  =========  ========  ========
+adc_data[13:0] (in)         func      adc_clk    1.0       7.0
+vid_data[15:0], vid_valid   func      vid_clk    0.0       7.8
+ring_sel, ring_di (in)      func      ring_clk   0.0       40.0
+ring_do (out)               func      ring_clk   0.0       40.0
+trig, rst_n (in)            func      none       bounded by 8.68 ns
+All data inputs             shift     clk        0.0       20.0
+All data outputs            shift     clk        0.0       20.0
+==========================  ========  =========  ========  ========
+
+The mbist mode uses the func budgets.
+
+7.4 Exceptions
+--------------
+
+Every exception is written out in ``sdc/func.sdc`` with its reason above it.
+There is no false path on a whole clock and no clock group. A crossing gets a
+``set_max_delay 8.68 -ignore_clock_latency`` (one core period) and a hold
+false path. The shift mode has no exceptions: the tester drives its three
+clocks in phase, and the chains cross domains through lockup latches, so
+every shift path keeps its setup and hold checks.
+
+==================================  ==================  ==============================================
+Path                                Exception           Reason
+==================================  ==================  ==============================================
+clk to vid_data, vid_valid          multicycle 2 setup  The output registers load on the clk rise in
+                                    and 1 hold, both    the middle of the vid_clk high phase (8.68 ns)
+                                    -start              and are captured at the next vid_clk rise
+                                                        (21.70 ns). The setup relation is 13.02 ns and
+                                                        the hold relation 4.34 ns.
+trig to its synchronizer            max delay, no hold  Asynchronous input, two-flop synchronizer on
+                                                        adc_clk.
+rst_n to the reset synchronizers    max delay, no hold  Asserts asynchronously, released by each
+                                                        domain's synchronizer.
+Gray write pointer, adc_clk to clk  max delay, no hold  Gray code into a two-flop synchronizer.
+Gray read pointer, clk to adc_clk   max delay, no hold  Gray code into a two-flop synchronizer.
+FIFO storage, adc_clk to clk        max delay, no hold  An entry is written at least two clk edges
+                                                        before its pointer is seen.
+dp_reset to u_reset_adc             max delay, no hold  Released by the ADC domain's synchronizer.
+Ring request, ring_clk to clk       max delay, no hold  Toggle into a two-flop synchronizer.
+Ring acknowledge, clk to ring_clk   max delay, no hold  Toggle into a two-flop synchronizer.
+Config shadow, ring_clk to clk      max delay, no hold  Held from the request toggle until the clk
+                                                        side has loaded it.
+Status snapshot, clk to ring_clk    max delay, no hold  Held from the acknowledge toggle until the
+                                                        ring side has loaded it.
+dp_reset, mbist_active to           max delay, no hold  Clears the synchronizers asynchronously, which
+u_reset_fe, u_reset_dp                                  then release on clk.
+==================================  ==================  ==============================================
+
+7.5 Output pads
+---------------
+
+The 5 pF board load is above the Liberty limit of the output pads (about 2.1
+pF), although their tables reach it. Their outside pins are listed as timing
+macro pins in the sign-off configuration:
+``u_pad_vid_clk/pad``, ``u_pad_vid_valid/pad``, ``u_pad_vid_data_0/pad`` to
+``u_pad_vid_data_15/pad`` and ``u_pad_ring_do/pad``. The flow marks the nets
+between pads and ports as don't-touch, so that repair never buffers them.
+
+8. Synthesis size
+=================
+
+The cell count depends on ``LANES``. The counts below leave out buffers, tie
+cells, pads and macros, and come from one synthesis at each value.
+
+=======  ======  =======  ===========  ==================
+LANES    Cells   Flops    Clock gates  Logic area (um2)
+=======  ======  =======  ===========  ==================
+2        41,224  5,399    106          see section 1.1
+3        47,379  5,806    106
+4        53,484  6,205    106          767,854
+=======  ======  =======  ===========  ==================

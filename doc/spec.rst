@@ -1,0 +1,1119 @@
+=========================
+dassie-amf Specification
+=========================
+
+1. Design
+=========
+
+dassie-amf is the adaptive matched filter of a magnetron marine radar
+receiver. A magnetron's pulse changes in shape and phase from one shot to the
+next, so the chip samples every transmit burst, solves a filter for that pulse
+alone and filters the sweep that follows with it. The chip sits between the IF
+ADC and the display processor and is built in IHP SG13G2 with a 115.2 MHz core
+clock.
+
+Real 14-bit IF samples arrive at 57.6 MSPS on the ADC's forwarded data clock.
+They cross into the core clock through a small asynchronous FIFO, are mixed
+down by fs/4 and decimated by two to complex 12-bit samples at 28.8 MS/s, one
+every four core cycles. On an accepted trigger the first N samples are kept as
+the replica and the 2,048 samples from the range start on are kept as the
+sweep. The solver forms the replica's autocorrelation and solves the diagonally
+loaded Toeplitz system for N taps by Levinson recursion. The convolution array
+filters the sweep with those taps on LANES complex lanes, and the magnitude of
+each range bin leaves the chip as a 16-bit video word beside a forwarded
+57.6 MHz clock. A 10 MHz serial register ring sets the tap count, loading
+factor and range start, resets the datapath and runs the memory BIST.
+
+The main figures of the design are given in the table below.
+
+==================== ===========================================================
+Item                 Value
+==================== ===========================================================
+Process              IHP SG13G2, 1.2 V core, 3.3 V I/O
+Core clock           115.2 MHz (8.68 ns), closed at 1.08 V and 125 C
+Input                14-bit real IF, 57.6 MSPS, two's complement
+Baseband             12-bit complex I/Q, 28.8 MS/s
+Filter length N      4 to 64 taps, equal to the replica length
+Sweep                2,048 range bins of 34.7 ns (5.2 m) each
+Lanes                LANES = 4 (2 to 4 allowed by the architecture)
+Output               16-bit magnitude, one word per 57.6 MHz vid_clk period
+Repetition rate      1 kHz at N up to 64, 3 kHz at N up to 24
+Size                 53,484 cells at LANES = 4 (first synthesis, without buffers),
+                     12 SRAM macros, 60 pads
+==================== ===========================================================
+
+LANES is a parameter of ``amf_core`` (2, 3 or 4, default 4) that sets the
+size of the design. The first synthesis gives the counts below, without
+buffers, tie cells, pads and macros. Every value is above the planned size of
+about 31,000 cells and below the ceiling of 62,000.
+
+======= ======== ====== ============
+LANES   Cells    Flops  Clock gates
+======= ======== ====== ============
+2       41,224   5,399  106
+3       47,379   5,806  106
+4       53,484   6,205  106
+======= ======== ====== ============
+
+The chip is one level, ``amf_chip``, which holds the pad ring and the core
+module ``amf_core`` with its twelve SRAMs. It is placed and routed flat, so the
+IR-drop limit and the timing budgets are not shared out between levels, and
+the sign-off timing is the flat timing.
+
+2. Data Path
+============
+
+2.1 Units
+---------
+
+The modules of ``amf_core`` are listed below in data-flow order. The reset
+nets are defined in section 8.
+
+================== ============= ============= ==============================================================
+Module             Clock         Reset         Function
+================== ============= ============= ==============================================================
+``adc_capture``    adc_clk       rst_adc_n     Input registers, trigger synchronizer and mark, FIFO write
+``cdc_fifo``       adc_clk, clk  rst_adc_n,    8-entry asynchronous FIFO of 15-bit words, Gray pointers
+                                 rst_fe_n
+``ddc``            clk           rst_fe_n      fs/4 mixing and half-band decimation to 12-bit I/Q
+``burst_capture``  clk           rst_dp_n,     Trigger acceptance, replica and bank writes, sweep records,
+                                 rst_fe_n      drop counter
+``solver``         clk           rst_dp_n      Autocorrelation and Levinson recursion on one complex MAC
+                                               and a reciprocal unit
+``conv_array``     clk           rst_dp_n      Sweep start, bank and tap reads, set select, rotation,
+                                               pacing, LANES instances of ``conv_lane``
+``magnitude``      clk           rst_dp_n      Magnitude of each lane output, scaled, rounded, saturated
+``video_out``      clk           rst_dp_n      16-entry video FIFO, vid_clk divider, output registers
+``reg_ring``       ring_clk, clk rst_ring_n,   Serial register ring, update handshake, configuration and
+                                 rst_core_n    status registers
+``mbist``          clk (gated)   rst_core_n    March C- controller and broadcast, active flag
+Wrappers                                       SRAMs, clock gates, synchronizers, reset synchronizers
+================== ============= ============= ==============================================================
+
+2.2 ADC Capture and Clock Crossing
+----------------------------------
+
+``adc_capture`` registers adc_data on every rising edge of adc_clk. The
+trigger input is synchronized into adc_clk by a two-stage synchronizer, and a
+rising edge of the synchronized signal marks the sample registered on the same
+edge. Counting samples by the adc_clk edge that registers them, a trigger that
+rises after the edge of sample n-1 and before the edge of sample n marks
+sample n+1. A rise inside the synchronizer's setup and hold window at the edge
+of sample n can move the mark one sample later.
+
+Each sample travels with its mark as a 15-bit word (bit 14 is the mark)
+through ``cdc_fifo``. The FIFO has eight entries, and its pointers cross in
+Gray code through two-stage synchronizers. The read side takes at most one
+word per core cycle, which is twice the nominal write rate, so the FIFO runs
+almost empty and cannot overflow while both clocks are within their specified
+frequencies. It holds at most two words at the specified clocks. A word
+reaches the DDC two to three clk cycles after the edge that writes it, plus one
+cycle for the read register. A write into a full FIFO would drop the sample,
+and an assertion on the write clock reports it.
+
+2.3 Down-Conversion
+-------------------
+
+``ddc`` multiplies the real samples by exp(-j pi n / 2) and filters them with
+a 23-tap half-band filter, keeping every second output. Because the mixer
+sequence is 1, -j, -1, j and the half-band filter's even taps are zero apart
+from the centre, I is formed from the centre tap alone and Q from the six pairs
+of odd taps. The coefficients in units of 2^-14 are shown below.
+
+=========================== =====================================
+Tap offset from the centre  Coefficient
+=========================== =====================================
+0                           4063
++-1                         2546
++-3                         -747
++-5                         344
++-7                         -161
++-9                         66
++-11                        -21
+=========================== =====================================
+
+Each sum is exact. It is multiplied by (-1)^i for output i, rounded to an
+integer at bit 14 by convergent rounding (ties to even) and saturated to -2048
+and 2047. The response relative to the ADC rate fs is given below.
+
+=============================== ======================================
+Figure                          Value
+=============================== ======================================
+DC gain                         8117 / 2^14 = 0.4954
+Passband, 0 to 0.18 fs          Gain 0.4954 to 0.4965
+Stopband, 0.32 fs to 0.5 fs     At least 59 dB down
+Passband at the ADC             14.4 MHz plus or minus 10.4 MHz
+Full-scale tone in passband     2,036 LSB peak at the output
+=============================== ======================================
+
+The gain is set just below one half, so that a tone of amplitude 8,191
+anywhere in the passband stays inside 12 bits together with its image. Inputs
+outside the passband can reach the saturation limits, and the Q path does so
+on full-scale noise.
+
+A marked sample restarts the mixer and decimator phase unless the capture is
+busy (``capture_busy``), and output 0 of the new record is flagged
+``ddc_mark``. Output i of a record is centred on ADC sample m + 2i, where m
+is the marked sample, and reads
+eleven samples on each side of it, so a record's outputs depend only on the raw
+samples and their index relative to the mark, never on the state left by the
+previous record. The one exception is a mark less than 12 samples after the
+first sample written after a reset, whose record reads zeros in place of the
+missing history. Output i appears 7 clk cycles after the FIFO delivers sample
+m + 2i + 11. A mark that arrives while the capture is busy does not move the
+phase. It is carried to the next output, and ``burst_capture``
+drops that trigger.
+
+2.4 Burst Capture
+-----------------
+
+``burst_capture`` receives the DDC stream and decides on each ``ddc_mark``
+whether to accept the trigger (section 5.2). On an accepted trigger it latches
+the sweep record of the set to be written, writes the first N outputs
+(i = 0 to N-1, counted from the marked output) to the solver's replica
+port, and writes outputs i = range_start + b, b = 0 to 2,047, to bank
+(b mod 4) of the set at word address b >> 2. Replica and sweep may overlap
+when range_start is below N, and the overlapping samples are then written to
+both places. The write ports are registered and follow the DDC output by one
+cycle. solve_start is a one-cycle pulse in the cycle after the replica write of
+address N-1, with the set index as the tap buffer. capture_busy rises in the
+cycle after the accepted mark and falls in the cycle after the output of
+bin 2,047. A record takes range_start + 2,048 DDC outputs, which is at most
+6,143 outputs or 24,572 core cycles (213 us), and it ends with ADC sample
+m + 2 (range_start + 2047) + 11.
+
+2.5 Filter Solver
+-----------------
+
+The solver computes taps t[k], k = 0 to N-1, that solve
+
+    (R + delta I) t = conj(s),   R[k][l] = r[l-k],   r[m] = sum_n s[n+m] conj(s[n])
+
+with s the replica in LSB units. The loading is delta = floor(r[0] L / 256),
+where L is the 8-bit loading factor, so the reset value L = 16 loads the
+diagonal by 1/16 of the replica energy. All arithmetic runs on one complex
+multiply-accumulate of four 18 x 18 multipliers and a reciprocal unit with its
+own 18 x 18 multiplier. A solve runs through these steps:
+
+1. The replica is copied from ``u_vec0`` to ``u_vec1``, and the peak magnitude
+   of its parts is found on the way.
+2. The autocorrelation r[m], m = 0 to N-1, is computed as exact integers, lag 0
+   first, so that the loading and the block-floating shift are known before
+   the other lags are rounded and stored.
+3. The loaded r[0] is normalized, and the reciprocal of the first prediction
+   error is started.
+4. Levinson orders m = -1 to N-2 are run. Each order forms the solution dot
+   product and, from order 0 on, the prediction dot product, the reflection
+   coefficient, the new prediction error and its reciprocal, and the predictor
+   update. It ends with the solution coefficient and the solution update.
+5. The solution is normalized to 16-bit mantissas with one exponent and
+   written to the tap buffer of the set, N words in consecutive cycles.
+
+The reciprocal unit normalizes the prediction error, looks up a 9-bit seed
+from the six bits below the leading one and runs two Newton-Raphson steps on
+its own multiplier. Each order takes at most 24 cycles from the last product
+of its dot product to the first use of its reflection coefficient, and the
+recursion cannot be pipelined around that path. The reciprocal of each error
+is computed during the previous order, so only the rounding of the dot product
+and one multiply lie on the path, which takes exactly 12 cycles in every
+order. An assertion in the solver checks the bound on every order.
+
+The taps are scaled so that the largest I or Q part lies in [2^14, 2^15),
+and the exponent E is returned to the set's sweep record, so that
+t_true[k] = t_mant[k] 2^-E. An all-zero replica or solution gives zero taps
+and E = 0. The count of a solve does not depend on the data or the loading.
+A loading of 0 is accepted, but a long replica of nearly constant amplitude
+then gives a badly conditioned system whose solution saturates. The solver's
+clock is gated by its activity, and a datapath reset abandons a solve without
+writing further taps.
+
+2.6 Convolution Array
+---------------------
+
+``conv_array`` filters one sweep at a time. Output bins are computed in groups
+of LANES bins. Group g covers bins r = g LANES to r + LANES - 1, and at tap k
+lane j needs sample x[r + j + k]. The four banks of the filtering set are read
+at once every cycle of a group, one word each, and the rotation by
+(r + k) mod 4 puts the four samples in lane order. A bank below the rotation
+reads the next word. A sample beyond bin 2,047 reads as zero, because its word
+address would otherwise wrap to the start of the sweep.
+
+The tap word for tap k is read from the tap buffer of the same set and
+broadcast to every lane. Set select, zero padding, rotation and tap select
+take the cycle after the wrapper's read register. Each ``conv_lane`` splits
+its 12-bit sample into a signed upper and an unsigned lower half of six bits,
+forms eight 6 x 16 partial products in the first stage, combines them into
+29-bit products in the second, and adds the product into 36-bit I and Q
+accumulators in the third, whose add and feedback close in one cycle. The
+first tap of a group loads the product instead of adding it. The lanes and
+their input registers run on a clock gated from the cycle after the sweep
+starts until it ends, and test_mode holds the gate open.
+
+The pipeline from a read address to the video FIFO is 13 cycles long, as
+listed below. Cycle 0 is the cycle in which the read addresses are driven.
+
+======== ============== ================================================
+Cycle    Unit           Work
+======== ============== ================================================
+-1       conv_array     Word index, rotation and zero flags
+0 to 1   wrapper        Macro access, wrapper read register
+2        conv_array     Set select, zero padding, rotation, tap select
+3 to 5   conv_lane      Partial products, complex product, accumulate
+6 to 12  magnitude      Serialize, absolute values, ordering, estimate,
+                        rounding, right shift, left shift and saturation
+13       video_out      Word written into the FIFO
+======== ============== ================================================
+
+After the last tap of a group the LANES results are passed to ``magnitude``
+with the number of results to keep. At three lanes the last group would make a
+bin 2,048, which is discarded, so every sweep sends exactly 2,048 words in bin
+order.
+
+2.7 Magnitude and Video Output
+------------------------------
+
+``magnitude`` serializes each group's results in bin order and forms, for
+A = max(abs(yI), abs(yQ)) and B = min(abs(yI), abs(yQ)),
+
+    m = max(A, A - (A >> 3) + (B >> 1))
+
+with truncating shifts. The estimate lies within -3.0% and +0.8% of the true
+magnitude. The word is then scaled by the record's tap exponent, rounded and
+saturated to 16 bits as given in section 3.
+
+``video_out`` holds a 16-entry FIFO of 16-bit words and the output registers.
+vid_clk is a divide-by-two register on the falling edge of clk. The output
+registers load on a rising clk edge only while vid_clk is high, at most one
+word per vid_clk period, so vid_data and vid_valid change only in the high
+phase of vid_clk. The port protocol is given in the interface specification,
+section 3.
+
+2.8 Register Ring and MBIST
+---------------------------
+
+``reg_ring`` is a 104-bit serial shift register on ring_clk, with a shadow of
+the configuration on the ring side and the configuration and status registers
+on the clk side. The two sides exchange a frame's configuration and a status
+snapshot through a toggle handshake. ``mbist`` runs March C- on all twelve
+macros in parallel through their BIST ports (section 9.3). The frame protocol
+and the register map are given in the interface specification, section 4.
+
+3. Number Formats and Scaling
+=============================
+
+The format of every quantity on the data path is listed below. The model and
+the RTL agree bit for bit on all of them.
+
+========================= ===================================== ==============================================
+Quantity                  Format                                Scale
+========================= ===================================== ==============================================
+ADC sample                14-bit two's complement               Full scale -8192 to 8191
+DDC output I, Q           12-bit two's complement each          DC gain 0.4954, 2,036 LSB for a full-scale tone
+Replica s[n]              As the DDC output                     LSB units
+Autocorrelation r[m]      Exact integer, complex                Sum of N products of 12-bit complex samples
+Loading delta             Integer                               floor(r[0] L / 256)
+Tap mantissa              16-bit two's complement I and Q       t_true = t_mant 2^-E
+Tap exponent E            6-bit unsigned, 0 to 63               One per sweep, in the sweep record
+Lane accumulator y        36-bit two's complement I and Q       Exact sum of N products t_mant x
+Magnitude m               36-bit unsigned                       Same scale as y
+Video word v              16-bit unsigned                       m 2^(15-E), rounded, saturated to 65,535
+========================= ===================================== ==============================================
+
+The solver works in block floating point on 18-bit operands. Every rounding
+in it adds half an LSB and shifts right arithmetically, and is followed by
+saturation to -131,072 to 131,071. Complex products are formed as A conj(B).
+The solver's formats are listed below, where Qi.f is a signed value with i
+integer bits, sign included, and f fraction bits.
+
+===================== ============ ========================================================
+Quantity              Format       Derivation
+===================== ============ ========================================================
+r[m]                  Exact int    At most 2^29
+Loaded r[0], D0       Exact int    r[0] + floor(r[0] L / 256), bit length n of 0 to 30
+r'[m], m >= 1         Q1.17        round(r[m] 2^(17-n))
+b'[m]                 Q1.17        conj(s[m]) 2^(16-q), q the bit length of the replica peak
+Prediction error      Q1.31        Mantissa in [0.5, 1) with exponent e, 0 <= e <= 16
+Reciprocal            Q2.16        Newton-Raphson result, at most 131,071
+Predictor a           Q2.16        a[0] = 1.0 exactly
+Solution x            Q3.15        Saturates at plus or minus 4
+Reflection k          Q1.17        Dot product times the negated reciprocal, rounded
+MAC accumulator       48-bit int   Autocorrelation products enter shifted left by 16
+===================== ============ ========================================================
+
+With w the bit length of the largest part of x, the taps are x shifted left by
+15 - w, or right by w - 15 with truncation toward zero, and the exponent is
+E = 29 + n - q - w, held in 0 to 63. The prediction error is updated as
+floor((8 E + Re(k conj(eps))) / 8), forced to 1 if not positive and
+renormalized. Its exponent is held at 16 if it would grow beyond, which keeps
+the error at or above 2^-17 of the loaded r[0], and any loading of 1 or more
+never reaches that floor.
+
+The accumulator width follows from the operands. The tap parts are below 2^15
+and the sample parts at most 2^11 in magnitude, so each part of a complex
+product is below 2 x 2^15 x 2^11 = 2^27, and 64 of them below 2^33. The sum
+needs 34 bits with its sign, and 36 bits hold it exactly. The magnitude
+estimate is below 1.375 A, which also fits in 36 bits.
+
+The taps solve the system in true units when scaled by 2^-E, so the filter
+output in true units is y 2^-E. The video word fixes that output's scale at
+2^15. With s = E - 15 the word is
+
+- v = (m + 2^(s-1)) >> s for s > 0,
+- v = m for s = 0,
+- v = m << -s for s < 0,
+
+and the result is saturated to 65,535. A right shift of more than 37 clears
+every magnitude and is capped there. A video word of 32,768 is an echo equal
+to the replica. The scale of the video does not depend on the pulse power,
+because the taps scale as 1/(N A) for a replica of amplitude A and the exponent
+carries that factor.
+
+4. Memories
+===========
+
+4.1 Instances
+-------------
+
+All twelve SRAMs are kit macros behind wrappers (``sram_512x32``,
+``sram_256x64``, ``sram_64x64``), each with its macro as ``u_macro``. They
+are listed below with their orientation and use. In R0 every signal pin is on
+the bottom edge of the macro, and MX puts them on the top edge.
+
+====================== ================================ ====== ======================== =============================================
+Instances              Macro                            Orient Size (um)                Use
+====================== ================================ ====== ======================== =============================================
+u_bank_a0 to a3        RM_IHPSG13_1P_512x32_c2_bm_bist  R0     416.64 x 191.34          Sweep set A (set 0), one bank each
+u_bank_b0 to b3        RM_IHPSG13_1P_512x32_c2_bm_bist  MX     416.64 x 191.34          Sweep set B (set 1), one bank each
+u_taps0, u_taps1       RM_IHPSG13_1P_64x64_c2_bm_bist   MX     784.48 x 64.36           Tap buffers 0 and 1
+u_vec0, u_vec1         RM_IHPSG13_1P_256x64_c2_bm_bist  R0     784.48 x 118.78          Replica and solver vectors
+====================== ================================ ====== ======================== =============================================
+
+4.2 Memory Map
+--------------
+
+The sweep banks hold one complex sample a word. Bin b of a sweep is stored in
+bank (b mod 4) of its set at word address b >> 2. The tap buffers hold one tap
+a word at address k, and tap buffer s belongs to set s. The word layouts are
+given below. Bits not listed are written as zero.
+
+========================== ============= ==============================================
+Memory                     Bits          Content
+========================== ============= ==============================================
+Sweep bank, 512 x 32       11:0          I, 12-bit two's complement
+\                          27:16         Q, 12-bit two's complement
+Tap buffer, 64 x 64        15:0          Tap I mantissa, 16-bit two's complement
+\                          31:16         Tap Q mantissa, 16-bit two's complement
+\                          63:32         Zero
+========================== ============= ==============================================
+
+The exponent E is not stored in the tap buffer. It travels in the sweep
+record (section 5.1).
+
+Both vector memories use the map below. A word holds the I part in bits 31:0
+and the Q part in bits 63:32, each an 18-bit value sign-extended to 32 bits.
+The replica is a 12-bit value sign-extended the same way.
+
+============ ========== ==================================================================
+Addresses    Region     Content
+============ ========== ==================================================================
+0x00 - 0x3F  Replica    Written into ``u_vec0`` by the capture, copied to ``u_vec1``
+0x40 - 0x7F  r'         Normalized autocorrelation, the same in both memories
+0x80 - 0xBF  a          Predictor
+0xC0 - 0xFF  x          Solution
+============ ========== ==================================================================
+
+The predictor and the solution move between the two memories at every order.
+Order m reads them from ``u_vec0`` when m is even and from ``u_vec1`` when m
+is odd, and writes them to the other memory. Because r' is held in both, a dot
+product always reads its two vectors from different memories. A read is held
+back in any cycle in which a write to the same memory is due.
+
+4.3 Access Rules
+----------------
+
+Each wrapper gates its macro's clock with men or the BIST's active flag, and
+A_CLK and A_BIST_CLK share that one net, because the kit's Liberty times A_DOUT
+only from A_CLK. A_DLY is tied high. The read data is registered in the
+wrapper by flops placed at the macro's pin edge, because the 512 x 32 macro's
+clock-to-output at the slow corner is 6.4 to 6.5 ns (5.2 ns for the other two)
+against an 8.68 ns period. An address given in cycle c therefore returns its
+data in cycle c + 2.
+
+Every macro has one writer and one reader at a time, as listed below. The set
+and tap buffer written by the capture and the solver are never the ones read by
+the lanes, so no macro is written and read in one cycle. An RTL assertion
+checks this.
+
+================== ==================================== =======================================
+Macro              Written by                           Read by
+================== ==================================== =======================================
+Banks of set s     ``burst_capture`` while capturing s  ``conv_array`` while filtering s
+Tap buffer s       ``solver`` while solving for set s   ``conv_array`` while filtering s
+u_vec0, u_vec1     ``burst_capture`` (replica),         ``solver``
+                   ``solver``
+All twelve         ``mbist`` during MBIST only          ``mbist`` during MBIST only
+================== ==================================== =======================================
+
+5. Sweep Control
+================
+
+5.1 Sweep Records
+-----------------
+
+Each set has a sweep record. At an accepted trigger the record of the set to
+be written is loaded with the tap count (clamped, section 5.3), loading factor
+and range start, and its valid flag is cleared. The capture registers the
+configuration once before use, so an update in the cycle of a trigger may
+wait for the next trigger, and a record never mixes two updates.
+When the solve for the set finishes, the record takes the exponent E and valid
+is set. The lanes take the tap count and exponent from the record of the sweep
+they filter, and the tap buffer is exchanged only at the start of a sweep. A
+configuration written through the ring therefore takes effect at the next
+accepted trigger, and a sweep is always filtered with the taps and tap count of
+its own replica.
+
+A set is ready to filter when its capture and its solve are both done. Sets
+alternate 0, 1, 0 and so on, one per accepted trigger, starting with set 0
+after every datapath reset, and are
+filtered in the order they were captured. Every valid flag is cleared by a
+datapath reset, including the soft reset held during MBIST, so no video is sent
+from a set that was not captured since the last reset or MBIST.
+
+5.2 Trigger Acceptance
+----------------------
+
+A trigger is accepted on its ``ddc_mark`` only if all of the following hold:
+
+- rst_dp_n has been released for at least one cycle,
+- the capture is idle in that cycle and was idle in every cycle since the
+  previous DDC output,
+- the solver is idle,
+- the set to be written (the other set than the last accepted) is free, that
+  is neither waiting to be filtered nor being filtered.
+
+A trigger that fails any condition is dropped, and ``drop_count`` increments.
+The counter is 16 bits wide, saturates at 65,535 and is cleared only by
+rst_fe_n (rst_n or dp_reset), so it also counts triggers refused during MBIST.
+A dropped trigger changes no record or buffer. The DDC may still restart its
+phase on it, which affects no record because none is being captured.
+
+The second condition covers a mark that the DDC carried to a later output
+because its own sample fell between outputs. The DDC judged that mark while
+the capture may still have been busy, so a trigger whose mark reaches the DDC
+output within one output period of the end of a capture can be dropped.
+
+5.3 Tap Range and Clamping
+--------------------------
+
+The tap count is 4 to 64. The 7-bit ring value is clamped when it is latched
+into a record, so 0 to 3 become 4 and 65 to 127 become 64. The ring field
+itself reads back as written. The replica is as long as the filter. The lanes
+clamp the record's value again, so that no value can make a sweep endless.
+
+5.4 Lane Schedule and Pacing
+----------------------------
+
+A sweep starts when its set is ready, the lanes are idle and the video output
+is idle (section 5.5). Groups are issued back to back in bin order, and a
+group starts no sooner than
+
+    P = max(N, 2 LANES)
+
+cycles after the previous one. The lanes then make at most LANES words every
+2 LANES cycles, which is one word per vid_clk period, the rate at which the
+video port drains. The video FIFO therefore cannot overflow at any tap count,
+and no sweep is shorter than 2,048 x 2 = 4,096 cycles.
+
+5.5 Start-of-Sweep Gap
+----------------------
+
+A sweep starts only on ``video_idle``, which is high after 64 output load
+edges in a row at which the video FIFO was empty, and falls in the cycle after
+the next FIFO write. Every sweep at the video port, the first after reset
+included, is therefore preceded by a gap of at least 64 vid_clk periods with
+vid_valid low. Within a sweep the longest gap is set by the pacing period of
+at most 64 cycles, and stays below 32 vid_clk periods (30 at two lanes and
+64 taps), so a receiver can take a gap of 64 periods or more as the start of
+a sweep.
+
+6. Throughput
+=============
+
+6.1 Budgets
+-----------
+
+The budgets are the repetition intervals at 115.2 MHz: 115,200 cycles at
+1 kHz for N up to 64, and 38,400 cycles at 3 kHz for N up to 24. The solve
+budgets of 40,000 and 12,000 cycles are set by the requirements. The solve is
+counted from the last replica sample written to the last tap written,
+autocorrelation included. The sweep is counted from the first bank read to the
+write of the last word into the video FIFO, both cycles included. The video
+FIFO puts no back-pressure on the lanes, so with G = ceil(2048 / LANES),
+P = max(N, 2 LANES) and K = 2048 - (G - 1) LANES results in the last group,
+
+    sweep_cycles = (G - 1) P + N + 12 + K.
+
+The testbench prints a FIGURE line for each row below from the ring's
+solve_cycles and sweep_cycles fields, and each is held as a goal by the
+sign-off configuration. The planned figures are those of the formula above and
+of the reference model's solver, which replays the solver's sequencer cycle by
+cycle. A solve at N = 4 takes 258 cycles.
+
+=============== ======== ============ ============ ============
+Figure          Budget   LANES = 4    LANES = 3    LANES = 2
+=============== ======== ============ ============ ============
+solve64_cycles  40,000   14,400       14,400       14,400
+solve24_cycles  12,000   2,643        2,643        2,643
+sweep64_cycles  115,200  32,784       43,726       65,550
+sweep24_cycles  38,400   12,304       16,406       24,590
+=============== ======== ============ ============ ============
+
+The shortest sweep, at N = 4 and four lanes, takes 4,108 cycles, which is the
+2,048 words at the video port's one word per two cycles plus the pipeline.
+
+6.2 Repetition
+--------------
+
+A trigger is accepted when the capture and the solve of the previous accepted
+trigger are done and the sweep of the one before that has ended, because that
+sweep used the set now to be written. With triggers T cycles apart, a capture
+time C = 4 (range_start + 2048), a solve starting about 4 N cycles after the
+mark and a sweep time S, every trigger is accepted when
+
+- C < T and 4 N + solve_cycles < T,
+- max(C, 4 N + solve_cycles) + 128 + S < 2 T, where 128 cycles are the
+  shortest start gap.
+
+At the largest range start C is 24,572 cycles. At 3 kHz and 24 taps the
+second condition gives 24,572 + 128 + 12,304 = 37,004 cycles against 76,800,
+and at 1 kHz and 64 taps 24,572 + 128 + 32,784 = 57,484 against 230,400. At
+four lanes even a 64-tap filter meets the 3 kHz interval (57,484 against
+76,800, and 256 + 14,400 cycles of replica and solve against 38,400), and the workload
+run uses that interval.
+
+7. Clocks
+=========
+
+7.1 Clock Domains
+-----------------
+
+The clocks are listed below by their SDC names.
+
+========= ============================ ============= ========= ===================================================
+Clock     Source                       func, mbist   shift     Domain
+========= ============================ ============= ========= ===================================================
+clk       Pad ``clk``, east            8.68 ns       50 ns     Everything not listed below
+adc_clk   Pad ``adc_clk``, west        17.36 ns      50 ns     ``adc_capture``, FIFO write side, trig synchronizer
+ring_clk  Pad ``ring_clk``, east       100 ns        50 ns     Ring shift, shadow and status holding registers
+vid_clk   clk divided by two, pad      17.36 ns      100 ns    Output timing only
+          ``vid_clk``, south
+========= ============================ ============= ========= ===================================================
+
+The clock uncertainty is 0.26 ns for setup and 50 ps for hold in every mode.
+adc_clk and ring_clk are asynchronous to clk and run continuously. The shift
+mode drives clk, adc_clk and ring_clk in phase at 20 MHz.
+
+7.2 Crossings
+-------------
+
+Every signal that crosses between clocks does so by one of the schemes below.
+Each crossing path has a maximum delay of one core period (8.68 ns), with
+clock latency ignored and its hold check removed. The same bound applies from
+the trig and rst_n pads to their synchronizers.
+
+==================================== ====================================================================
+Crossing                             Scheme
+==================================== ====================================================================
+FIFO pointers, both ways             Gray code through ``sync_2ff``
+FIFO storage to the read register    Unsynchronized, written at least two clk edges before its pointer
+                                     arrives
+trig to adc_clk                      ``sync_2ff``, then the edge detector in ``adc_capture``
+Ring request and acknowledge         Toggles through ``sync_2ff``
+Ring shadow and status snapshot      Unsynchronized, held stable from their toggle until the other side
+                                     has seen it through two flops
+rst_n to each clock                  ``reset_sync``, asynchronous assert, release on its own clock
+dp_reset, mbist_active to the        Asynchronous clear of ``reset_sync``, release on its own clock
+front-end, datapath and ADC resets
+==================================== ====================================================================
+
+7.3 Video Clock Phase
+---------------------
+
+vid_clk rises on the falling clk edge at 4.34 ns. The output registers load on
+the clk rise at 8.68 ns while vid_clk is high, and the receiver captures on the
+next vid_clk rise at 21.70 ns. That leaves 21.70 - 8.68 - 7.8 = 5.2 ns for
+setup against the 7.8 ns output delay and 8.68 - 4.34 = 4.3 ns for hold, both
+before OCV. vid_clk and the data leave through the same pad type with the same
+load, so the pad delays cancel. The path is timed as a multicycle path of 2 for
+setup and 1 for hold, both with -start. These margins assume a clk duty cycle
+of 50%. At a duty cycle d the setup margin is 0.88 + 8.68 d ns and the hold
+margin 8.68 (1 - d) ns.
+
+7.4 Clock Structure
+-------------------
+
+Each clock enters at its own pad and is distributed by its own tree, built at
+the clock tree stage. The clk tree serves the whole core, and its insertion
+delay is balanced to the register banks at the macro pin edges and to the
+video output registers. The adc_clk tree is short and local to the west end of
+the lane channel, and the ring_clk tree serves the ring side of ``reg_ring``
+at the east end. vid_clk is defined as a generated clock on its output port,
+because the receiver times the video bus against the clock at that pin.
+
+All clock gates are ``sg13g2_slgcp_1``, 106 of them at LANES = 4. They come
+from the ``clock_gate`` wrapper in the RTL (each SRAM wrapper, the lanes, each
+video FIFO entry, the solver and the MBIST controller) and from synthesis,
+which puts every group of four or more flops that share an enable behind one
+gate. The test enable of every gate is joined to test_mode before placement,
+so that each gate passes its clock in shift.
+
+8. Resets
+=========
+
+8.1 Reset Nets
+--------------
+
+All flops have an asynchronous active-low reset. Each reset net is released
+synchronously by its own ``reset_sync`` (two flops), which asserts at once and
+releases on the second edge of its clock. The nets are listed below.
+
+============ ========= ====================================== =====================================================
+Net          Clock     Asserted by                            Resets
+============ ========= ====================================== =====================================================
+rst_core_n   clk       rst_n                                  ``reg_ring`` clk side, configuration registers,
+                                                              ``mbist`` and its active flag
+rst_fe_n     clk       rst_n or dp_reset                      FIFO read side, ``ddc``, drop counter
+rst_dp_n     clk       rst_n, dp_reset or mbist_active        ``burst_capture`` (not its drop counter),
+                                                              ``solver``, ``conv_array``, ``magnitude``,
+                                                              ``video_out``
+rst_adc_n    adc_clk   rst_n or dp_reset                      ``adc_capture``, FIFO write side, trig synchronizer
+rst_ring_n   ring_clk  rst_n                                  ``reg_ring`` ring side
+============ ========= ====================================== =====================================================
+
+dp_reset and mbist_active are clk-domain flops, and each meets the pad reset
+in an AND gate in front of the synchronizers that it drives. In test_mode every
+synchronizer is bypassed and rst_n drives every flop directly.
+
+8.2 Minimum Lengths
+-------------------
+
+Every reset asserts asynchronously, so no clock has to run while it is held.
+Each reset's minimum length is given below with the reason for it.
+
+============== ======================== =====================================================================
+Reset          Minimum                  Reason
+============== ======================== =====================================================================
+rst_n          1 us low                 Eight periods of ring_clk, the slowest clock, so that a reset given
+                                        at the minimum is seen by every domain over several of its edges
+dp_reset       113 ring_clk periods     Shortest time from the update that sets it to the update that clears
+               (11.3 us)                it, far longer than any pipeline or handshake it clears
+mbist_active   5,131 clk cycles for a   Set by one update and cleared only after the exit sequence. An abort
+               full march, 113          needs a second frame, so it comes at least 113 ring_clk periods after
+               ring_clk periods plus 7  the start and the exit adds 7 clk cycles.
+               clk cycles for an abort
+============== ======================== =====================================================================
+
+The shortest dp_reset follows from the ring. An update happens on the first
+ring_clk edge with ring_sel low after a frame. The next frame can load no
+sooner than 8 edges later and has 104 shift edges, so the next update comes at
+least 8 + 1 + 104 = 113 periods after the first. The MBIST controller itself
+could end a run in 8 clk cycles, if it were aborted in its first entry cycle,
+but the ring cannot abort it that early.
+
+8.3 Release
+-----------
+
+Each reset net is released on the second edge of its own clock after its
+source goes inactive, that is within 17.4 ns for clk, 34.7 ns for adc_clk and
+200 ns for ring_clk, with one edge more if the source changes inside the first
+stage's setup window. After an update that clears dp_reset, rst_fe_n and
+rst_dp_n are released two clk edges after the configuration loads and
+rst_adc_n two adc_clk edges after it, so a trigger can be accepted about 6 clk
+cycles plus 3 adc_clk cycles after the update. After MBIST, rst_dp_n is
+released two clk edges after ``mbist_active`` clears.
+
+The first transfer after a release is accepted as follows. A ring frame may
+load on the first ring_clk edge after rst_ring_n rises, which is the third
+edge after rst_n rises. The ADC sample registered on the first adc_clk edge
+after rst_adc_n rises is the first one written to the FIFO. The capture copies
+the configuration one cycle after rst_dp_n rises, so a mark that reaches
+``burst_capture`` in that first cycle is dropped and counted, and a mark in any
+later cycle is judged by the rules of section 5.2.
+
+8.4 A Reset of One Domain
+-------------------------
+
+The resets do not all reach every domain, and the domains leave reset at
+different times. The outcome of each reset on its own is listed below.
+
+=================================== ================================================================================
+Reset                               Outcome
+=================================== ================================================================================
+rst_n                               Every domain is reset. Configuration and status return to their reset values,
+                                    both sets become invalid, and vid_clk, vid_valid and vid_data are held low.
+dp_reset (ring)                     The ADC domain, the front end and the datapath are reset together, so both sides
+                                    of the FIFO are cleared at once and words in flight are lost. Capture, solve and
+                                    sweep in progress are abandoned, both sets become invalid, drop_count is
+                                    cleared, and the video outputs are held low. Samples and triggers are ignored.
+                                    The ring, the configuration, the MBIST controller and its results keep their
+                                    values.
+mbist_active                        The datapath alone is reset. The FIFO and the DDC keep running, triggers are
+                                    marked, dropped and counted, and every set becomes invalid. The configuration
+                                    is kept.
+ADC domain held by a stopped        The read side sees an empty FIFO and the DDC makes no output, so triggers are
+adc_clk                             neither accepted nor counted. When adc_clk starts, the write side leaves reset
+                                    with its pointer at zero, matching the read side.
+Ring side held by a stopped         The core runs with the reset configuration.
+ring_clk
+clk side held by a stopped clk      A frame that ends in that time is applied on the first clk edges after the clk
+                                    side leaves reset.
+=================================== ================================================================================
+
+Whichever side of the FIFO leaves reset first sees an empty FIFO, because the
+pointer it receives from the other side is still zero. A reset of only one
+FIFO side while the other runs would let the read side deliver stale words,
+and the reset nets never produce it. No port accepts a transfer while the
+logic behind it is in reset. ADC samples and trigger edges during rst_adc_n
+are discarded, ring frames during rst_ring_n are ignored and ring_do is low,
+and the video port is quiet while rst_dp_n is low.
+
+9. Modes and Test
+=================
+
+9.1 Modes
+---------
+
+The chip has three modes, set as below.
+
+======= ========= ======== ========== =====================================
+Mode    test_mode scan_en  mbist_run  Clocks
+======= ========= ======== ========== =====================================
+func    0         0        0          As section 7.1
+shift   1         1        any        20 MHz on clk, adc_clk and ring_clk
+mbist   0         0        1          As func
+======= ========= ======== ========== =====================================
+
+In func the paths from mbist_run and mbist_active into the datapath reset and
+the clock gates are timed at 8.68 ns, because MBIST is entered and left while
+the chip runs. The mbist mode holds mbist_active at 1, with the written reason
+that the datapath is then held in reset and only the MBIST logic and the
+macros' BIST ports are active.
+
+9.2 Scan
+--------
+
+After synthesis every flop is a kit flop with asynchronous reset, and the
+layout flow swaps each for its mux-D twin and stitches four chains of about
+equal length. Chain i enters on adc_data[i] (scan_in[i]) and leaves on
+vid_data[i] (scan_out[i]) through ``u_scan_out_mux_<i>``, an instantiated
+``sg13g2_mux2_1`` in ``amf_chip`` selected by scan_en. The MBIST logic and the
+synchronizers are scanned like any other flop.
+
+In shift, test_mode and scan_en are 1, rst_n is held high, and clk, adc_clk
+and ring_clk are driven in phase at 20 MHz, rising edge first. Scan-in data
+changes after the falling edge and scan-out is strobed before the next rising
+edge, because the vid_clk divider at the head of chain 0 takes its bit on the
+falling edge. A chain of L flops returns bit k at the strobe before pulse
+k + L.
+
+The chains follow the rules below.
+
+- Each of the small domains (the falling-edge divider, adc_clk and ring_clk)
+  lies whole in one chain, and the clk flops are split into four bands of the
+  core.
+- Where a chain passes from one domain to another, a lockup latch
+  (``sg13g2_dllrq_1``, named ``scan_lockup_<chain>_<n>``) is clocked by the
+  launching domain and is transparent while that clock is low. No latch follows
+  the falling-edge divider, which already launches half a period early.
+- A synchronizer's first stage is stitched straight into its own second stage,
+  so its output feeds exactly one flop and no chain ends on a first stage.
+
+In test_mode every clock gate passes its clock, and every ``reset_sync`` takes
+rst_n both for its output and for the clear of its own two flops. The second
+bypass is needed because the clear also carries the dp_reset and
+mbist_active flops, which are scan flops themselves, and a 1 shifted through
+them would otherwise clear six flops of the chain.
+
+9.3 MBIST
+---------
+
+MBIST runs March C- on every selected macro in parallel through the macros'
+BIST ports. A central controller broadcasts a 9-bit address, data and controls
+with all-zero and all-one backgrounds. Each wrapper enables A_BIST_MEN and its
+comparator only while the address bits beyond its own depth are zero, so every
+macro sees each of its words once per march element. Each macro has its own
+comparator and sticky fail flag beside its read registers.
+
+A run starts on the clk edge E0 after the update that changes mbist_run from 0
+to 1. ``mbist_active``, a flop on the free-running clk, is set there. It opens
+the controller's clock gate, holds the clock gates of all twelve wrappers open
+and puts the datapath into its soft reset, so every A_MEN is low while BIST
+owns the macros. The sequence of a full run is given below, counted in clk
+edges from E0.
+
+============== ==================================================================
+clk edge       Event
+============== ==================================================================
+E0             ``mbist_active`` set, datapath reset asserted
+E1             Controller clock starts, mbist_select latched, mbist_done cleared
+E2             Fail flags cleared
+E4             First edge with A_BIST_EN high
+E7 to E5126    5,120 march accesses, one per cycle
+E5129          First edge with A_BIST_EN low
+E5131          ``mbist_active`` cleared, mbist_done set
+E5133          rst_dp_n released
+============== ==================================================================
+
+No macro is accessed from E1 to E6 or after E5126, so every A_BIST_EN change
+has at least two idle edges on each side, as the macros' datasheet requires. A
+full run takes 5,131 cycles (44.5 us) whatever the selection. A macro whose
+select bit is 0 gets no BIST access, and its fail flag stays 0. The march
+elements are listed below. The address covers all 512 words of the 9-bit space
+in every element, and a shallower macro finishes each element early and then
+waits.
+
+======= ====== =========== =======
+Element Order  Operations  Cycles
+======= ====== =========== =======
+M0      up     w0          512
+M1      up     r0, w1      1,024
+M2      up     r1, w0      1,024
+M3      down   r0, w1      1,024
+M4      down   r1, w0      1,024
+M5      up     r0          512
+======= ====== =========== =======
+
+A fail flag is set when a word read by BIST differs from the background in any
+bit, and it stays set until the next run starts. Writing mbist_run to 0 during
+a run aborts it. If the abort reaches the controller at clk edge U, the last
+access is at U+1, A_BIST_EN falls at U+5 and ``mbist_active`` is cleared at
+U+7. The exit therefore always completes before the datapath leaves reset.
+mbist_done stays 0 after an abort, and the fail flags hold what was found up to
+it.
+
+A run starts once for each rise of mbist_run. After a completed run the
+datapath restarts although mbist_run is still 1, and another run needs
+mbist_run written to 0 and then to 1 in separate frames. The controller and
+every wrapper assert that no access is made on the edge before, at or after an
+A_BIST_EN change. Every set is invalid after MBIST, so no video follows from
+data captured before it.
+
+10. Pads
+========
+
+The ring holds 42 signal pads, 10 core supply pads and 8 I/O supply pads,
+placed by edge in the order below (west and east from bottom to top, north and
+south from left to right). Inputs use ``sg13g2_IOPadIn``, the video outputs
+``sg13g2_IOPadOut16mA`` and ring_do ``sg13g2_IOPadOut4mA``. Pad instances are
+named ``u_pad_<port>``, with bus bits as ``u_pad_adc_data_3`` and supplies as
+``u_pad_vdd_w`` or ``u_pad_iovss_s1``.
+
+====== ====================================================================== =====
+Edge   Pads in order                                                          Count
+====== ====================================================================== =====
+West   adc_data[0:6], VSS, adc_clk, VDD, adc_data[7:13]                       17
+South  IOVSS, IOVDD, vid_data[0:7], VSS, vid_clk, VDD, vid_valid,             24
+       vid_data[8:15], IOVDD, IOVSS
+East   VSS, clk, VDD, rst_n, trig, ring_clk, ring_sel, ring_di, IOVDD,        13
+       ring_do, IOVSS, scan_en, test_mode
+North  VDD, VSS, IOVDD, IOVSS, VDD, VSS                                       6
+====== ====================================================================== =====
+
+Every side has at least one core VDD and one core VSS pad. adc_clk and vid_clk
+sit in the middle of the buses they time, so every bit of a bus lies within
+about 800 um of its clock pad. The west, south and north pads are spread
+evenly along their sides. The east pads stop below the keep-out, at a pitch of
+at most 120 um. An I/O filler fills every gap between pads, because some
+supply pads break the kit's rules where they abut another pad. The die fits 28
+pads on the north and south sides and 21 on the east and west sides
+(section 11.1), so every side has room to spare.
+
+11. Floorplan
+=============
+
+11.1 Die and Core Size
+----------------------
+
+The outline is derived from the synthesized netlist each time the floorplan
+runs. Utilization is the standard-cell area (without fill and decap) plus the
+macro area, over the core area less the keep-out, and must be 53% within two
+points on the routed database. ABC's buffers are removed before the logic area
+is measured, and 17.5% is added for scan replacement, the clock tree and
+timing repair. The first synthesis at LANES = 4 gives the derivation below.
+
+==================================== ===================
+Quantity                             Value
+==================================== ===================
+Logic cells, without buffers         53,484
+Logic area                           767,854 um2
+Logic area with 17.5% growth         902,229 um2
+Macro area                           925,099 um2
+Keep-out                             90,000 um2
+Core area at 53%                     3,537,789 um2
+==================================== ===================
+
+The macro area is 8 x 79,720 + 2 x 93,180 + 2 x 50,489 um2, and the core area
+is (902,229 + 925,099) / 0.53 + 300 x 300 um2. The pad ring takes 360 um from
+every die edge: a 70 um seal ring, 70 um of bond pads, the 180 um pad cells
+and a 40 um margin for the core ring and its pad straps. With the die 1.25
+times as wide as tall, a core of height h is 1.25 h + 180 um wide, and h solves
+(1.25 h + 180) h = 3,537,789, so h = 1,612 um. The die is rounded up to whole
+micrometres and the core down to the site grid (0.48 um) and the row height
+(3.78 um), which gives the outline below.
+
+======= ==================== ======================
+Outline Width x height (um)  Lower-left corner (um)
+======= ==================== ======================
+Die     2,915 x 2,332        0, 0
+Core    2,194.56 x 1,610.28  360.00, 362.88
+======= ==================== ======================
+
+The resulting utilization is 1,827,328 / (3,533,856 - 90,000) = 53.1%. Less
+the 320 um corners, the north and south sides hold 2,275 / 80 = 28 pads and
+the east and west sides 1,692 / 80 = 21. The macro bands need at least
+1,450 um of core height and 1,787 um of width, so the core is never made less
+than 1,530 um tall. The outline becomes a goal on the die area at RTL freeze.
+
+11.2 Bands
+----------
+
+A row of SRAMs blocks Metal1 to Metal4, and Metal5 runs horizontally, so
+vertical routing crosses a macro row only in the 40 um channels between its
+macros. The bands follow the data flow from the video pads on the south edge
+upward, and are listed below in core coordinates. The core is 160 um taller
+than the stack of bands needs, and that height is shared between the lane
+channel and the solver band.
+
+=================== ==================== ============================================================
+Band (y, um)        Contents             Notes
+=================== ==================== ============================================================
+0 to 150            ``magnitude``,       Next to the video pads
+                    ``video_out``
+150 to 341          u_bank_b0 to b3      MX, pins up toward the lane channel
+341 to 821          Lane channel         Front end at the west end, bank read registers along both
+                                         pin edges, rotation and lanes in the middle, ``reg_ring``,
+                                         ``mbist`` and reset control at the east end
+821 to 1,013        u_bank_a0 to a3      R0, pins down toward the lane channel, each above its set B
+                                         twin
+1,013 to 1,093      Bus channel          Tap and BIST buses, which drop through a gap between banks
+1,093 to 1,157      u_taps0, u_taps1     MX, pins up toward the solver, 40 um apart
+1,157 to 1,491      ``solver``           Tap read registers along the taps' pin edge
+1,491 to 1,610      u_vec0, u_vec1       R0, pins down toward the solver, flush with the north core
+                                         edge and west of the keep-out
+=================== ==================== ============================================================
+
+A bank row is four macros with three 40 um gaps, 1,787 um wide. The rows are
+centred, which leaves about 204 um on either side for vertical routing and
+logic. Each macro is found by an instance-name query, placed on the site grid
+and rows, and fixed. Soft placement blockages cover the 40 um channels between
+the macros of a row, so that the placer leaves them to routing. The bank read
+registers sit at the pin edges because only about 1.3 ns of the cycle is left
+after the 512 x 32 macro's clock-to-output.
+
+11.3 Keep-Out
+-------------
+
+A 300 by 300 um keep-out is placed at the northeast core corner, from
+x = 1,894.56 to 2,194.56 um and y = 1,310.28 to 1,610.28 um in core
+coordinates, for the process monitor and fuse bank that are added at chip
+assembly. It has a hard placement blockage and a routing obstruction on every
+layer from Metal1 to TopMetal2. The rows are cut back to its west edge, so
+that no filler or decap lands in it, the power grid is not drawn over it, and
+it receives no fill. The east signal pads are placed below it.
+
+12. Power Grid and Cell Provisions
+==================================
+
+The grid is fed only at the five VDD and five VSS core pads. The core ring is
+joined to the pad ring by straps at those ten pads alone, and the straps that
+the ring generator draws to the supply bus of the other pads are removed. The
+layers of the grid are listed below.
+
+============== =========== =========== =========== ==========================
+Layer          Direction   Width (um)  Pitch (um)  Purpose
+============== =========== =========== =========== ==========================
+Metal1         horizontal  0.44        3.78        Standard-cell rails
+Metal5         horizontal  2.0         12.0        SRAM supply pins
+TopMetal1      vertical    2.2         75.6        Core straps
+TopMetal2      horizontal  2.2         75.6        Core straps
+TopMetal1, 2   ring        5.0                     Core ring
+============== =========== =========== =========== ==========================
+
+The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4. The
+Metal5 stripes cross them over each macro and are joined to Metal4 below and
+to TopMetal1 above. Signals use Metal1 to Metal5 only.
+
+The static IR-drop limit is 2% per rail at 1.25 times the peak workload.
+Because static drop scales with current, the sign-off limit is
+2% / 1.25 = 1.6% at the peak window's power. The peak window is a stretch of
+the workload run in which a capture, a 64-tap sweep on all lanes and a solve
+run together, so the figure is taken at peak power and not at the interval's
+average.
+
+Decap covers at least 8% of the core row area, with no 150 um square of logic
+left without it, and is placed before detailed routing. Spare-cell groups
+total about 2% of the cell area and are placed on a grid so that one lies
+within 150 um of every flop. Each group holds a flop with reset, AND, OR,
+NAND, NOR, inverter and multiplexer cells, and antenna diodes
+(``sg13g2_antennanp``), all tied off.
+
+13. Metal-Only Change
+=====================
+
+The late change adds a sticky overflow bit for the video FIFO, made from spare
+cells with metal changes only. Bit 103 of the ring is reserved for it. In the
+base design it reads 0 and is driven by an instantiated ``sg13g2_tielo``
+(``u_reg_ring/u_reserved_tie``) through the existing snapshot and status
+holding registers, so the change rewires the tie's output and no field moves.
+The FIFO's full flag is kept in the base design on the net
+``video_fifo_full`` of ``amf_core``, which has no load until the change. The
+bit is set when the video FIFO is written while full and is cleared by
+rst_dp_n. Because the pacing keeps the FIFO from overflowing, the change is
+shown working with a fault that removes the pacing. The front-end layers of
+the changed GDS must equal those of the base GDS.
+
+14. Verification
+================
+
+The reference model (Python) defines every number on the data path bit for
+bit, and the vector generator writes from it the ADC samples, trigger events
+and expected video of each bench run. The self-checking top-level testbench
+drives and judges the chip only at its pads. It compares every video word with
+the model, checks the start gap of every sweep, reads the status through the
+ring, and at the end of each run checks drop_count against the triggers that
+it expected to be refused. Its runs are listed below.
+
+=================================== ======================================================================
+Run                                 Checks
+=================================== ======================================================================
+test=workload                       Four 64-tap events, every bin, FIGURE lines for the 64-tap solve and
+                                    sweep, the peak window
+test=short                          24-tap events, FIGURE lines for the 24-tap solve and sweep
+test=taps4_7                        4 and 7 taps and a ring value of 2 clamped to 4, every word received
+test=tapchange                      Tap count 24, 64, 40 and 127 (clamped), triggers refused during a
+                                    solve, a capture and a held set
+test=mbist                          Abort in mid-march, then MBIST over a sweep in progress and a waiting
+                                    set, a trigger refused, all twelve macros pass, the first two sweeps
+                                    after it match
+test=mbist_fail fault=taps1         A stuck bit in ``u_taps1`` sets fail bit 9 alone
+test=ring                           Every field written and read back, ro fields and bit 103 unchanged,
+                                    partial MBIST select, first frames after dp_reset and rst_n, rst_n
+                                    inside a frame
+test=resets                         Each reset alone in traffic at its minimum length from a random
+                                    state, all together, rst_n in every clk cycle of a ring update and in
+                                    every adc_clk cycle of a trigger on its way in, first access after
+                                    each reset
+test=resets seed=7                  As above with other clock phases and offsets
+=================================== ======================================================================
+
+The unit testbenches of the front end and of the convolution array compare
+every word with the unit models, the latter at two, three and four lanes, and
+the solver model is checked against a double-precision solve over three
+replica kinds, N = 4, 7, 24 and 64, amplitudes of 20, 300 and 2,047 LSB and
+loadings from 0 to 255.
+
+Every bench run also checks that vid_data and vid_valid change only while
+vid_clk is high, and that vid_clk and vid_valid stay low while the datapath is
+in reset. The peak window is the longest overlap, over pairs of accepted
+64-tap events, of the capture and solve of the later event with the sweep of
+the earlier one, shortened by 1 us at each end.
