@@ -57,8 +57,8 @@ module mbist (
   reg         bist_ren_q;
   reg  [8:0]  bist_addr_q;
   reg         bist_data_q;
-  reg  [1:0]  compare_q;
-  reg  [1:0]  expect_q;
+  reg         compare_q;
+  reg         expect_q;
   reg         bist_clear_q;
   reg  [11:0] fail_q;
   reg         done_q;
@@ -130,8 +130,8 @@ module mbist (
       bist_ren_q   <= 1'b0;
       bist_addr_q  <= 9'd0;
       bist_data_q  <= 1'b0;
-      compare_q    <= 2'b00;
-      expect_q     <= 2'b00;
+      compare_q    <= 1'b0;
+      expect_q     <= 1'b0;
       bist_clear_q <= 1'b0;
       fail_q       <= 12'd0;
       done_q       <= 1'b0;
@@ -141,9 +141,11 @@ module mbist (
       bist_ren_q   <= 1'b0;
       bist_clear_q <= 1'b0;
 
-      // compare two cycles after the read leaves, when the wrapper's read register holds the word
-      compare_q <= {compare_q[0], bist_ren_q};
-      expect_q  <= {expect_q[0], bist_data_q};
+      // Compare and expect leave one cycle after the read. Each wrapper registers them
+      // again beside its macro, which lines them up with its read register and keeps
+      // the long broadcast wires out of the compare path.
+      compare_q <= bist_ren_q;
+      expect_q  <= bist_data_q;
       fail_q    <= fail;
 
       case (state_q)
@@ -220,8 +222,8 @@ module mbist (
   assign bist_ren     = bist_ren_q;
   assign bist_addr    = bist_addr_q;
   assign bist_data    = bist_data_q;
-  assign bist_compare = compare_q[1];
-  assign bist_expect  = expect_q[1];
+  assign bist_compare = compare_q;
+  assign bist_expect  = expect_q;
   assign bist_clear   = bist_clear_q;
   assign mbist_fail   = fail_q;
   assign done         = done_q;

@@ -33,6 +33,8 @@ module sram_256x64 (
   wire        mismatch;
   reg  [63:0] dout_q;
   reg  [1:0]  bist_read_q;
+  reg         compare_q;
+  reg         expect_q;
   reg         fail_q;
 
   // ==========================================================================
@@ -89,17 +91,21 @@ module sram_256x64 (
   // BIST compare
   // ==========================================================================
 
-  assign mismatch = (dout_q != {64{bist_expect}});
+  assign mismatch = (dout_q != {64{expect_q}});
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_read_q <= 2'b00;
+      compare_q   <= 1'b0;
+      expect_q    <= 1'b0;
       fail_q      <= 1'b0;
     end else begin
       bist_read_q <= {bist_read_q[0], bist_access & bist_ren};
+      compare_q   <= bist_compare;
+      expect_q    <= bist_expect;
       if (bist_clear)
         fail_q <= 1'b0;
-      else if (bist_compare && bist_read_q[1] && mismatch)
+      else if (compare_q && bist_read_q[1] && mismatch)
         fail_q <= 1'b1;
     end
   end

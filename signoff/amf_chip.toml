@@ -68,3 +68,12 @@ model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
 workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
+
+# ----------------------------------------------------------------------------
+# Scan added in the layout
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "Scan flops, chains and lockup latches are added after synthesis, and the clock gates' test enables follow test_mode, so functional equivalence holds both test inputs low."

@@ -40,7 +40,14 @@ module amf_tb;
   localparam int  MBIST_MIN_CYCLES  = 5120;
 
   localparam int  HANDSHAKE_POINTS  = 48;
+  localparam int  CLK_STOP_POINTS   = 6;
+  localparam int  DP_SWEEP_POINTS   = 8;
   localparam int  STREAM_POINTS     = 20;
+
+  // Lanes of the build under test. sweep_cycles depends on it, so it must
+  // follow the LANES parameter of amf_core.
+  localparam int  LANES             = 2;
+  localparam int  SWEEP_COUNT_MAX   = 131071;
 
   localparam int  SOLVE64_BUDGET    = 40000;
   localparam int  SOLVE24_BUDGET    = 12000;
@@ -156,6 +163,10 @@ module amf_tb;
     rst_n = 1'b0;
   end
 
+  // clk_hold stops clk low after the current period, and its release starts
+  // the next period at once
+  bit clk_hold = 1'b0;
+
   initial begin
     #0.001;
     #(clk_phase);
@@ -164,6 +175,8 @@ module amf_tb;
       #(period_ns / 2.0);
       clk = 1'b0;
       #(period_ns / 2.0);
+      if (clk_hold)
+        wait (!clk_hold);
     end
   end
 
@@ -225,6 +238,8 @@ module amf_tb;
   int          event_loading  [MAX_EVENTS];
   int          event_range    [MAX_EVENTS];
   bit          event_expected [MAX_EVENTS];
+  bit          event_at_reset [MAX_EVENTS];
+  int          event_solve    [MAX_EVENTS];
   int          video_offset   [MAX_EVENTS];
   bit          triggered      [MAX_EVENTS];
   bit          cancelled      [MAX_EVENTS];
@@ -286,6 +301,8 @@ module amf_tb;
       event_loading[event_count]  = fields[4];
       event_range[event_count]    = fields[5];
       event_expected[event_count] = fields[6][0];
+      event_at_reset[event_count] = fields[6][1];
+      event_solve[event_count]    = fields[7];
       event_count++;
     end
     $fclose(file);
@@ -556,6 +573,8 @@ module amf_tb;
   int          reset_count      = 0;
   bit          ring_busy        = 1'b0;
   real         ring_update_ns   = 0.0;
+  real         snapshot_ns      = -1.0;
+  real         returned_ns      = -1.0;
   logic [40:0] config_shadow    = CONFIG_RESET;
 
   always @(posedge ring_clk) begin
@@ -602,20 +621,28 @@ module amf_tb;
     if (generation == reset_count) begin
       @(posedge ring_clk);
       ring_update_ns = $realtime;
+      returned_ns    = snapshot_ns;
+      snapshot_ns    = ring_update_ns;
     end
     ring_busy = 1'b0;
   endtask
 
+  bit cycle_checks = 1'b0;
+
   task automatic write_config(logic [40:0] value, real not_before = 0.0);
-    logic [103:0] discard;
-    ring_frame({63'd0, value}, discard, not_before);
+    logic [103:0] word;
+    ring_frame({63'd0, value}, word, not_before);
     config_shadow = value;
+    if (cycle_checks)
+      check_cycle_fields(word, returned_ns, "configuration frame");
   endtask
 
   // status snapshot of the first frame's update
   task automatic read_status(output logic [103:0] word);
-    logic [103:0] discard;
-    ring_frame({63'd0, config_shadow}, discard);
+    logic [103:0] first_word;
+    ring_frame({63'd0, config_shadow}, first_word);
+    if (cycle_checks)
+      check_cycle_fields(first_word, returned_ns, "status read");
     ring_frame({63'd0, config_shadow}, word);
     check_ring_word(word, config_shadow, "status read");
   endtask
@@ -639,6 +666,69 @@ module amf_tb;
     return int'(word[102:86]);
   endfunction
 
+  // ==========================================================================
+  // Solve and sweep cycle fields
+  // ==========================================================================
+
+  real last_reset_ns        = 0.0;
+  int  cycle_fields_checked = 0;
+
+  function automatic int sweep_cycles_for(int taps);
+    int groups;
+    int period;
+    int kept;
+    int cycles;
+    groups = (BINS + LANES - 1) / LANES;
+    period = (taps > 2 * LANES) ? taps : 2 * LANES;
+    kept   = BINS - (groups - 1) * LANES;
+    cycles = (groups - 1) * period + taps + 12 + kept;
+    return (cycles > SWEEP_COUNT_MAX) ? SWEEP_COUNT_MAX : cycles;
+  endfunction
+
+  // last tap write of an event, from the ADC sample that completes its replica
+  function automatic real solve_end_ns(int e);
+    int taps;
+    taps = clamp_taps(event_taps[e]);
+    return mark_ns[e] + (2 * (taps - 1) + 11) * ADC_PERIOD_NS + cycles_ns(event_solve[e] + 12);
+  endfunction
+
+  // The fields hold the last solve and sweep finished before the snapshot.
+  // A field is left unchecked when an event ends within a microsecond of the
+  // snapshot, since the bench only estimates the pipeline latency.
+  task automatic check_cycle_fields(logic [103:0] word, real taken_ns, string what);
+    int  sweep_expected;
+    int  solve_expected;
+    bit  sweep_known;
+    bit  solve_known;
+    real finish_ns;
+    sweep_expected = 0;
+    solve_expected = 0;
+    sweep_known    = 1'b1;
+    solve_known    = 1'b1;
+    if (taken_ns >= 0.0) begin
+      for (int e = 0; e < event_count; e++) begin
+        if (!event_expected[e] || !triggered[e] || mark_ns[e] < last_reset_ns)
+          continue;
+        finish_ns = solve_end_ns(e);
+        if (finish_ns < taken_ns - 1000.0)
+          solve_expected = event_solve[e];
+        else if (finish_ns < taken_ns + 1000.0)
+          solve_known = 1'b0;
+        if (!delivered[e])
+          continue;
+        if (last_word_ns[e] < taken_ns)
+          sweep_expected = sweep_cycles_for(clamp_taps(event_taps[e]));
+        else if (last_word_ns[e] < taken_ns + 1000.0)
+          sweep_known = 1'b0;
+      end
+    end
+    cycle_fields_checked += solve_known + sweep_known;
+    if (solve_known && field_solve(word) != solve_expected)
+      fail($sformatf("ring: %s shows solve_cycles %0d, expected %0d", what, field_solve(word), solve_expected));
+    if (sweep_known && field_sweep(word) != sweep_expected)
+      fail($sformatf("ring: %s shows sweep_cycles %0d, expected %0d", what, field_sweep(word), sweep_expected));
+  endtask
+
   function automatic string status_text(logic [103:0] word);
     return $sformatf("done %b fail %03h drop %0d solve %0d sweep %0d", word[41], word[53:42],
                      field_drop(word), field_solve(word), field_sweep(word));
@@ -648,12 +738,18 @@ module amf_tb;
   // Resets
   // ==========================================================================
 
-  task automatic pulse_rst_n(real length_ns, string cause);
+  task automatic assert_rst_n(string cause);
     rst_n = 1'b0;
     reset_count++;
     cancel_traffic(cause);
     expected_drops = 0;
     config_shadow  = CONFIG_RESET;
+    snapshot_ns    = -1.0;
+    last_reset_ns  = $realtime;
+  endtask
+
+  task automatic pulse_rst_n(real length_ns, string cause);
+    assert_rst_n(cause);
     #(length_ns);
     rst_n = 1'b1;
   endtask
@@ -704,8 +800,41 @@ module amf_tb;
     end
   endtask
 
+  // trig goes high inside an rst_n pulse of minimum length and stays high
+  // through the release, which then marks the second sample kept
+  task automatic fire_at_reset(int e);
+    real release_ns;
+    real limit;
+    release_ns = reset_release_ns(trigger_sample[e]);
+    limit      = release_ns - RESET_MIN_NS - 1000.0;
+    while ((pending.size() > 0 || sweep_open) && $realtime < limit)
+      #1000;
+    if (pending.size() > 0 || sweep_open)
+      fail($sformatf("schedule: sweeps still running at the reset of event %0d", e));
+    if (event_config(e, CONFIG_RESET) != CONFIG_RESET)
+      fail($sformatf("events: event %0d at reset release needs the reset configuration", e));
+    wait_until(release_ns - RESET_MIN_NS, $sformatf("reset of event %0d", e));
+    assert_rst_n("rst_n with trig high");
+    #(RESET_MIN_NS / 2.0);
+    trig = 1'b1;
+    wait_until(release_ns, $sformatf("reset release of event %0d", e));
+    rst_n        = 1'b1;
+    triggered[e] = 1'b1;
+    mark_ns[e]   = adc_edge_ns(trigger_sample[e]);
+    if (event_expected[e])
+      pending.push_back(e);
+    else
+      expected_drops++;
+    wait_until(mark_ns[e] + TRIG_HIGH_NS, $sformatf("trig of event %0d", e));
+    trig = 1'b0;
+  endtask
+
   task automatic run_events(int first, int last);
     for (int e = first; e <= last && e < event_count; e++) begin
+      if (event_at_reset[e]) begin
+        fire_at_reset(e);
+        continue;
+      end
       prepare_event(e);
       fire_event(e);
     end
@@ -726,6 +855,7 @@ module amf_tb;
     #20000;
     read_status(status);
     $display("%0.3f ns: status %s", $realtime, status_text(status));
+    check_cycle_fields(status, returned_ns, "status at the end");
     if (field_drop(status) != expected_drops)
       fail($sformatf("drop_count %0d, expected %0d", field_drop(status), expected_drops));
     for (int e = 0; e < event_count; e++) begin
@@ -734,7 +864,8 @@ module amf_tb;
       else if (event_expected[e] && !delivered[e] && !cancelled[e])
         fail($sformatf("event %0d: no sweep", e));
     end
-    $display("%0d sweeps and %0d bins checked", sweeps_checked, words_checked);
+    $display("%0d sweeps and %0d bins checked, %0d cycle fields compared", sweeps_checked, words_checked,
+             cycle_fields_checked);
   endtask
 
   function automatic int last_accepted();
@@ -842,6 +973,7 @@ module amf_tb;
   task automatic test_vectors();
     logic [103:0] status;
     load_vectors();
+    cycle_checks = 1'b1;
     power_up(1200.0);
     run_events(0, event_count - 1);
     finish_vectors(status);
@@ -1178,6 +1310,68 @@ module amf_tb;
     noise_end = -1;
   endtask
 
+  // dp_reset in a running 4-tap sweep. A random delay of each probe places
+  // the update at a different point of the lane groups. The open sweep ends
+  // with the reset, and any word before the next probe fails the run.
+  task automatic reset_ring_in_sweep();
+    logic [40:0] value;
+    real         limit;
+    value      = config_shadow;
+    value[6:0] = 7'd4;
+    write_config(value);
+    for (int k = 0; k < DP_SWEEP_POINTS; k++) begin
+      fire_probe(sample_after($realtime + 2000.0 + ($urandom % 1000) * 0.1), PROBE_ACCEPTED);
+      limit = $realtime + 200000.0;
+      while (!sweep_running() && $realtime < limit)
+        #(ADC_PERIOD_NS);
+      if (!sweep_running())
+        fail("resets: no probe sweep for dp_reset");
+      value[27] = 1'b1;
+      write_config(value);
+      mark_datapath_reset(ring_update_ns + cycles_ns(DP_ASSERT_CYCLES), ring_update_ns + 11000.0);
+      wait_until(ring_update_ns + cycles_ns(DP_ASSERT_CYCLES), "dp_reset in a sweep");
+      if (!sweep_open)
+        fail("resets: the probe sweep ended before dp_reset");
+      cancel_traffic("dp_reset");
+      expected_drops = 0;
+      value[27] = 1'b0;
+      write_config(value);
+    end
+    noise_end = -1;
+    #10000;
+  endtask
+
+  // With clk held low the read side of the ADC FIFO stops, and the FIFO is
+  // full after at most eight more writes. A trigger marked on a later sample
+  // is dropped with the sample, so no sweep and no count may follow. Each
+  // point resumes clk a different number of adc_clk periods after that write.
+  task automatic stop_clk_in_stream();
+    longint stop_sample;
+    longint mark;
+    real    resume_ns;
+    for (int k = 0; k < CLK_STOP_POINTS; k++) begin
+      stop_sample = sample_after($realtime + 2000.0);
+      mark        = stop_sample + 8;
+      resume_ns   = adc_edge_ns(mark + 2 + k) + ($urandom % 1000) * ADC_PERIOD_NS / 1000.0;
+      noise_start = stop_sample - 100;
+      noise_end   = mark + 100;
+      wait_until(adc_edge_ns(stop_sample) - period_ns - 1.0, "clk stop");
+
+      // The FIFO's own assertion reports each write while full. Those writes
+      // are what this point provokes, so assertions are off until it drains.
+      $assertoff;
+      clk_hold = 1'b1;
+      raise_trig(trig_rise_ns(mark), $sformatf("trigger at sample %0d with clk stopped", mark));
+      wait_until(resume_ns, "clk resume");
+      clk_hold = 1'b0;
+      #(20.0 * ADC_PERIOD_NS);
+      $asserton;
+      #2000;
+    end
+    noise_end = -1;
+    #10000;
+  endtask
+
   task automatic test_resets();
     logic [103:0] status;
     longint       sample;
@@ -1209,6 +1403,10 @@ module amf_tb;
     sweep_handshake();
     step("rst_n over ADC streaming");
     sweep_stream();
+    step("dp_reset in a sweep");
+    reset_ring_in_sweep();
+    step("clk stopped over a trigger");
+    stop_clk_in_stream();
     check_drops("reset sweeps");
 
     // first two sweeps after all of it
