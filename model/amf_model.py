@@ -51,6 +51,7 @@ class Trigger:
     tap_count:   int
     loading:     int
     range_start: int
+    after_reset: bool = False
 
 
 @dataclass
@@ -82,6 +83,10 @@ class Schedule:
     def __init__(self, lane_count=4, guard=GUARD):
         self.lane_count = lane_count
         self.guard = guard
+        self.clear()
+
+    def clear(self):
+        """State after a datapath reset: both sets free, set 0 next."""
         self.last_set = 1 - capture.FIRST_SET
         self.capture_free = IDLE
         self.solver_free = IDLE
@@ -90,6 +95,8 @@ class Schedule:
         self.set_free = [IDLE, IDLE]
 
     def offer(self, trigger):
+        if trigger.after_reset:
+            self.clear()
         mark = CYCLES_PER_SAMPLE * trigger.sample + FRONT_END_LATENCY
         set_index = capture.next_set(self.last_set)
 

@@ -39,6 +39,16 @@ periods, so that ``trigger_sample`` is the marked sample. The configuration of
 an event (tap_count, loading, range_start) is written in one ring frame after
 the previous trigger, and only when it differs from the one in force.
 
+An event flagged in the events file as a trigger at reset release is fired
+differently. The bench waits until no sweep is open, pulls rst_n low for the
+minimum of 1 us, raises trig halfway through the pulse and releases rst_n
+2.5 adc_clk periods before the edge of ``trigger_sample - 2``. The ADC domain
+then leaves reset on the edge of ``trigger_sample - 2``, keeps the next sample
+first, and marks ``trigger_sample``, the second sample kept. The window of such
+an event starts with the first sample kept, so the model sees the zero history
+that the DDC holds after reset. Its configuration must be the reset
+configuration, because no frame can land between the release and the mark.
+
 Some runs add triggers of their own (probes). A probe comes with random samples
 (plus or minus 2048) from 300 samples before its trigger until its record has
 been captured, and it must stay 200 samples clear of every vector window. The
@@ -77,7 +87,25 @@ A datapath reset applied by the bench (rst_n, dp_reset or MBIST) ends every
 accepted trigger whose sweep is not complete, and the bins already received are
 those compared. The start gap is counted again from the reset.
 
-1.4 Checks in every run
+1.4 Cycle fields
+----------------
+
+The ring fields solve_cycles and sweep_cycles are compared exactly with their
+expected values. The expected sweep_cycles follows from the formula in the
+specification, section 6.1, with the tap count of the sweep and LANES = 2. The
+bench holds LANES as a constant, which must follow the build. The expected
+solve_cycles of every accepted event is the count of the reference model's
+solver, written by the generator into the last word of the event.
+
+Each frame returns the snapshot taken at the update of the previous frame. The
+expected fields are those of the last sweep whose last word left the port
+before that update, and of the last solve that the bench estimates to have
+ended before it (zero when there is none since the last rst_n). A field is not
+compared when a sweep or solve ends within 1 us of the update, because the
+bench only estimates the pipeline latency. The vector runs compare the fields
+in every frame, and the mbist and resets runs in the status read at the end.
+
+1.5 Checks in every run
 -----------------------
 
 The checks below are active in every run.
@@ -109,10 +137,13 @@ Plusargs                            Checks                                      
                                     overrun.
 ``+test=short``                     24-tap events. Prints solve24_cycles and         Throughput
                                     sweep24_cycles.
-``+test=taps4_7``                   4 and 7 taps, and a ring value of 2 clamped to   R5
-                                    4. Every word arrives and matches.
+``+test=taps4_7``                   4 and 7 taps, and a ring value of 2 clamped to   R5, solver exponent
+                                    4. Replica peaks in [128, 255], [256, 511],
+                                    [512, 1023] and [1024, 2047]. Every word
+                                    arrives and matches.
 ``+test=tapchange``                 Tap count changed between intervals (24, 64,     R4, drop counter
-                                    40, 127 clamped to 64). Triggers during a busy
+                                    40, 127 clamped to 64), with the 40-tap replica
+                                    peak in [256, 511]. Triggers during a busy
                                     solve, a busy capture and a held set are
                                     refused and counted.
 ``+test=mbist``                     Abort in mid-march, then MBIST over a sweep in   R2, R4, second review 1
@@ -126,21 +157,25 @@ Plusargs                            Checks                                      
                                     and bit 103 unchanged by writes of ones, MBIST
                                     on a partial select, first frames after
                                     dp_reset and rst_n, rst_n inside a frame.
-``+test=resets``                    Power-up reset of minimum length from a random   Resets
+``+test=resets``                    Power-up reset of minimum length from a random   Resets, stopped clk
                                     state, each reset alone in traffic, all of
                                     them together, rst_n in every clk cycle of a
                                     ring update handshake and in every adc_clk
-                                    cycle of a trigger on its way in. The sweeps
-                                    after must match.
+                                    cycle of a trigger on its way in, dp_reset in
+                                    running sweeps, clk stopped over a trigger.
+                                    The sweeps after must match, and the last one
+                                    comes from a trigger held high through an
+                                    rst_n release.
 ``+test=resets +seed=7``            As above with other clock phases and offsets.    Resets
 =================================== ================================================ ========================
 
 2.1 Throughput figures
 ----------------------
 
-The status fields solve_cycles and sweep_cycles are read at the end of the run,
-after the last accepted event, which must have the stated tap count. The budgets
-are those of the specification.
+The FIGURE lines print the status fields solve_cycles and sweep_cycles read at
+the end of the run, after the last accepted event, which must have the stated
+tap count. Each is compared exactly as in section 1.4, and also held to the
+budget of the specification.
 
 ================ ========
 Figure           Budget
@@ -183,12 +218,34 @@ rst_n, 20 points              each adc_clk cycle from the    none, and no sweep 
                               one before a probe's trig
                               rises until its mark has
                               reached the capture
+dp_reset, 8 points            a 4-tap probe sweep, near bin  none, and no word may follow until the next
+                              610, at a random point of the  probe
+                              lane groups
+clk held low, 6 points        the FIFO filling over a        none, and no sweep or count may follow
+                              trigger
+rst_n, 1 us                   trig rising inside the pulse   the marked sample is the second one kept,
+                                                             and its 64-tap sweep matches
 ============================= ============================== ===========================================
 
 rst_n is released 2.5 adc_clk periods before the edge that samples the probe's
 trig, so that the adc_clk reset synchronizer lets go in the cycle before. The
 run is meant to be started with ``+verilator+rand+reset+2``, so that every
 flop and memory starts from a random value.
+
+2.3 Stopped clk
+---------------
+
+The specification considers a stopped clk (section 8.4) and states that a
+write into a full FIFO drops the sample and is reported by an assertion on the
+write clock (section 2.2). The bench takes this to mean that the mark is
+dropped with its sample, so a trigger marked on a dropped sample is never
+judged, and produces neither a sweep nor a count. Each point holds clk low from just before an adc_clk edge.
+The FIFO is then full after at most eight writes, and trig marks the sample
+whose write comes on the eleventh edge. clk resumes between 0 and 5 adc_clk
+periods after that write, at a random fraction of a period. The bench turns
+assertions off from the stop until the FIFO has drained (20 adc_clk periods
+after the resume), because the overflow assertion reports exactly the writes
+that the point provokes.
 
 3. Vector layout
 ================
@@ -203,8 +260,10 @@ Run       Events needed
 mbist     Three accepted events. Event 0, then at least 360 us from the end of
           its sweep to the window of event 1. Events 1 and 2 one interval apart,
           so that they are the first two sweeps after MBIST.
-resets    Three accepted events. Event 0, then at least 1,100 us from the end of
+resets    Four accepted events. Event 0, then at least 1,900 us from the end of
           its sweep to the window of event 1. Events 1 and 2 one interval apart.
+          Event 3 is a 64-tap trigger at reset release, 50 us after the video
+          port is idle after event 2.
 others    Each configuration change needs 12 us between two triggers.
 ========= ========================================================================
 
