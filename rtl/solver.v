@@ -190,6 +190,8 @@ module solver (
   reg  [29:0] r0;
   reg  [37:0] loading_product;
   reg  [3:0]  loading_count;
+  reg  [7:0]  loading_bits;
+  reg         peak_pending;
   reg         loading_start;
   reg  [4:0]  r0_width;
   reg         zero_replica;
@@ -242,7 +244,6 @@ module solver (
   wire signed [17:0] round_i;
   wire signed [17:0] round_q;
 
-  wire [2:0]  loading_bit  = loading_count[2:0] - 3'd1;
   wire        error_update = (rd_op == OP_EOP);
   wire [30:0] error_raw    = (acc_i[47] || acc_i == 45'd0) ? 31'd1 : acc_i[33:3];
   wire [30:0] loaded_r0    = {1'b0, r0} + {1'b0, loading_product[37:8]};
@@ -390,37 +391,40 @@ module solver (
   // Readout shift
   // ==========================================================================
 
-  reg [4:0] round_shift;
+  // The shift is decoded in the accumulate stage and registered in the MAC,
+  // so that order, exponent and growth stay off the readout path. None of
+  // them changes between the accumulate and readout cycles of an operation.
+  reg [4:0] next_round_shift;
 
   always @(*) begin
-    case (rd_op)
-      OP_AUTO:                            round_shift = r0_width - 5'd1;
-      OP_ZERO, OP_GAMMA:                  round_shift = 5'd17 - exponent;
-      OP_EPS:                             round_shift = 5'd16 - exponent;
-      OP_CAP, OP_OPL, OP_FLUSH, OP_MID:   round_shift = 5'd17;
-      OP_MUOP:                            round_shift = (order == 7'd0) ? 5'd16 : 5'd16 - growth;
-      default:                            round_shift = 5'd16;
+    case (ac_op)
+      OP_AUTO:                            next_round_shift = r0_width - 5'd1;
+      OP_ZERO, OP_GAMMA:                  next_round_shift = 5'd17 - exponent;
+      OP_EPS:                             next_round_shift = 5'd16 - exponent;
+      OP_CAP, OP_OPL, OP_FLUSH, OP_MID:   next_round_shift = 5'd17;
+      OP_MUOP:                            next_round_shift = (order == 7'd0) ? 5'd16 : 5'd16 - growth;
+      default:                            next_round_shift = 5'd16;
     endcase
   end
 
   solver_mac u_mac (
-    .clk            (gated_clk),
-    .rst_n          (rst_n),
-    .load           (mac_load),
-    .a_i            (mac_a_i),
-    .a_q            (mac_a_q),
-    .b_i            (mac_b_i),
-    .b_q            (mac_b_q),
-    .preload_i      (mac_pre_i),
-    .preload_q      (mac_pre_q),
-    .preload_select (mac_select),
-    .chain          (mac_chain),
-    .align          (mac_align),
-    .error_mantissa (error_mantissa),
-    .round_shift    (round_shift),
-    .acc_i          (acc_i),
-    .round_i        (round_i),
-    .round_q        (round_q)
+    .clk              (gated_clk),
+    .rst_n            (rst_n),
+    .load             (mac_load),
+    .a_i              (mac_a_i),
+    .a_q              (mac_a_q),
+    .b_i              (mac_b_i),
+    .b_q              (mac_b_q),
+    .preload_i        (mac_pre_i),
+    .preload_q        (mac_pre_q),
+    .preload_select   (mac_select),
+    .chain            (mac_chain),
+    .align            (mac_align),
+    .error_mantissa   (error_mantissa),
+    .next_round_shift (next_round_shift),
+    .acc_i            (acc_i),
+    .round_i          (round_i),
+    .round_q          (round_q)
   );
 
   // ==========================================================================
@@ -914,8 +918,10 @@ module solver (
   // MAC tag pipeline and readout consumers
   // ==========================================================================
 
-  wire [17:0] round_abs_i = round_i[17] ? 18'd0 - round_i : round_i;
-  wire [17:0] round_abs_q = round_q[17] ? 18'd0 - round_q : round_q;
+  // The solution peak is taken one cycle late from the write registers,
+  // which hold the rounded update while its memory write is under way.
+  wire [17:0] written_abs_i = write_i[17] ? 18'd0 - write_i : write_i;
+  wire [17:0] written_abs_q = write_q[17] ? 18'd0 - write_q : write_q;
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -940,9 +946,11 @@ module solver (
       mu_i            <= 18'sd0;
       mu_q            <= 18'sd0;
       solution_peak   <= 18'd0;
+      peak_pending    <= 1'b0;
       r0              <= 30'd0;
       loading_product <= 38'd0;
       loading_count   <= 4'd0;
+      loading_bits    <= 8'd0;
       loading_start   <= 1'b0;
       r0_width        <= 5'd0;
       zero_replica    <= 1'b0;
@@ -967,6 +975,7 @@ module solver (
             r0              <= acc_i[45:16];
             loading_product <= 38'd0;
             loading_count   <= 4'd8;
+            loading_bits    <= loading;
           end
         end
         OP_ZERO, OP_GAMMA: begin
@@ -989,20 +998,22 @@ module solver (
           mu_i <= round_i;
           mu_q <= round_q;
         end
-        OP_XUPD: begin
-          solution_peak <= solution_peak | round_abs_i | round_abs_q;
-        end
         default: begin
         end
       endcase
 
+      peak_pending <= (rd_op == OP_XUPD);
+      if (peak_pending)
+        solution_peak <= solution_peak | written_abs_i | written_abs_q;
+
       if (s2_op == OP_BLOAD)
         solution_peak <= 18'd0;
 
-      // loading product r0 * L, one bit of L a cycle
+      // loading product r0 * L, one bit of L a cycle from the top
       loading_start <= 1'b0;
       if (loading_count != 4'd0) begin
-        loading_product <= {loading_product[36:0], 1'b0} + (loading[loading_bit] ? {8'd0, r0} : 38'd0);
+        loading_product <= {loading_product[36:0], 1'b0} + (loading_bits[7] ? {8'd0, r0} : 38'd0);
+        loading_bits    <= {loading_bits[6:0], 1'b0};
         loading_count   <= loading_count - 4'd1;
         loading_start   <= (loading_count == 4'd1);
       end

@@ -18,7 +18,7 @@ module solver_mac (
   input  wire               align,
 
   input  wire        [30:0] error_mantissa,
-  input  wire        [4:0]  round_shift,
+  input  wire        [4:0]  next_round_shift,
 
   output wire signed [47:3] acc_i,
   output wire signed [17:0] round_i,
@@ -75,19 +75,25 @@ module solver_mac (
   end
 
   // ==========================================================================
-  // Stage 1: half products
+  // Stage 1: partial product trees
   // ==========================================================================
 
-  // Each 18x18 product is split on the B operand into a signed upper and an
-  // unsigned lower 9-bit half, so one stage holds an 18x9 array only.
-  reg signed [26:0] half_hi [0:3];
-  reg signed [27:0] half_lo [0:3];
-  reg signed [17:0] m1_pre_i;
-  reg signed [17:0] m1_pre_q;
-  reg        [2:0]  m1_select;
-  reg               m1_chain;
-  reg               m1_align;
-  reg               m1_valid;
+  // Each 18x18 product leaves this stage as a carry-save pair, because the
+  // partial product tree and a carry-propagate adder do not fit one cycle.
+  // The pair is kept modulo 2^38 so that stage 2 can add two of them exactly.
+  localparam integer  TREE_WIDTH    = 38;
+  localparam integer  TREE_ROWS     = 19;
+  localparam integer  TREE_ADDERS   = TREE_ROWS - 2;
+  localparam [37:0]   TREE_CONSTANT = 38'h3800040000;
+
+  reg        [TREE_WIDTH-1:0] partial_sum   [0:3];
+  reg        [TREE_WIDTH-1:0] partial_carry [0:3];
+  reg signed [17:0]           m1_pre_i;
+  reg signed [17:0]           m1_pre_q;
+  reg        [2:0]            m1_select;
+  reg                         m1_chain;
+  reg                         m1_align;
+  reg                         m1_valid;
 
   wire signed [17:0] mult_a [0:3];
   wire signed [17:0] mult_b [0:3];
@@ -101,17 +107,46 @@ module solver_mac (
   assign mult_a[3] = op_a_i;
   assign mult_b[3] = op_b_q;
 
+  // Baugh-Wooley rows of a * b, then 3:2 compressors taken in queue order,
+  // which gives six compressor levels for the 19 rows
+  function automatic [2*TREE_WIDTH-1:0] product_tree(input [17:0] a, input [17:0] b);
+    reg [TREE_WIDTH-1:0] row [0:TREE_ROWS+2*TREE_ADDERS-1];
+    reg [TREE_WIDTH-1:0] x;
+    reg [TREE_WIDTH-1:0] y;
+    reg [TREE_WIDTH-1:0] z;
+    reg [17:0]           bits;
+    integer              j;
+    begin
+      for (j = 0; j < 17; j = j + 1) begin
+        bits   = {~(a[17] & b[j]), a[16:0] & {17{b[j]}}};
+        row[j] = {{(TREE_WIDTH-18){1'b0}}, bits} << j;
+      end
+      bits    = {a[17] & b[17], ~(a[16:0] & {17{b[17]}})};
+      row[17] = {{(TREE_WIDTH-18){1'b0}}, bits} << 17;
+      // sign corrections of the two inverted terms, 2^18 - 2^35 modulo 2^38
+      row[18] = TREE_CONSTANT;
+
+      for (j = 0; j < TREE_ADDERS; j = j + 1) begin
+        x = row[3*j];
+        y = row[3*j+1];
+        z = row[3*j+2];
+        row[TREE_ROWS+2*j]   = x ^ y ^ z;
+        row[TREE_ROWS+2*j+1] = ((x & y) | (x & z) | (y & z)) << 1;
+      end
+      product_tree = {row[TREE_ROWS+2*TREE_ADDERS-1], row[TREE_ROWS+2*TREE_ADDERS-2]};
+    end
+  endfunction
+
   genvar unit;
 
   generate
-    for (unit = 0; unit < 4; unit = unit + 1) begin : g_half
+    for (unit = 0; unit < 4; unit = unit + 1) begin : g_tree
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          half_hi[unit] <= 27'sd0;
-          half_lo[unit] <= 28'sd0;
+          partial_sum[unit]   <= {TREE_WIDTH{1'b0}};
+          partial_carry[unit] <= {TREE_WIDTH{1'b0}};
         end else begin
-          half_hi[unit] <= mult_a[unit] * $signed(mult_b[unit][17:9]);
-          half_lo[unit] <= mult_a[unit] * $signed({1'b0, mult_b[unit][8:0]});
+          {partial_carry[unit], partial_sum[unit]} <= product_tree(mult_a[unit], mult_b[unit]);
         end
       end
     end
@@ -136,99 +171,87 @@ module solver_mac (
   end
 
   // ==========================================================================
-  // Stage 2: products
+  // Stage 2: complex products and accumulator base
   // ==========================================================================
 
-  reg signed [35:0] product [0:3];
-  reg signed [17:0] m2_pre_i;
-  reg signed [17:0] m2_pre_q;
-  reg        [2:0]  m2_select;
-  reg               m2_chain;
-  reg               m2_align;
-  reg               m2_valid;
+  // A * conj(B), exact in 38 bits since each part is at most 2^35
+  wire [TREE_WIDTH-1:0] complex_i = partial_sum[0] + partial_carry[0] + partial_sum[1] + partial_carry[1];
+  wire [TREE_WIDTH-1:0] complex_q = partial_sum[2] + partial_carry[2] - partial_sum[3] - partial_carry[3];
+  wire signed [47:0]    complex_wide_i = {{(48-TREE_WIDTH){complex_i[TREE_WIDTH-1]}}, complex_i};
+  wire signed [47:0]    complex_wide_q = {{(48-TREE_WIDTH){complex_q[TREE_WIDTH-1]}}, complex_q};
 
-  generate
-    for (unit = 0; unit < 4; unit = unit + 1) begin : g_product
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-          product[unit] <= 36'sd0;
-        else
-          product[unit] <= {half_hi[unit], 9'd0} + {{8{half_lo[unit][27]}}, half_lo[unit]};
+  reg  signed [47:0] product_i;
+  reg  signed [47:0] product_q;
+  reg  signed [47:0] base_i;
+  reg  signed [47:0] base_q;
+  reg  signed [47:0] next_base_i;
+  reg  signed [47:0] next_base_q;
+  reg                m2_chain;
+  reg                m2_valid;
+
+  // The base is zero on a chained product, so that the accumulate stage
+  // only has to OR in the running sum.
+  always @(*) begin
+    case (m1_select)
+      PRELOAD_PREDICTOR: begin
+        next_base_i = {{13{m1_pre_i[17]}}, m1_pre_i, 17'd0};
+        next_base_q = {{13{m1_pre_q[17]}}, m1_pre_q, 17'd0};
       end
+      PRELOAD_SOLUTION: begin
+        next_base_i = {{14{m1_pre_i[17]}}, m1_pre_i, 16'd0};
+        next_base_q = {{14{m1_pre_q[17]}}, m1_pre_q, 16'd0};
+      end
+      PRELOAD_RHS: begin
+        next_base_i = {{15{m1_pre_i[17]}}, m1_pre_i, 15'd0};
+        next_base_q = {{15{m1_pre_q[17]}}, m1_pre_q, 15'd0};
+      end
+      PRELOAD_ERROR: begin
+        next_base_i = {14'd0, error_mantissa, 3'd0};
+        next_base_q = 48'sd0;
+      end
+      default: begin
+        next_base_i = 48'sd0;
+        next_base_q = 48'sd0;
+      end
+    endcase
+    if (m1_chain) begin
+      next_base_i = 48'sd0;
+      next_base_q = 48'sd0;
     end
-  endgenerate
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m2_pre_i  <= 18'sd0;
-      m2_pre_q  <= 18'sd0;
-      m2_select <= PRELOAD_ZERO;
+      product_i <= 48'sd0;
+      product_q <= 48'sd0;
+      base_i    <= 48'sd0;
+      base_q    <= 48'sd0;
       m2_chain  <= 1'b0;
-      m2_align  <= 1'b0;
       m2_valid  <= 1'b0;
     end else begin
-      m2_pre_i  <= m1_pre_i;
-      m2_pre_q  <= m1_pre_q;
-      m2_select <= m1_select;
+      product_i <= m1_align ? complex_wide_i <<< 16 : complex_wide_i;
+      product_q <= m1_align ? complex_wide_q <<< 16 : complex_wide_q;
+      base_i    <= next_base_i;
+      base_q    <= next_base_q;
       m2_chain  <= m1_chain;
-      m2_align  <= m1_align;
       m2_valid  <= m1_valid;
     end
   end
 
   // ==========================================================================
-  // Stage 3: complex combine and accumulate
+  // Stage 3: accumulate
   // ==========================================================================
 
-  reg  signed [47:0] sum_i;
-  reg  signed [47:0] sum_q;
-  reg  signed [47:0] base_i;
-  reg  signed [47:0] base_q;
-  wire signed [47:0] product_i;
-  wire signed [47:0] product_q;
-
-  // A * conj(B)
-  assign product_i = m2_align ? ({{12{product[0][35]}}, product[0]} + {{12{product[1][35]}}, product[1]}) <<< 16
-                              :  {{12{product[0][35]}}, product[0]} + {{12{product[1][35]}}, product[1]};
-  assign product_q = m2_align ? ({{12{product[2][35]}}, product[2]} - {{12{product[3][35]}}, product[3]}) <<< 16
-                              :  {{12{product[2][35]}}, product[2]} - {{12{product[3][35]}}, product[3]};
-
-  always @(*) begin
-    case (m2_select)
-      PRELOAD_PREDICTOR: begin
-        base_i = {{13{m2_pre_i[17]}}, m2_pre_i, 17'd0};
-        base_q = {{13{m2_pre_q[17]}}, m2_pre_q, 17'd0};
-      end
-      PRELOAD_SOLUTION: begin
-        base_i = {{14{m2_pre_i[17]}}, m2_pre_i, 16'd0};
-        base_q = {{14{m2_pre_q[17]}}, m2_pre_q, 16'd0};
-      end
-      PRELOAD_RHS: begin
-        base_i = {{15{m2_pre_i[17]}}, m2_pre_i, 15'd0};
-        base_q = {{15{m2_pre_q[17]}}, m2_pre_q, 15'd0};
-      end
-      PRELOAD_ERROR: begin
-        base_i = {14'd0, error_mantissa, 3'd0};
-        base_q = 48'sd0;
-      end
-      default: begin
-        base_i = 48'sd0;
-        base_q = 48'sd0;
-      end
-    endcase
-    if (m2_chain) begin
-      base_i = sum_i;
-      base_q = sum_q;
-    end
-  end
+  reg signed [47:0] sum_i;
+  reg signed [47:0] sum_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_i <= 48'sd0;
       sum_q <= 48'sd0;
     end else if (m2_valid) begin
-      sum_i <= base_i + product_i;
-      sum_q <= base_q + product_q;
+      sum_i <= (base_i | (sum_i & {48{m2_chain}})) + product_i;
+      sum_q <= (base_q | (sum_q & {48{m2_chain}})) + product_q;
     end
   end
 
@@ -238,16 +261,50 @@ module solver_mac (
   // Readout: round half up, saturate to 18 bits
   // ==========================================================================
 
+  reg  [4:0]  round_shift;
+  reg  [46:0] overflow_mask;
+  reg  [46:0] carry_mask;
+  reg  [46:0] next_overflow_mask;
+  reg  [46:0] next_carry_mask;
+  integer     mask_bit;
+
+  // The carry mask stays empty at shifts 0 and 31, where no rounding
+  // increment can carry out of the result.
+  always @(*) begin
+    for (mask_bit = 0; mask_bit < 47; mask_bit = mask_bit + 1) begin
+      next_overflow_mask[mask_bit] = (mask_bit >= 17 + next_round_shift);
+      next_carry_mask[mask_bit]    = (next_round_shift != 5'd0) && (next_round_shift != 5'd31)
+                                     && (mask_bit + 1 >= next_round_shift)
+                                     && (mask_bit <= 16 + next_round_shift);
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_shift   <= 5'd0;
+      overflow_mask <= 47'd0;
+      carry_mask    <= 47'd0;
+    end else begin
+      round_shift   <= next_round_shift;
+      overflow_mask <= next_overflow_mask;
+      carry_mask    <= next_carry_mask;
+    end
+  end
+
   solver_round u_round_i (
-    .value  (sum_i),
-    .shift  (round_shift),
-    .result (round_i)
+    .value         (sum_i),
+    .shift         (round_shift),
+    .overflow_mask (overflow_mask),
+    .carry_mask    (carry_mask),
+    .result        (round_i)
   );
 
   solver_round u_round_q (
-    .value  (sum_q),
-    .shift  (round_shift),
-    .result (round_q)
+    .value         (sum_q),
+    .shift         (round_shift),
+    .overflow_mask (overflow_mask),
+    .carry_mask    (carry_mask),
+    .result        (round_q)
   );
 
 endmodule

@@ -26,7 +26,8 @@ The entry points are listed below.
 Name                  Result
 ===================== =======================================================
 ``Trigger``           Marked sample, tap count as written to the ring,
-                      loading and range start
+                      loading, range start, and ``after_reset`` for a trigger
+                      raised while rst_n is low and held through its release
 ``simulate()``        One ``Outcome`` per trigger, with acceptance, the cycle
                       estimate and, if accepted, the video
 ``expected_video()``  Video words of all sweeps in port order
@@ -84,7 +85,8 @@ them, so they do not change the expected video.
 Each trigger fires a magnetron burst of 2N - 4 ADC samples (4 at least),
 starting one sample after the marked sample so that it fills the replica from
 output 1. The complex envelope has raised-cosine edges of up to six samples, an
-amplitude near 3/4 of full scale with 2 to 6% sinusoidal ripple and 1% random
+amplitude near 3/4 of full scale (scaled per event where a run needs weaker
+replicas) with 2 to 6% sinusoidal ripple and 1% random
 ripple, and a phase made of a random start, a frequency offset within 150 kHz,
 a quadratic droop term and a random walk. Every shot draws a new burst.
 
@@ -96,6 +98,12 @@ envelope is placed on an fs/4 carrier, Gaussian noise of 3 LSB rms is added,
 and the result is rounded and saturated to 14 bits. Each run has its own
 fixed seed, so the files are reproduced exactly.
 
+The taps4_7 events scale their bursts by 1, 1/4, 1/8 and 1/2, so that the
+replica peak falls once in each of the ranges [1024, 2047], [256, 511],
+[128, 255] and [512, 1023] that the solver's exponent logic tells apart. The
+40-tap event of tapchange is scaled by 1/4. The generator stops if a planned
+range is missed.
+
 3.2 Windows
 -----------
 
@@ -105,6 +113,8 @@ sample its record reads. It is cut short where needed so that it ends at least
 ring frame between the two. The samples outside the windows are zero, in the
 model as at the ADC port. A record may read into the next window, as it does
 for a trigger refused during a capture. The first trigger is at sample 2,048.
+The window of a trigger raised at reset release starts one sample before its
+mark.
 
 3.3 Runs
 --------
@@ -116,12 +126,12 @@ video port is idle after the last sweep.
 =========== ====== ============================== ====== ========= ========
 Run         Events Tap counts                     Sweeps Samples   End (us)
 =========== ====== ============================== ====== ========= ========
-workload    4      64 64 64 64                    4      17,000    1,431
-short       3      24 24 24                       3      12,976    886
-taps4_7     4      4 7 2 7                        4      16,992    520
-tapchange   8      24 64 (40) 24 (64) 40 127 (24) 5      33,893    1,573
-mbist       3      24 24 24                       3      12,736    1,091
-resets      3      24 24 24                       3      12,736    1,641
+workload    4      64 64 64 64                    4      17,000    2,445
+short       3      24 24 24                       3      12,976    993
+taps4_7     4      4 7 2 7                        4      16,992    547
+tapchange   8      24 64 (40) 24 (64) 40 127 (24) 5      34,424    2,535
+mbist       3      24 24 24                       3      12,736    1,304
+resets      4      24 24 24 64                    4      16,897    3,592
 =========== ====== ============================== ====== ========= ========
 
 In tapchange the counts in parentheses are refused triggers. The first is
@@ -134,8 +144,9 @@ second 24-tap trigger. Ring values 2 (taps4_7) and 127 (tapchange) check the
 clamp at both ends.
 
 The mbist and resets runs leave the datapath idle after the first sweep, for
-at least 360 us and 910 us, and then place two triggers one 3 kHz interval
-apart. The workload and tapchange runs move to a 2 kHz or 1.5 kHz interval
+at least 360 us and 1,900 us, and then place two triggers one 3 kHz interval
+apart. The last resets event is a 64-tap trigger raised while rst_n is low and
+held through its release, so it uses the reset configuration. The workload and tapchange runs move to a 2 kHz or 1.5 kHz interval
 when a build with fewer lanes cannot keep the 3 kHz interval. At four and
 three lanes all intervals stay at 3 kHz, but the third refusal of tapchange
 is placed from the sweep time and so depends on LANES.
@@ -143,19 +154,20 @@ is placed from the sweep time and so depends on LANES.
 3.4 Peak window of the workload
 -------------------------------
 
-At four lanes, the capture and the solve of every trigger after the first
-overlap the 64-tap sweep of the trigger before it. The estimated spans are
-given below in core cycles and in ns from the start of the run.
+At the built two lanes the workload runs at a 2 kHz interval, and the capture
+and the solve of every trigger after the first overlap the 64-tap sweep of the
+trigger before it. The estimated spans are given below in core cycles and in
+ns from the start of the run.
 
 =========== ========= ========= =========== ===========
 Trigger     Start     End       Start (ns)  End (ns)
 =========== ========= ========= =========== ===========
-1           42,798    49,467    371,510     429,401
-2           81,198    87,867    704,844     762,734
-3           119,598   126,267   1,038,177   1,096,068
+1           61,998    69,934    538,177     607,066
+2           119,598   127,582   1,038,177   1,107,483
+3           177,198   185,294   1,538,177   1,608,455
 =========== ========= ========= =========== ===========
 
-Each span is 6,669 cycles (57.9 us). It opens when the replica of the new
+Each span is about 8,000 cycles (69 us). It opens when the replica of the new
 trigger is complete and closes with the last word of the previous sweep.
 
 4. Regeneration
@@ -163,7 +175,7 @@ trigger is complete and closes with the last word of the previous sweep.
 
 The vectors are rebuilt with ``python3 tests/cases/generate.py`` from the
 repository root, and must be rebuilt whenever a unit model changes. The option
-``--lanes`` (2, 3 or 4, default 4) must match the LANES of the build under
+``--lanes`` (2, 3 or 4, default the LANES of rtl/amf_core.v) must match the LANES of the build under
 test. ``--verbose`` prints every trigger with its window, margin and sweep
 span, and names of runs may be given to rebuild only those. Each run writes
 three files in tests/cases/, whose first line names the generator.
@@ -173,7 +185,10 @@ File                Lines after the first
 =================== ==============================================================
 ``NAME.adc.hex``    One 14-bit sample in 4 hex digits, all windows back to back
 ``NAME.events.hex`` Eight 8-digit words per trigger (window start, window length,
-                    trigger sample, tap count, loading, range start, expected, 0),
-                    then FFFFFFFF
+                    trigger sample, tap count, loading, range start, flags,
+                    solve cycles), then FFFFFFFF. Flags bit 0 is set for an
+                    accepted trigger, bit 1 for a trigger at reset release.
+                    Solve cycles is ``solver.cycles(N)`` of an accepted
+                    trigger, else 0
 ``NAME.video.hex``  One video word in 4 hex digits, 2,048 per expected sweep
 =================== ==============================================================

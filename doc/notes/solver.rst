@@ -159,6 +159,18 @@ held back in any cycle in which a write to the same memory is due. This makes
 the autocorrelation lose one cycle a lag, and it makes the solution update
 take two cycles a term, because it reads and writes the same memory.
 
+The stages are split as follows. The first stage reduces each 18 x 18 product
+to a carry-save pair (Baugh-Wooley rows and six levels of 3:2 compressors,
+kept modulo 2^38). The second adds the four pairs of a complex product into
+its I and Q parts, applies the autocorrelation alignment and forms the
+preload base. The third adds the product to the base or to the running sum.
+The rounding shift and its saturation masks are decoded from the operation
+in the accumulate stage and registered, so the readout cycle holds only the
+shifter, an 18-bit increment and the saturation select. The peak magnitude
+of the solution is taken one cycle after each solution update, from the
+write registers of the vec ports. It is complete in the first cycle in which
+the tap output can read it, which leaves no spare cycle for a further stage.
+
 The count runs from the cycle in which the last replica sample is written to
 the cycle in which the last tap is written, with ``solve_start`` one cycle
 after that sample. It does not depend on the data or the loading.
