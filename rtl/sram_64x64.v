@@ -101,8 +101,11 @@ module sram_64x64 (
       fail_q      <= 1'b0;
     end else begin
       bist_read_q <= {bist_read_q[0], bist_access & bist_ren};
-      compare_q   <= bist_compare;
-      expect_q    <= bist_expect;
+      // Loading only for this macro's own reads keeps each copy distinct, so
+      // synthesis cannot merge the twelve registers back into one.
+      compare_q   <= bist_compare & bist_read_q[0];
+      if (bist_read_q[0])
+        expect_q  <= bist_expect;
       if (bist_clear)
         fail_q <= 1'b0;
       else if (compare_q && bist_read_q[1] && mismatch)

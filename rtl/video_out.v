@@ -25,8 +25,26 @@ module video_out (
   // vid_clk toggles on the falling edge, so every rising clk edge at which it
   // is high sits in the middle of its high phase. The output registers load
   // only on those edges, and their outputs change while vid_clk is high.
+  // The divider leaves reset through two falling-edge stages of its own.
+  // Released straight from rst_n it would have half a period of recovery from
+  // a reset tree that spans the core, so the release is resynchronized instead.
+  reg divider_stage1_q;
+  reg divider_stage2_q;
+
   always @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      divider_stage1_q <= 1'b0;
+      divider_stage2_q <= 1'b0;
+    end else begin
+      divider_stage1_q <= 1'b1;
+      divider_stage2_q <= divider_stage1_q;
+    end
+  end
+
+  wire divider_rst_n = test_mode ? rst_n : divider_stage2_q;
+
+  always @(negedge clk or negedge divider_rst_n) begin
+    if (!divider_rst_n) begin
       vid_clk <= 1'b0;
     end else begin
       vid_clk <= ~vid_clk;
