@@ -66,6 +66,7 @@
       "+test=tapchange",
       "+test=mbist",
       "+test=mbist_fail +fault=taps1",
+      "+test=mbist_fail +fault=taps0",
       "+test=ring",
       "+test=resets +verilator+rand+reset+2",
       "+test=resets +seed=7 +verilator+rand+reset+2"

@@ -27,8 +27,9 @@ covers it. R1 to R11 are from the first review and S1 to S4 from the second.
      - High
      - Each wrapper enables A_BIST_MEN and its comparator only while the
        address bits beyond its depth are zero.
-     - ``bench test=mbist`` on RTL and both netlists, ``bench test=mbist_fail
-       fault=taps1`` (a stuck bit in ``u_taps1`` sets fail bit 9 alone)
+     - ``bench test=mbist`` on RTL (on the netlists once gatesim runs), ``bench test=mbist_fail
+       fault=taps1`` and ``fault=taps0`` (a stuck bit in one 64 x 64 macro
+       sets its own fail bit alone)
    * - R2
      - The lanes never stall, so MBIST could start next to a functional access
        and break the rule of no access beside an A_BIST_EN change. A trigger
@@ -100,8 +101,9 @@ covers it. R1 to R11 are from the first review and S1 to S4 from the second.
        budget. At a realistic 23 um2 the core ran at 59.5% and the lane
        channel was 84% full with decap.
      - Medium
-     - Core of 3.18 mm2, lane channel 400 um tall, outline recomputed from the
-       first synthesis.
+     - Outline derived from the synthesized logic area at every floorplan run
+       (3.54 mm2 of core at the first synthesis), lane channel at least
+       400 um tall (480 um at the first synthesis).
      - Utilization and band fill at the first placement, recorded in runs/
    * - R10
      - The size check allows 1.5 times the 62,000-cell ceiling, so 93,000
@@ -159,3 +161,12 @@ covers it. R1 to R11 are from the first review and S1 to S4 from the second.
        been low for 64 vid_clk periods. The longest gap within a sweep is 32
        periods.
      - The start gap of every sweep in every bench run, ``bench test=workload``
+
+2. Status
+=========
+
+Every bench run named above passes on the RTL (``signoff run --only
+design,bench``, commit given in the README). The netlist simulations, the
+sign-off checks after routing (slack, sdc and exceptions on the final layout,
+IR drop, antennas) and the metal-only change's checks have not run yet, so the
+rows that name them are open until the first full sign-off run.

@@ -15,7 +15,7 @@ specification, sections 10 and 11.
 ===========
 
 The keep-out is a 300 by 300 um square at the northeast corner of the core,
-from x = 2,254.56 to 2,554.56 um and y = 1,673.16 to 1,973.16 um in die
+from x = 2,169.60 to 2,469.60 um and y = 1,605.12 to 1,905.12 um in die
 coordinates. It is held free for the process monitor and the fuse bank, so
 that they can be placed at assembly without touching the routed design. The
 rules below hold on every database handed off.
@@ -125,8 +125,9 @@ until the exit sequence has finished.
 7. Hand-Off Views
 =================
 
-The hand-off views are listed below. They are built by the Makefile from the
-final routed database. Timing and power figures that rest on the kit's SRAM
+The hand-off views are listed below. They will be built by the Makefile from
+the final routed database. The targets that write them follow the routing
+stages, which are not in the Makefile yet. Timing and power figures that rest on the kit's SRAM
 models are estimates, because those models are abstract.
 
 =========================== ========================================================

@@ -35,25 +35,28 @@ Input                14-bit real IF, 57.6 MSPS, two's complement
 Baseband             12-bit complex I/Q, 28.8 MS/s
 Filter length N      4 to 64 taps, equal to the replica length
 Sweep                2,048 range bins of 34.7 ns (5.2 m) each
-Lanes                LANES = 4 (2 to 4 allowed by the architecture)
+Lanes                LANES = 2 (2 to 4 allowed by the architecture)
 Output               16-bit magnitude, one word per 57.6 MHz vid_clk period
 Repetition rate      1 kHz at N up to 64, 3 kHz at N up to 24
-Size                 53,484 cells at LANES = 4 (first synthesis, without buffers),
-                     12 SRAM macros, 60 pads
+Size                 45,043 cells at LANES = 2 (synthesis without buffers,
+                     ties, pads and macros), 12 SRAM macros, 60 pads
 ==================== ===========================================================
 
-LANES is a parameter of ``amf_core`` (2, 3 or 4, default 4) that sets the
-size of the design. The first synthesis gives the counts below, without
-buffers, tie cells, pads and macros. Every value is above the planned size of
-about 31,000 cells and below the ceiling of 62,000.
+LANES is a parameter of ``amf_core`` (2, 3 or 4) that sets the size of the
+design. It is set to 2, the value whose cell count comes nearest the planned
+31,000. Synthesis with the Kogge-Stone adder map gives the counts below,
+without buffers, tie cells, pads and macros. Every value is above the planned
+size and below the ceiling of 62,000. The solver (about 18,700 cells) and the
+DDC (about 4,300) are the largest overruns against their estimates of 11,000
+and 2,500, and each lane costs about 7,200 cells.
 
-======= ======== ====== ============
-LANES   Cells    Flops  Clock gates
-======= ======== ====== ============
-2       41,224   5,399  106
-3       47,379   5,806  106
-4       53,484   6,205  106
-======= ======== ====== ============
+======= ======== ====== ===================
+LANES   Cells    Flops  Logic area (um2)
+======= ======== ====== ===================
+2       45,043   5,507  638,571
+3       52,611   5,914  726,230
+4       59,471   6,313  809,449
+======= ======== ====== ===================
 
 The chip is one level, ``amf_chip``, which holds the pad ring and the core
 module ``amf_core`` with its twelve SRAMs. It is placed and routed flat, so the
@@ -108,8 +111,11 @@ word per core cycle, which is twice the nominal write rate, so the FIFO runs
 almost empty and cannot overflow while both clocks are within their specified
 frequencies. It holds at most two words at the specified clocks. A word
 reaches the DDC two to three clk cycles after the edge that writes it, plus one
-cycle for the read register. A write into a full FIFO would drop the sample,
-and an assertion on the write clock reports it.
+cycle for the read register. A write into a full FIFO drops the sample,
+and an assertion on the write clock reports it. This can only happen when clk
+stops or runs far below its frequency. A trigger mark travels with its sample,
+so a trigger whose marked sample is dropped is lost: it is neither accepted
+nor counted as dropped.
 
 2.3 Down-Conversion
 -------------------
@@ -605,13 +611,15 @@ Clock     Source                       func, mbist   shift     Domain
 clk       Pad ``clk``, east            8.68 ns       50 ns     Everything not listed below
 adc_clk   Pad ``adc_clk``, west        17.36 ns      50 ns     ``adc_capture``, FIFO write side, trig synchronizer
 ring_clk  Pad ``ring_clk``, east       100 ns        50 ns     Ring shift, shadow and status holding registers
-vid_clk   clk divided by two, pad      17.36 ns      100 ns    Output timing only
+vid_clk   clk divided by two, pad      17.36 ns      none      Output timing only
           ``vid_clk``, south
 ========= ============================ ============= ========= ===================================================
 
 The clock uncertainty is 0.26 ns for setup and 50 ps for hold in every mode.
 adc_clk and ring_clk are asynchronous to clk and run continuously. The shift
-mode drives clk, adc_clk and ring_clk in phase at 20 MHz.
+mode drives clk, adc_clk and ring_clk in phase at 20 MHz. vid_clk is not a
+clock in shift, because its divider is a scan flop and its pad carries chain
+data.
 
 7.2 Crossings
 -------------
@@ -660,7 +668,7 @@ the lane channel, and the ring_clk tree serves the ring side of ``reg_ring``
 at the east end. vid_clk is defined as a generated clock on its output port,
 because the receiver times the video bus against the clock at that pin.
 
-All clock gates are ``sg13g2_slgcp_1``, 106 of them at LANES = 4. They come
+All clock gates are ``sg13g2_slgcp_1``, 106 of them at LANES = 2. They come
 from the ``clock_gate`` wrapper in the RTL (each SRAM wrapper, the lanes, each
 video FIFO entry, the solver and the MBIST controller) and from synthesis,
 which puts every group of four or more flops that share an enable behind one
@@ -939,38 +947,39 @@ runs. Utilization is the standard-cell area (without fill and decap) plus the
 macro area, over the core area less the keep-out, and must be 53% within two
 points on the routed database. ABC's buffers are removed before the logic area
 is measured, and 17.5% is added for scan replacement, the clock tree and
-timing repair. The first synthesis at LANES = 4 gives the derivation below.
+timing repair. The synthesis at LANES = 2 of run place-03 gives the
+derivation below.
 
 ==================================== ===================
 Quantity                             Value
 ==================================== ===================
-Logic cells, without buffers         53,484
-Logic area                           767,854 um2
-Logic area with 17.5% growth         902,229 um2
+Logic cells, without buffers         45,133
+Logic area                           641,434 um2
+Logic area with 17.5% growth         753,685 um2
 Macro area                           925,099 um2
 Keep-out                             90,000 um2
-Core area at 53%                     3,537,789 um2
+Core area at 53%                     3,257,517 um2
 ==================================== ===================
 
 The macro area is 8 x 79,720 + 2 x 93,180 + 2 x 50,489 um2, and the core area
-is (902,229 + 925,099) / 0.53 + 300 x 300 um2. The pad ring takes 360 um from
+is (753,685 + 925,099) / 0.53 + 300 x 300 um2. The pad ring takes 360 um from
 every die edge: a 70 um seal ring, 70 um of bond pads, the 180 um pad cells
 and a 40 um margin for the core ring and its pad straps. With the die 1.25
 times as wide as tall, a core of height h is 1.25 h + 180 um wide, and h solves
-(1.25 h + 180) h = 3,537,789, so h = 1,612 um. The die is rounded up to whole
+(1.25 h + 180) h = 3,257,517, so h = 1,544 um. The die is rounded up to whole
 micrometres and the core down to the site grid (0.48 um) and the row height
 (3.78 um), which gives the outline below.
 
 ======= ==================== ======================
 Outline Width x height (um)  Lower-left corner (um)
 ======= ==================== ======================
-Die     2,915 x 2,332        0, 0
-Core    2,194.56 x 1,610.28  360.00, 362.88
+Die     2,830 x 2,264        0, 0
+Core    2,109.60 x 1,542.24  360.00, 362.88
 ======= ==================== ======================
 
-The resulting utilization is 1,827,328 / (3,533,856 - 90,000) = 53.1%. Less
-the 320 um corners, the north and south sides hold 2,275 / 80 = 28 pads and
-the east and west sides 1,692 / 80 = 21. The macro bands need at least
+The resulting utilization with growth is 1,678,784 / (3,253,463 - 90,000) =
+53.1%. Less the 320 um corners, the north and south sides hold
+2,190 / 80 = 27 pads and the east and west sides 1,624 / 80 = 20. The macro bands need at least
 1,450 um of core height and 1,787 um of width, so the core is never made less
 than 1,530 um tall. The outline becomes a goal on the die area at RTL freeze.
 
@@ -980,30 +989,30 @@ than 1,530 um tall. The outline becomes a goal on the die area at RTL freeze.
 A row of SRAMs blocks Metal1 to Metal4, and Metal5 runs horizontally, so
 vertical routing crosses a macro row only in the 40 um channels between its
 macros. The bands follow the data flow from the video pads on the south edge
-upward, and are listed below in core coordinates. The core is 160 um taller
-than the stack of bands needs, and that height is shared between the lane
-channel and the solver band.
+upward, and are listed below in core coordinates. The core is about 92 um
+taller than the stack of bands needs, and that height is shared between the
+lane channel and the solver band.
 
 =================== ==================== ============================================================
 Band (y, um)        Contents             Notes
 =================== ==================== ============================================================
-0 to 150            ``magnitude``,       Next to the video pads
+0 to 151            ``magnitude``,       Next to the video pads
                     ``video_out``
-150 to 341          u_bank_b0 to b3      MX, pins up toward the lane channel
-341 to 821          Lane channel         Front end at the west end, bank read registers along both
+151 to 343          u_bank_b0 to b3      MX, pins up toward the lane channel
+343 to 786          Lane channel         Front end at the west end, bank read registers along both
                                          pin edges, rotation and lanes in the middle, ``reg_ring``,
                                          ``mbist`` and reset control at the east end
-821 to 1,013        u_bank_a0 to a3      R0, pins down toward the lane channel, each above its set B
+786 to 978          u_bank_a0 to a3      R0, pins down toward the lane channel, each above its set B
                                          twin
-1,013 to 1,093      Bus channel          Tap and BIST buses, which drop through a gap between banks
-1,093 to 1,157      u_taps0, u_taps1     MX, pins up toward the solver, 40 um apart
-1,157 to 1,491      ``solver``           Tap read registers along the taps' pin edge
-1,491 to 1,610      u_vec0, u_vec1       R0, pins down toward the solver, flush with the north core
+978 to 1,058        Bus channel          Tap and BIST buses, which drop through a gap between banks
+1,058 to 1,123      u_taps0, u_taps1     MX, pins up toward the solver, 40 um apart
+1,123 to 1,423      ``solver``           Tap read registers along the taps' pin edge
+1,423 to 1,542      u_vec0, u_vec1       R0, pins down toward the solver, flush with the north core
                                          edge and west of the keep-out
 =================== ==================== ============================================================
 
 A bank row is four macros with three 40 um gaps, 1,787 um wide. The rows are
-centred, which leaves about 204 um on either side for vertical routing and
+centred, which leaves about 160 um on either side for vertical routing and
 logic. Each macro is found by an instance-name query, placed on the site grid
 and rows, and fixed. Soft placement blockages cover the 40 um channels between
 the macros of a row, so that the placer leaves them to routing. The bank read
@@ -1014,7 +1023,7 @@ after the 512 x 32 macro's clock-to-output.
 -------------
 
 A 300 by 300 um keep-out is placed at the northeast core corner, from
-x = 1,894.56 to 2,194.56 um and y = 1,310.28 to 1,610.28 um in core
+x = 1,809.60 to 2,109.60 um and y = 1,242.24 to 1,542.24 um in core
 coordinates, for the process monitor and fuse bank that are added at chip
 assembly. It has a hard placement blockage and a routing obstruction on every
 layer from Metal1 to TopMetal2. The rows are cut back to its west edge, so
@@ -1096,6 +1105,7 @@ test=mbist                          Abort in mid-march, then MBIST over a sweep 
                                     set, a trigger refused, all twelve macros pass, the first two sweeps
                                     after it match
 test=mbist_fail fault=taps1         A stuck bit in ``u_taps1`` sets fail bit 9 alone
+test=mbist_fail fault=taps0         A stuck bit in ``u_taps0`` sets fail bit 8 alone
 test=ring                           Every field written and read back, ro fields and bit 103 unchanged,
                                     partial MBIST select, first frames after dp_reset and rst_n, rst_n
                                     inside a frame

@@ -77,3 +77,66 @@ to_ns    = "peak_end_ns"
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "Scan flops, chains and lockup latches are added after synthesis, and the clock gates' test enables follow test_mode, so functional equivalence holds both test inputs low."
+
+# ----------------------------------------------------------------------------
+# Board load on the output pads
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_pad_vid_clk/pad", "u_pad_vid_valid/pad", "u_pad_vid_data_*/pad", "u_pad_ring_do/pad"]
+reason = "The 5 pF board load lies above the output pads' Liberty limit, though within their tables."
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["trig"]
+reason = "Transmit trigger from the modulator, sampled on adc_clk by two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_cdc_fifo.wr_gray_q", "u_core.u_cdc_fifo.rd_gray_q"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_reg_ring.request_q", "u_core.u_reg_ring.ack_q"]
+reason = "Toggle handshake of the ring update"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_cdc_fifo.storage_q"]
+reason = "FIFO words, read only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_reg_ring.shadow_q", "u_core.u_reg_ring.snapshot_q"]
+reason = "Ring configuration and status, held from their toggle until the other side has loaded them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "Pad reset, asserted asynchronously and released by each domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "In test mode the pad reset bypasses the synchronizers and drives every flop directly"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock domain to the next"
+
+[[allow]]
+what   = "constant_output"
+names  = ["u_core.u_reg_ring.u_reserved_tie"]
+reason = "The reserved status bit reads zero until the metal-only change rewires it"

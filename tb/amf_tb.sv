@@ -1062,20 +1062,32 @@ module amf_tb;
 
   task automatic test_mbist_fail();
     logic [103:0] status;
+    logic [11:0]  faulty;
+    string        macro;
+
+    // the faulty 64x64 macro, named by +fault=
+    if (!$value$plusargs("fault=%s", macro))
+      fail("mbist_fail: no +fault=taps0 or +fault=taps1 given");
+    case (macro)
+      "taps0":  faulty = 12'h100;
+      "taps1":  faulty = 12'h200;
+      default: fail($sformatf("mbist_fail: no fault model for %s", macro));
+    endcase
+
     power_up(1200.0);
     start_mbist(12'hFFF);
     wait_mbist_done(status, "mbist_fail");
     $display("%0.3f ns: %s", $realtime, status_text(status));
-    if (status[53:42] !== 12'h200)
-      fail($sformatf("mbist_fail: fail flags %03h, expected only taps1 (200)", status[53:42]));
+    if (status[53:42] !== faulty)
+      fail($sformatf("mbist_fail: fail flags %03h, expected only %s (%03h)", status[53:42], macro, faulty));
     stop_mbist();
 
-    // again without taps1, which must clear its flag
-    start_mbist(12'hDFF);
+    // again without the faulty macro, which must clear its flag
+    start_mbist(~faulty);
     wait_mbist_done(status, "mbist_fail");
-    $display("%0.3f ns: without taps1 %s", $realtime, status_text(status));
+    $display("%0.3f ns: without %s %s", $realtime, macro, status_text(status));
     if (status[53:42] !== 12'h000)
-      fail($sformatf("mbist_fail: fail flags %03h with taps1 deselected", status[53:42]));
+      fail($sformatf("mbist_fail: fail flags %03h with %s deselected", status[53:42], macro));
   endtask
 
   // ==========================================================================

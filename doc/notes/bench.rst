@@ -153,6 +153,7 @@ Plusargs                            Checks                                      
                                     after MBIST match, and no probe video follows.
 ``+test=mbist_fail +fault=taps1``   One stuck bit in u_taps1 sets only fail bit 9.   R1
                                     A second run without taps1 selected sets none.
+``+test=mbist_fail +fault=taps0``   The same with u_taps0 and fail bit 8.            R1
 ``+test=ring``                      Every rw field written and read back, ro fields  Interface, R11
                                     and bit 103 unchanged by writes of ones, MBIST
                                     on a partial select, first frames after

@@ -29,32 +29,32 @@ points, on the routed database.
 ``flow/floorplan.tcl`` derives the outline from the synthesized netlist each
 time it runs. ABC's buffers are removed first, so the logic area is that of
 the mapped logic alone. Scan replacement, the clock tree and timing repair add
-15 to 20% to it, and 17.5% is allowed. The first synthesis at ``LANES = 4``
-gives the figures below.
+15 to 20% to it, and 17.5% is allowed. The synthesis at ``LANES = 2`` gives
+the figures below.
 
 ==================================  ==================
 Quantity                            Value
 ==================================  ==================
-Logic cells, without buffers        53,484
-Logic area                          767,854 um2
-Logic area with 17.5% growth        902,229 um2
+Logic cells, without buffers        45,039
+Logic area                          638,366 um2
+Logic area with 17.5% growth        750,080 um2
 Macro area (twelve SRAMs)           925,099 um2
 Keep-out                            90,000 um2
-Core area                           3,537,789 um2
+Core area                           3,250,715 um2
 ==================================  ==================
 
 The pad ring and margin take 360 um from every die edge (70 um seal ring,
 70 um bond pads, 180 um pads and a 40 um margin for the core ring and its pad
 straps). With the die 1.25 times as wide as tall, a core of height h is
-(1.25 h + 180) um wide, and h solves (1.25 h + 180) h = 3,537,789. The result
+(1.25 h + 180) um wide, and h solves (1.25 h + 180) h = 3,250,715. The result
 is rounded to whole micrometres for the die and to the site grid (0.48 um) and
 row height (3.78 um) for the core.
 
 ==========  ====================  ======================
 Outline     Width x height (um)   Lower-left corner (um)
 ==========  ====================  ======================
-Die         2,915 x 2,332         0, 0
-Core        2,194.56 x 1,610.28   360.00, 362.88
+Die         2,829 x 2,263         0, 0
+Core        2,108.64 x 1,542.24   360.00, 362.88
 ==========  ====================  ======================
 
 The macro bands need at least 1,450 um of core height and 1,787 um of width,
@@ -63,13 +63,14 @@ so the script never makes the core smaller than 1,530 um tall.
 2. Pad ring
 ===========
 
-The 60 pads sit on the sides given in the table below. Each side's pads are
-spread evenly along it, except on the east side, where they stop below the
+The 60 pads sit on the sides given in the table below, listed bottom to top
+on the west and east sides and left to right on the others. Each side's pads
+are spread evenly along it, except on the east side, where they stop below the
 keep-out. An I/O filler fills every gap, because some supply pads break the
 kit's rules where they abut another pad. The ports are the bond pads.
 
 ======  ===============================================================  ======
-Side    Pads, in order (west and east bottom to top, others left to right)  Count
+Side    Pads                                                             Count
 ======  ===============================================================  ======
 West    adc_data[0:6], VSS, adc_clk, VDD, adc_data[7:13]                  17
 South   IOVSS, IOVDD, vid_data[0:7], VSS, vid_clk, VDD, vid_valid,        24
@@ -81,7 +82,7 @@ North   VDD, VSS, IOVDD, IOVSS, VDD, VSS                                  6
 
 adc_clk and vid_clk sit in the middle of the buses they time, so that every
 bit of a bus is within about 800 um of its clock pad. The north and south sides
-hold up to 28 pads and the east and west sides up to 21.
+hold up to 27 pads and the east and west sides up to 20.
 
 3. Macro bands
 ==============
@@ -89,7 +90,7 @@ hold up to 28 pads and the east and west sides up to 21.
 A row of SRAMs blocks Metal1 to Metal4, and Metal5 runs horizontally, so
 vertical routing crosses a macro row only in the 40 um channels between its
 macros. The bands follow the data flow from the video pads on the south edge
-upward. The core is 160 um taller than the stack of bands below, and that
+upward. The core is 92 um taller than the planned stack of bands, and that
 height is shared between the lane channel and the solver band. The vec
 memories stay flush with the north core edge.
 
@@ -99,22 +100,23 @@ The bands are listed below, from the south core edge up.
 Band (core y, um)   Contents
 ==================  =====================================================================
 0 to 151            magnitude and video_out, next to the video pads
-151 to 342          u_bank_b0 to u_bank_b3, MX (pins up toward the lane channel)
-342 to 820          Lane channel: front end at the west end, bank read registers along
+151 to 343          u_bank_b0 to u_bank_b3, MX (pins up toward the lane channel)
+343 to 786          Lane channel: front end at the west end, bank read registers along
                     both pin edges, rotation and lanes in the middle, reg_ring, mbist
                     and reset control at the east end
-820 to 1,012        u_bank_a0 to u_bank_a3, R0 (pins down toward the lane channel)
-1,012 to 1,092      Tap and BIST bus channel
-1,092 to 1,157      u_taps0 and u_taps1, MX (pins up toward the solver)
-1,157 to 1,489      solver, with the tap read registers along the taps' pin edge
-1,489 to 1,609      u_vec0 and u_vec1, R0 (pins down toward the solver), west of the keep-out
+786 to 978          u_bank_a0 to u_bank_a3, R0 (pins down toward the lane channel)
+978 to 1,058        Tap and BIST bus channel
+1,058 to 1,123      u_taps0 and u_taps1, MX (pins up toward the solver)
+1,123 to 1,421      solver, with the tap read registers along the taps' pin edge
+1,421 to 1,540      u_vec0 and u_vec1, R0 (pins down toward the solver), west of the keep-out
 ==================  =====================================================================
 
-The bank rows are centred, which leaves about 200 um on either side for
+The bank rows are centred, which leaves about 160 um on either side for
 vertical routing and logic. Each macro is placed by an instance-name query
 (``*u_bank_a?.u_macro`` and so on), on the site grid and on rows, and fixed.
-Soft placement blockages cover the 40 um channels between the macros of a
-row, so that the placer leaves them to routing.
+Rows are removed from the 40 um channels between the macros of a row, so that
+the channels are left to routing. A rail piece that short would also miss every
+TopMetal1 strap and float.
 
 4. Keep-out
 ===========
@@ -122,8 +124,8 @@ row, so that the placer leaves them to routing.
 A 300 x 300 um square at the northeast core corner is reserved for the process
 monitor and fuse bank that are added at chip assembly. It has a hard
 placement blockage and a routing obstruction on every routing layer, Metal1
-to TopMetal2. Rows are cut back to its west edge, so that filler and decap
-cannot land in it, and the power grid is not drawn over it.
+to TopMetal2. Rows beside it end 40 um short of its west edge, so that filler
+and decap cannot land in it, and the power grid is not drawn over it.
 
 5. Power grid
 =============
@@ -169,10 +171,17 @@ flops that share an enable behind one sg13g2_slgcp_1. The test enable (SCE) of
 every gate is joined to test_mode before placement, so that the clock passes
 in scan shift. The synthesized gates have SCE tied low until then.
 
-All flops are replaced by scan flops (sg13g2_sdfrbpq_1) at the floorplan
-stage, because ``scan_replace`` fails on this kit once the power grid exists.
-Their scan enable (SCE) is joined to scan_en. The chains are stitched after
-placement.
+Every flop is rebuilt as its scan twin of the same drive by
+``flow/scan_replace.tcl`` at the floorplan stage, because OpenROAD's
+``scan_replace`` fails on this kit once the power grid exists. Their scan
+enable (SCE) is joined to scan_en. The chains are stitched by
+``flow/scan_stitch.tcl`` right after global placement.
+
+scan_en and test_mode each get a root buffer behind their pad before
+placement, because repair does not buffer a net that a pad drives, and
+scan_en alone reaches every flop. Every constant pin gets its own tie cell
+near it. The one exception is ``u_reg_ring.u_reserved_tie``, which stays as it
+is for the later metal-only change.
 
 7. Constraints
 ==============
@@ -230,12 +239,13 @@ adc_data[13:0] (in)         func      adc_clk    1.0       7.0
 vid_data[15:0], vid_valid   func      vid_clk    0.0       7.8
 ring_sel, ring_di (in)      func      ring_clk   0.0       40.0
 ring_do (out)               func      ring_clk   0.0       40.0
-trig, rst_n (in)            func      none       bounded by 8.68 ns
+trig, rst_n (in)            func      none       -         8.68
 All data inputs             shift     clk        0.0       20.0
 All data outputs            shift     clk        0.0       20.0
 ==========================  ========  =========  ========  ========
 
-The mbist mode uses the func budgets.
+trig and rst_n have no clock and are bounded by a maximum delay alone. The
+mbist mode uses the func budgets.
 
 7.4 Exceptions
 --------------
@@ -245,7 +255,8 @@ There is no false path on a whole clock and no clock group. A crossing gets a
 ``set_max_delay 8.68 -ignore_clock_latency`` (one core period) and a hold
 false path. The shift mode has no exceptions: the tester drives its three
 clocks in phase, and the chains cross domains through lockup latches, so
-every shift path keeps its setup and hold checks.
+every shift path keeps its setup and hold checks. In shift, vid_clk is not a
+clock, because its divider is a scan flop that carries chain data.
 
 ==================================  ==================  ==============================================
 Path                                Exception           Reason
@@ -272,7 +283,32 @@ Status snapshot, clk to ring_clk    max delay, no hold  Held from the acknowledg
                                                         ring side has loaded it.
 dp_reset, mbist_active to           max delay, no hold  Clears the synchronizers asynchronously, which
 u_reset_fe, u_reset_dp                                  then release on clk.
+rst_dp_n to the divider's reset     max delay, no hold  Two falling-edge stages release the vid_clk
+stages                                                  divider, so the release needs a full period
+                                                        and not the half between clk edges.
+Every SCD pin                       max delay, no hold  SCD is selected only in shift, and the kit's
+                                                        Liberty puts no SCE condition on its checks.
+                                                        Hold is checked in the shift mode.
 ==================================  ==================  ==============================================
+
+Four of these act inside one clock, and each rests on the proof or the
+assertion below, since the sign-off command does not prove them.
+
+==================================  ==========================================================
+Exception inside clk                Proof or assertion
+==================================  ==========================================================
+Video multicycle (func.sdc, video   The bench asserts on every run that vid_data and vid_valid
+output section)                     change only while vid_clk is high, so they are stable from
+                                    one clk rise in the high phase to the next vid_clk rise.
+Reset synchronizer clears, hold     The stages' D inputs are constants or the previous stage,
+                                    so a clear removed near a clk edge can only delay the
+                                    release by one cycle, which the two stages absorb.
+Divider reset stages, hold and      As above, on the falling edge. The bench's resets run
+half period                         checks the video port after every reset.
+SCD hold in func                    The flop's next state is SCD only while SCE is high, and
+                                    func holds scan_en low by case analysis. The bench keeps
+                                    scan_en at 0 in every run.
+==================================  ==========================================================
 
 7.5 Output pads
 ---------------
@@ -288,12 +324,17 @@ between pads and ports as don't-touch, so that repair never buffers them.
 =================
 
 The cell count depends on ``LANES``. The counts below leave out buffers, tie
-cells, pads and macros, and come from one synthesis at each value.
+cells, pads and macros, and come from one synthesis at each value with the
+settings of ``flow/config.mk``. The area is that of the same cells.
 
-=======  ======  =======  ===========  ==================
-LANES    Cells   Flops    Clock gates  Logic area (um2)
-=======  ======  =======  ===========  ==================
-2        41,224  5,399    106          see section 1.1
-3        47,379  5,806    106
-4        53,484  6,205    106          767,854
-=======  ======  =======  ===========  ==================
+=======  ======  ======  ===========  ==================
+LANES    Cells   Flops   Clock gates  Logic area (um2)
+=======  ======  ======  ===========  ==================
+2        45,043  5,507   106          638,571
+3        52,611  5,914   106          726,230
+4        59,471  6,313   106          809,449
+=======  ======  ======  ===========  ==================
+
+Each lane adds about 7,200 cells. Adders are mapped as Kogge-Stone prefix
+adders, because ripple carry missed the 48-bit accumulators by several
+nanoseconds.

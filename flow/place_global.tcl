@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------------
+# place_global.tcl  Timing-driven global placement and scan stitch
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+read_db $flow_dir/pdn.odb
+read_sdc sdc/func.sdc
+source $platform_dir/setRC.tcl
+
+# The test controls are left free here, so that repair buffers their trees
+# and the shift paths are repaired too. Sign-off holds them in each mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# ============================================================================
+# Cells the repair may not use
+# ============================================================================
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# The nets between pads and bond pads belong to the board. The output pads
+# carry a 5 pF load above their Liberty limit, which no buffer can repair.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isPad] && [$inst findITerm pad] ne "NULL"} {
+    set net [[$inst findITerm pad] getNet]
+    if {$net ne "NULL"} {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+}
+
+# ============================================================================
+# Test control trees
+# ============================================================================
+
+# repair_design leaves the nets behind input pads alone, and scan_en alone
+# reaches every scan flop. Each gets a root buffer here for repair to build on.
+foreach port {scan_en test_mode} {
+  set net [get_nets -of_objects [get_pins u_pad_$port/p2c]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -buffer_name ${port}_root -net_name ${port}_tree
+}
+
+# ============================================================================
+# Tie cells
+# ============================================================================
+
+# Synthesis leaves one tie cell for all constant pins, which ties every SRAM
+# mask bit on the die. Each load gets its own tie cell, except the reserved
+# ring bit, whose tie cell stays for a later metal-only change.
+set_dont_touch [get_cells u_core.u_reg_ring.u_reserved_tie]
+foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 5 $library/$cell/$port
+}
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+# The placer's virtual repair is kept out of the netlist: with two corners
+# loaded, keeping its buffers crashed the next timing update (RSZ rebuffer).
+global_placement -timing_driven -keep_resize_below_overflow 0.0 -density 0.62
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+source flow/scan_stitch.tcl
+
+# Legal positions for the stitch's latches and for the few cells that global
+# placement leaves on a blockage.
+detailed_placement
+
+# ============================================================================
+# Macro legality
+# ============================================================================
+
+# Every macro must sit inside the core on the manufacturing grid, clear of
+# the other macros, or the run stops here.
+set core   [$block getCoreArea]
+set grid   [expr {round(0.005 * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set faults {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "[$inst getName] outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend faults "[$inst getName] off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst || [$other getName] < [$inst getName]} continue
+    set obox [$other getBBox]
+    if {[$box xMax] > [$obox xMin] && [$box xMin] < [$obox xMax] && [$box yMax] > [$obox yMin] && [$box yMin] < [$obox yMax]} {
+      lappend faults "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+if {[llength $faults]} {
+  error "illegal macros: [join $faults {; }]"
+}
+
+write_db $flow_dir/global.odb

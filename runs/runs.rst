@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Every flow run that decided something is listed below with the stage it
+reached. Setup figures are at the slow corner (1.08 V, 125 C) with 5% OCV and
+0.26 ns uncertainty, hold at the fast corner, both in func with estimated
+placement parasitics and ideal clocks. Area is the standard-cell area without
+fill and decap. A record of each run is in the file named.
+
+============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
+Run          RTL        Stage     WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (um2)   Record
+============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
+place-01     b9e1bcc    placement -1.585   -96.7    -0.214   not run   -     745,865      place-01-solver-paths.rst
+place-02     88e1560    placement -0.410   -0.88    -0.232   not run   -     764,521      place-02-solver-fix.rst
+place-03     FIGCOMMIT  placement -0.248   -0.47    -0.200   not run   -     772,379      place-03-scan-and-sdc.rst
+============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
+
+DRC is not run before detailed routing. No run has been routed from the
+committed scripts yet.
