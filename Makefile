@@ -18,10 +18,10 @@ ORFS_NET  := $(ORFS_WORK)/results/ihp-sg13g2/amf_chip/base/1_2_yosys.v
 OPENROAD  := openroad -no_init -exit
 PICTURE   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
-export FLOW_DIR
+export FLOW_DIR FLOW_HOME
 
-.PHONY: all test ci function synth floorplan pdn global place picture check-floorplan early \
-        vectors model-selftest signoff clean-flow FORCE
+.PHONY: all test ci function synth floorplan pdn global place cts grt route finish gds \
+        picture check-floorplan check-layout early vectors model-selftest signoff clean-flow FORCE
 
 all: place
 
@@ -47,6 +47,16 @@ $(FLOW_DIR)/global.sum:    flow/place_global.tcl flow/scan_stitch.tcl flow/setup
 	$(stamp)
 $(FLOW_DIR)/place.sum:     flow/place.tcl flow/setup.tcl $(SDC) FORCE
 	$(stamp)
+$(FLOW_DIR)/cts.sum:       flow/cts.tcl flow/spares.tcl flow/setup.tcl $(SDC) FORCE
+	$(stamp)
+$(FLOW_DIR)/grt.sum:       flow/route.tcl flow/decap.tcl flow/setup.tcl $(SDC) FORCE
+	$(stamp)
+$(FLOW_DIR)/route.sum:     flow/route.tcl flow/setup.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/finish.sum:    flow/finish.tcl flow/setup.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/gds.sum:       flow/gds.py FORCE
+	$(stamp)
 
 # ============================================================================
 # Synthesis (ORFS)
@@ -70,6 +80,11 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 pdn:       $(FLOW_DIR)/pdn.odb
 global:    $(FLOW_DIR)/global.odb
 place:     $(FLOW_DIR)/place.odb
+cts:       $(FLOW_DIR)/cts.odb
+grt:       $(FLOW_DIR)/grt.odb
+route:     $(FLOW_DIR)/route.odb
+finish:    $(FLOW_DIR)/final.odb
+gds:       $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v $(FLOW_DIR)/floorplan.sum
 	NETLIST=$(FLOW_DIR)/synth.v $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
@@ -89,6 +104,26 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/global.odb $(FLOW_DIR)/place.sum
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/global.odb
 	STAGE_DB=$@ STAGE_PNG=$(abspath $(@:.odb=.png)) $(PICTURE) > /dev/null 2>&1
 
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(FLOW_DIR)/cts.sum
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log
+	@test -s $@ -a $@ -nt $(FLOW_DIR)/place.odb
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/grt.sum
+	ROUTE_STAGE=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/grt.log
+	@test -s $@ -a $@ -nt $(FLOW_DIR)/cts.odb
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.sum
+	ROUTE_STAGE=detailed $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
+	@test -s $@ -a $@ -nt $(FLOW_DIR)/grt.odb
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/finish.sum
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
+	@test -s $@ -a $@ -nt $(FLOW_DIR)/route.odb
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.sum
+	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 \
+	  klayout -n sg13g2 -zz -r flow/gds.py 2>&1 | tee $(FLOW_DIR)/gds.log
+
 # The README's picture, reduced from the placement picture
 picture: $(FLOW_DIR)/place.odb
 	convert $(FLOW_DIR)/place.png -resize 760x -colors 64 \
@@ -103,6 +138,10 @@ picture: $(FLOW_DIR)/place.odb
 CHECK_DB ?= $(FLOW_DIR)/global.odb
 check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Decap, spare cells, keep-out, clock skew and insertion on a later database
+check-layout: $(FLOW_DIR)/final.odb
+	CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_layout.tcl
 
 # Constraints and taps of every mode before routing
 early: $(FLOW_DIR)/global.odb
@@ -125,8 +164,11 @@ test ci: model-selftest function global check-floorplan early
 # Sign-off
 # ============================================================================
 
-signoff: place
+signoff: gds
 	signoff run $(CONFIG) -j $(THREADS)
+	CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_layout.tcl
+	scripts/scan_flush $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.rpt
+	scripts/reset_xcheck
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -13,8 +13,13 @@ Run          RTL        Stage     WNS (ns) TNS (ns) Hold     Overflow  DRC   Are
 ============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 place-01     b9e1bcc    placement -1.585   -96.7    -0.214   not run   -     745,865      place-01-solver-paths.rst
 place-02     88e1560    placement -0.410   -0.88    -0.232   not run   -     764,521      place-02-solver-fix.rst
-place-03     FIGCOMMIT  placement -0.248   -0.47    -0.200   not run   -     772,379      place-03-scan-and-sdc.rst
+place-03     b0c6edf    placement -0.248   -0.47    -0.200   not run   -     772,379      place-03-scan-and-sdc.rst
+cts-01       88e1560    clock     +0.056   0        +0.018   not run   -     849,845      cts-01-first-tree.rst
 ============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
+
+Run cts-01 was made on the database of run place-02 by the clock tree script
+alone, before the script joined the Makefile, and its timing is with
+estimated parasitics and propagated clocks.
 
 DRC is not run before detailed routing. No run has been routed from the
 committed scripts yet.

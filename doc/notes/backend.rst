@@ -1,0 +1,273 @@
+======================================
+Clock tree, routing and chip finishing
+======================================
+
+The back end takes the placed database of amf_chip through the clock trees,
+global and detailed routing and filler to the final database, and streams the
+GDS with the seal ring and fill. Every stage is an OpenROAD script in
+``flow/`` that reads the database of the stage before it.
+
+==========  ==========================  ================================  ===================
+Stage       Script                      Work                              Database
+==========  ==========================  ================================  ===================
+cts         flow/cts.tcl, spares.tcl    Spare groups, clock trees,        cts.odb
+                                        branch balancing, timing repair
+grt         flow/route.tcl, decap.tcl   Global route, repair, antenna     grt.odb
+                                        diodes, decap
+route       flow/route.tcl              Detailed route, antenna rounds    route.odb
+finish      flow/finish.tcl             Filler, final views, extraction   final.odb, final.def
+gds         flow/gds.py                 Stream, seal ring, fill           final.gds
+==========  ==========================  ================================  ===================
+
+``flow/route.tcl`` runs both routing stages when ``ROUTE_STAGE`` is unset.
+With ``ROUTE_STAGE=global`` it stops after writing ``grt.odb``, and with
+``ROUTE_STAGE=detailed`` it starts from that database, so that the global
+route can be judged before the detailed router is started. Every stage runs
+on four threads, the detailed router on eight.
+
+1. Clock trees
+==============
+
+1.1 Structure
+-------------
+
+Each of clk, adc_clk and ring_clk gets its own tree from the output of its
+pad. The tree builder clusters at most 8 sinks under a leaf buffer, because
+the kit's Liberty limits every net to a fanout of 8, clock nets included. It
+places repeaters every 200 um on the trunk, uses sg13g2_buf_2 to
+sg13g2_buf_8 in the tree and sg13g2_buf_16 at the root, and draws the clock
+nets without a non-default rule (timing repair on a tree with one stops with
+ODB-0445).
+
+The clock gates split clk into branches of very different depth. The gate in
+front of the lanes drives several thousand flops through a subtree of its
+own, while the free-running flops and the small gates hang a few levels below
+the root. Straight out of the tree builder these arrive up to 1.9 ns apart at
+the slow corner. The builder balances a gated branch only by its count of
+levels, so the branches are levelled afterwards.
+
+1.2 Branch balancing
+--------------------
+
+The balancing in ``flow/cts.tcl`` walks each tree from its pad, through
+buffers and clock gates, down to the sinks. A sink is a register clock pin, an
+SRAM clock pin, or the input of an inverter (the falling-edge vid_clk divider
+is reached through one). Dummy loads that the builder adds drive nothing and
+are skipped. Working bottom-up, it finds at every net the depth of each load,
+which is the mean arrival of the sinks below it less the load's own arrival.
+Each load that is more than 80 ps shallower than the deepest one gets a chain
+of sg13g2_buf_2 (``clkdly_<n>``, about 0.11 ns a stage at the slow corner) in
+front of it. A second pass corrects what the placed chains really give.
+
+Because the SRAM clock pins are sinks like the registers, each macro ends up
+clocked with the registers that capture its read data, which matters since
+the 512x32 read path leaves only about 1.3 ns after the macro.
+
+1.3 Timing repair
+-----------------
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so that
+port budgets count from the registers' mean clock arrival, and every clock is
+propagated. Both corners are loaded (setup at the slow corner, hold at the
+fast one). Repair runs in this order:
+
+1. ``repair_design`` for slew, capacitance and fanout.
+2. ``repair_timing -setup`` with a margin of 0.05 ns.
+3. Removal of every ``rebuffer*`` cell that drives only another one, and a
+   second setup repair without new buffers. Setup repair otherwise leaves
+   strings of dozens of buffers on side paths.
+4. ``repair_timing -hold`` with a margin of 0.03 ns.
+
+2. Spare cells
+==============
+
+Spare groups are created before the clock tree, so that their flops join the
+clk tree like any other register and an ECO that takes one needs no new clock
+wiring. The groups stand on a regular grid over the core, and a group whose
+grid point falls within 15 um of a macro, a channel or the keep-out moves to
+the nearest free point. The row slivers along the macros fill up with clock
+buffers, and a group there would leave no room for decap. The grid is the finer of two: the one whose cells keep
+every point within 150 um of a group, and the one that makes the groups about
+2% of the standard-cell area.
+
+Each group holds the cells below. Every input is tied low through
+sg13g2_tielo cells, at most 8 loads each, and the flop is held in reset with
+its clock on clk. The combinational cells and the tie nets are dont_touch. The
+flop is left free, because the tree builder stops on a dont_touch sink.
+
+=================  =====  ======================================
+Cell               Count  Name
+=================  =====  ======================================
+sg13g2_sdfrbpq_1   1      ``spare_<row>_<col>_flop_0``
+sg13g2_and2_1      2      ``spare_<row>_<col>_and2_<n>``
+sg13g2_or2_1       2      ``spare_<row>_<col>_or2_<n>``
+sg13g2_nand2_1     2      ``spare_<row>_<col>_nand2_<n>``
+sg13g2_nor2_1      2      ``spare_<row>_<col>_nor2_<n>``
+sg13g2_inv_1       2      ``spare_<row>_<col>_inv_<n>``
+sg13g2_mux2_1      1      ``spare_<row>_<col>_mux2_0``
+sg13g2_antennanp   2      ``spare_<row>_<col>_diode_<n>``
+sg13g2_tielo       4      ``spare_<row>_<col>_tielo_<n>``
+=================  =====  ======================================
+
+The diodes are placed now because a diode added by the ECO would change the
+front-end layers, which must stay equal to the base GDS.
+
+3. Routing
+==========
+
+Signals and clocks route on Metal2 to Metal5. TopMetal1 and TopMetal2 carry
+only the grid, and the detailed router's top layer is Metal5. The tracks lie
+on the cells' own grid (0.48 um in x, 0.42 um in y), which the floorplan
+sets.
+
+The global router's capacity cuts are listed below. Crowding Metal2 slows the
+detailed router more than anything else, so Metal2 loses most of its
+capacity, and the router moves the load up.
+
+========  ==========
+Layer     Adjustment
+========  ==========
+Metal2    0.65
+Metal3    0.50
+Metal4    0.15
+Metal5    0.15
+========  ==========
+
+After global routing, slew, capacitance and hold are repaired with global
+route parasitics and the moved cells are rerouted incrementally. Setup is not
+repaired there, because it reads about 0.6 ns pessimistic before extraction.
+
+Antenna diodes (sg13g2_antennanp) are then inserted by ``repair_antennas``
+with a ratio margin of 30%, before detailed routing, so that the detours of
+the detailed router do not push a repaired net back over the limit. The long
+Metal5 runs of the bank buses are the usual offenders. After detailed routing
+``check_antennas`` runs again, and up to two more rounds of repair and
+rerouting follow if it finds anything.
+
+4. Decap
+========
+
+Decap (sg13g2_decap_8, and sg13g2_decap_4 where a gap is too narrow) is
+placed after antenna repair and before detailed routing, which then routes
+around it cleanly. Placed after routing, decap cells break the kit's M1.b
+rule, so the final filler uses plain fill cells only.
+
+The core rows are cut into 25 um tiles, and each tile receives decap up to
+12% of its row area, against the required 8%. The margin is also density: a
+decap cell carries more than twice the Metal1 of a fill cell, and global
+Metal1 density stood near its 35% floor in a trial stream. Gaps between
+placed cells are split at tile edges, and the cells go in one per gap in each
+round, so that they spread along all rows of a tile instead of packing its
+lowest rows. Any 150 um square contains several full tiles in each
+direction, so every square that holds logic also holds decap, unless its rows
+are packed solid.
+
+5. Filler, final views and extraction
+=====================================
+
+``flow/finish.tcl`` fills the remaining row gaps with sg13g2_fill_8 down to
+sg13g2_fill_1, joins every supply pin to VDD and VSS, and writes the final
+views below. The database and the DEF are written before extraction, which
+drops the router's patches from the database in memory.
+
+==================  ==========================================================
+File                Contents
+==================  ==========================================================
+final.odb           Routed database with filler
+final.def           Same, for the GDS stream
+final.v             Netlist without fill and decap
+final_pg.v          Same, with supply pins
+final.spef          OpenRCX extraction (platform rules)
+final.rpt           Slack at both corners and antenna count from the SPEF
+==================  ==========================================================
+
+6. GDS, seal ring and fill
+==========================
+
+``flow/gds.py`` runs in KLayout with the kit's technology
+(``klayout -n sg13g2 -zz -r flow/gds.py``, with ``KLAYOUT_PATH`` at the
+kit's ``libs.tech/klayout`` and ``PDK=ihp-sg13g2``). It reads
+``final.def`` with the platform's layer map and LEF files given by full path,
+since paths in the ``.lyt`` count from the DEF's folder and a stream from
+elsewhere loses its vias. The standard cells, pads, bond pad and SRAMs come
+from their own GDS. A master without layout or a shape in the keep-out makes
+the script exit with an error.
+
+The seal ring is the kit's ``sealring`` PCell from SG13_dev, sized to the die
+and placed as a static cell in ``amf_chip``. Fill is drawn in the top cell,
+only inside the seal ring and never in the keep-out, in the patterns below.
+Free area is worked out in 200 um tiles on four threads.
+
+==================  ============  =========  =====================================
+Layer (datatype 22) Box (um)      Space      Kept away from
+==================  ============  =========  =====================================
+Metal1, 3, 5        2 x 5         1.2 um     Same layer 1.0 um, pads, TRANS
+Metal2, 4           5 x 2         1.2 um     Same layer 1.0 um, pads, TRANS
+TopMetal1           10 x 5        3.0 um     Same layer 4.9 um, pads
+TopMetal2           5 x 10        3.0 um     Same layer 4.9 um, pads
+Activ               3.4 x 3.4     1.6 um     Every cell outline and the seal
+                                             ring 1.5 um
+GatPoly             5 x 1.4       kit grid   As Activ
+==================  ============  =========  =====================================
+
+The Activ and GatPoly patterns are the kit's own (staggered, as in
+``sg13g2_filler_ActGatP.lym``). Because nothing may be drawn on a device
+layer over a cell, the row gaps are closed by filler cells rather than by
+Activ fill, and the decap cells carry much of the row area's Activ and
+GatPoly density.
+
+7. Own checks
+=============
+
+``scripts/check_layout.tcl`` reads ``$CHECK_DB`` (default
+``$FLOW_DIR/final.odb``), prints one PASS or FAIL line for each check, and
+exits with 1 if any fails or the database is missing. Clock arrivals come from
+``final.spef`` beside the database when it exists, and from placement
+estimates otherwise.
+
+================  ===============================================================  ==================
+Check             Measure                                                          Limit
+================  ===============================================================  ==================
+utilization       Standard cells without fill and decap, plus macros, over the     53% +- 2 points
+                  core area less the 300 x 300 um keep-out
+keepout_empty     Cells, rows, supply wires and decoded signal wires that reach    none
+                  the keep-out, on every layer
+decap_share       Decap area over the area of all rows                             at least 8%
+decap_coverage    150 um windows, slid in 25 um steps, that hold logic but no     none
+                  decap
+spare_share       Spare cell area over the standard-cell area                      1.5% to 2.5%
+spare_groups      Groups missing a flop, AND, OR, NAND, NOR, inverter, mux or      none
+                  diode, and combinational spares without dont_touch
+spare_reach       Distance from each flop to the centre of the nearest group       at most 150 um
+skew_<clock>      Spread of late arrivals at the rising-edge registers of clk,     at most 0.30 ns
+                  adc_clk and ring_clk, slow corner
+insertion_<clk>   Latest arrival at those registers                                half the period
+sram_clock        Each SRAM's clock arrival against the mean of its read           within 0.15 ns
+                  registers, found from A_DOUT through at most three gates
+================  ===============================================================  ==================
+
+7.1 Results
+-----------
+
+The checks were run on trial databases of the flow, listed below. The clock
+figures are at the slow corner from placement estimates, since no extracted
+database exists yet.
+
+=======================================================  =============================================
+Input                                                    Result
+=======================================================  =============================================
+cts.odb (spares, balanced tree, repaired)                FAIL: utilization 56.1%, no decap yet,
+                                                         skew_clk 0.323 ns, insertion_clk 4.74 ns,
+                                                         sram_clock 0.152 ns. Spares, keep-out,
+                                                         adc_clk and ring_clk PASS
+Earlier cts.odb after decap.tcl                          decap_share PASS (12.89%), decap_coverage
+                                                         FAIL (3 of 4,111 windows, rows packed solid
+                                                         along a macro)
+Same database with every decap cell removed              decap_share FAIL (0.00%), decap_coverage
+                                                         FAIL (4,111 of 4,111), exit 1
+=======================================================  =============================================
+
+``flow/gds.py`` was run on a trial DEF of the placed database. It streamed,
+placed the seal ring and filled every layer in under four minutes, and exited
+with 1 because a flop that abuts the keep-out reaches into it with its NWell
+(0.24 um) and pSD. The rows must stop a few sites short of the keep-out.

@@ -1,0 +1,210 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Spare cells, clock trees and post-tree timing repair
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+read_db $flow_dir/place.odb
+read_sdc sdc/func.sdc
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spares come before the tree, so that their flops are clocked like any other.
+source flow/spares.tcl
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+repair_clock_inverters
+
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
+# most 8 sinks. NDRs are left off, because repair_timing on a tree with them
+# stops with ODB-0445.
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -sink_clustering_size          8 \
+  -sink_clustering_max_diameter  60 \
+  -distance_between_buffers      200 \
+  -buf_list                      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf                      sg13g2_buf_16 \
+  -apply_ndr                     none \
+  -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Branch balancing
+# ============================================================================
+
+# The tree builder balances a gated branch against a free one only by its
+# levels. The lane gate feeds thousands of flops through a deep subtree while
+# the free flops and small gates hang a few levels below the root, about
+# 1.9 ns apart at the slow corner. Branches are levelled here bottom-up: at
+# every net, each load whose sinks arrive early gets a chain of buffers in
+# front of it. SRAM clock pins count as sinks, so each macro ends up clocked
+# with the registers that read it.
+set delay_cell      sg13g2_buf_2
+set stage_delay     0.11
+set balance_margin  0.08
+set delay_count     0
+
+proc clock_arrival {iterm} {
+  get_property [get_pins [$iterm getName]] arrival_max_rise
+}
+
+# Buffers and clock gates pass the clock on. Inverters end the walk, so the
+# falling-edge divider counts as a sink at the inverter input. The dummy
+# loads that the tree builder adds drive nothing and are skipped.
+proc clock_output {inst} {
+  set master [$inst getMaster]
+  if {[$master getName] eq "sg13g2_slgcp_1"} {
+    return [list [[$inst findITerm GCLK] getNet]]
+  }
+  if {![$master isBlock] && [string match {sg13g2_buf_*} [$master getName]]} {
+    return [list [[$inst findITerm X] getNet]]
+  }
+  return {}
+}
+
+# Returns {count sum} of sink arrivals below a net after levelling it.
+proc balance_net {net} {
+  global balance_margin stage_delay
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+    set inst   [$iterm getInst]
+    set output [clock_output $inst]
+    if {[string match {sg13g2_inv_*} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+      continue
+    } elseif {[llength $output] == 0} {
+      lassign [list 1 [clock_arrival $iterm]] count sum
+    } elseif {[lindex $output 0] eq "NULL"} {
+      continue
+    } else {
+      lassign [balance_net [lindex $output 0]] count sum
+    }
+    if {$count == 0} continue
+    lappend loads [list $iterm $count $sum [expr {$sum / $count - [clock_arrival $iterm]}]]
+  }
+  if {[llength $loads] == 0} {
+    return {0 0.0}
+  }
+
+  set deepest [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 3}]]
+  set total_count 0
+  set total_sum   0.0
+  foreach load $loads {
+    lassign $load iterm count sum depth
+    set missing [expr {$deepest - $depth}]
+    if {$missing > $balance_margin} {
+      set stages [expr {int(round($missing / $stage_delay))}]
+      if {$stages > 0} {
+        delay_chain $iterm $stages
+        set sum [expr {$sum + $count * $stages * $stage_delay}]
+      }
+    }
+    incr total_count $count
+    set total_sum [expr {$total_sum + $sum}]
+  }
+  return [list $total_count $total_sum]
+}
+
+proc delay_chain {iterm stages} {
+  global delay_cell delay_count dbu
+  set pin_name [$iterm getName]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin_name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkdly_$delay_count -net_name clkdly_net_$delay_count
+    incr delay_count
+  }
+}
+
+# Two passes: the first uses the nominal stage delay, the second corrects
+# what the placed chains really give.
+foreach pass {1 2} {
+  foreach clock_pad {u_pad_clk u_pad_adc_clk u_pad_ring_clk} {
+    balance_net [[$block findITerm $clock_pad/p2c] getNet]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "balance pass $pass: $delay_count delay buffers so far"
+}
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# The SDC is read again now that the tree exists, so that port budgets count
+# from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc sdc/func.sdc
+set_propagated_clock [all_clocks]
+
+# With both corners in one session, vid_clk's latency mixes them, and the
+# video outputs read over 2 ns of false hold slack. They are left out of
+# repair here and timed one corner at a time in sign-off, where both setup
+# and hold have more than 3 ns to spare.
+set_false_path -to [get_ports {vid_data[*] vid_valid}]
+
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50
+
+# Setup repair strings dozens of rebuffer cells along side paths and then
+# fails on them. Every rebuffer that drives only another rebuffer is removed
+# and the paths are sized again without new buffers. The list is checked,
+# because remove_buffers with no argument strips every buffer, the tree too.
+set chained {}
+foreach inst [get_cells -quiet rebuffer*] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]] -filter "direction == input"]
+  if {[llength $loads] == 1 && [string match rebuffer* [get_name [get_cells -of_objects $loads]]]} {
+    lappend chained [get_name $inst]
+  }
+}
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_buffering
+}
+puts "removed [llength $chained] chained rebuffer cells"
+
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $flow_dir/cts.odb
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set report [open $flow_dir/cts.rpt w]
+puts $report [format "%-28s %12d" "clock delay buffers" $delay_count]
+puts $report [format "%-28s %12.3f ns" "setup WNS (slow)" [worst_slack -max -corner slow]]
+puts $report [format "%-28s %12.3f ns" "setup TNS (slow)" [total_negative_slack -max -corner slow]]
+puts $report [format "%-28s %12.3f ns" "hold WNS (fast)" [worst_slack -min -corner fast]]
+puts $report [format "%-28s %12.3f ns" "hold TNS (fast)" [total_negative_slack -min -corner fast]]
+close $report
+puts [exec cat $flow_dir/cts.rpt]
+
+report_cts -out_file $flow_dir/cts_tree.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} > $flow_dir/cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  > $flow_dir/cts_hold.rpt

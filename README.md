@@ -18,7 +18,7 @@ top, with the keep-out at the northeast core corner.
 ## Targets and results
 
 The table gives each target of the specification against the latest figure.
-Figures come from commit FIGURES_COMMIT unless a row says otherwise, and each
+Figures come from commit 78b7337 unless a row says otherwise, and each
 names the run that made it (runs/ has the records).
 
 | Target | Required | Measured | Run |
@@ -37,12 +37,12 @@ names the run that made it (runs/ has the records).
 | sweep64_cycles | <= 115,200 | 65,550 | bench test=workload |
 | sweep24_cycles | <= 38,400 | 24,590 | bench test=short |
 | Bench on RTL | every run passes | 10 of 10 runs | signoff function |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.1% branches | signoff function |
-| Mutants | 26 of 30, 14 of 20 in control | MUTANTS | signoff function |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.0% branches | signoff function |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | signoff function |
 | IR drop | 1.6% per rail (2% at 1.25 times peak) | not run | none |
 | Antenna | zero | not routed | none |
-| Decap | 8% of core rows, none missing in 150 um | not placed | none |
-| Spare cells | about 2% of cell area, within 150 um of every flop | not placed | none |
+| Decap | 8% of core rows, none missing in 150 um | 12.9% with 3 of 4,111 windows uncovered, on a copy of the cts-01 database | cts-01 |
+| Spare cells | about 2% of cell area, within 150 um of every flop | 2.05%, farthest flop 140 um | cts-01 |
 | Fill, DRC, LVS | clean with seal ring and fill | not run | none |
 | Metal-only ECO | overflow bit, empty front-end XOR | not done | none |
 
@@ -59,10 +59,13 @@ stitch and placement at 115.2 MHz within 5% of the period.
 
 Open, each with its figure in signoff/pending:
 
-- Clock tree, routing, decap and spare cells, fill, seal ring and GDS are not
-  in the committed flow yet, so no check after placement has run: netlist
-  simulations, equivalence, crossings, routed timing in every mode, power, IR
-  drop, antennas, DRC and LVS.
+- The clock tree, routing, decap, spare cells, fill, seal ring and GDS stages
+  are scripted and in the Makefile, but none past the clock tree has completed
+  a run, so no check after placement has run: netlist simulations,
+  equivalence, crossings, routed timing in every mode, power, IR drop,
+  antennas, DRC and LVS. The one clock tree run (cts-01) met setup and hold
+  with estimated parasitics but left utilization at 56.1%, clk skew at
+  0.32 ns and clk insertion at 4.74 ns.
 - The three scan-in hops from the adc_data pads miss their one-period bound by
   up to 0.25 ns at placement (run place-03).
 - Twelve A_BIST_* macro inputs showed slews up to about 4 ns after placement
@@ -94,6 +97,8 @@ check of constraints on the placed database. Other targets:
 |---|---|
 | `make synth` | ORFS synthesis, build/flow/synth.v |
 | `make floorplan`, `pdn`, `global`, `place` | The project's OpenROAD stages, each saving build/flow/STAGE.odb |
+| `make cts`, `grt`, `route`, `finish`, `gds` | Clock tree, routing, final views and the GDS with seal ring and fill |
+| `make check-layout` | Decap, spare cells, keep-out, skew and insertion on the final database |
 | `make check-floorplan CHECK_DB=...` | Floorplan and scan targets on a database |
 | `make vectors` | Bench vectors from the reference model |
 | `make signoff` | The whole sign-off run |
