@@ -1116,9 +1116,10 @@ test=resets                         Each reset alone in traffic at its minimum l
 test=resets seed=7                  As above with other clock phases and offsets
 =================================== ======================================================================
 
-The unit testbenches of the front end and of the convolution array compare
-every word with the unit models, the latter at two, three and four lanes, and
-the solver model is checked against a double-precision solve over three
+During design, unit testbenches of the front end, the solver and the
+convolution array (not kept in the repository) compared every word with the
+unit models, the last at two, three and four lanes. The solver model's own
+check (``python3 model/solver.py``) compares it with a double-precision solve over three
 replica kinds, N = 4, 7, 24 and 64, amplitudes of 20, 300 and 2,047 LSB and
 loadings from 0 to 255.
 
