@@ -15,11 +15,13 @@ place-01     b9e1bcc    placement -1.585   -96.7    -0.214   not run   -     745
 place-02     88e1560    placement -0.410   -0.88    -0.232   not run   -     764,521      place-02-solver-fix.rst
 place-03     b0c6edf    placement -0.248   -0.47    -0.200   not run   -     772,379      place-03-scan-and-sdc.rst
 cts-01       88e1560    clock     +0.056   0        +0.018   not run   -     849,845      cts-01-first-tree.rst
+cts-02       b0c6edf    clock     -0.237   -0.43    +0.028   not run   -     854,764      cts-02-committed-tree.rst
 ============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
-alone, before the script joined the Makefile, and its timing is with
-estimated parasitics and propagated clocks.
+alone, before the script joined the Makefile. Run cts-02 is ``make cts`` on
+the database of run place-03. Both are timed with estimated parasitics and
+propagated clocks, and leave the video outputs to the sign-off command.
 
 DRC is not run before detailed routing. No run has been routed from the
 committed scripts yet.

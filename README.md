@@ -18,13 +18,14 @@ top, with the keep-out at the northeast core corner.
 ## Targets and results
 
 The table gives each target of the specification against the latest figure.
-Figures come from commit 78b7337 unless a row says otherwise, and each
-names the run that made it (runs/ has the records).
+Figures come from commit a84c5a2 (RTL as in b0c6edf), and each names the run
+that made it (runs/ has the records). "signoff function" is `make function`,
+which the CI run of that commit repeated with the same figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 115.2 MHz (8.68 ns), WNS >= 0 | Placed: every functional path meets; WNS -0.248 ns on three scan-in hops (not routed) | place-03 |
-| Hold at the fast corner | >= 0 in every mode | -0.200 ns placed, before the clock tree and hold repair | place-03 |
+| Core clock, setup at the slow corner with 5% OCV | 115.2 MHz (8.68 ns), WNS >= 0 | After the clock tree every functional register path meets; WNS -0.237 ns on three scan-in hops (not routed) | cts-02 |
+| Hold at the fast corner | >= 0 in every mode | +0.028 ns after the clock tree, video outputs not yet judged | cts-02 |
 | Constraints of func, shift and mbist | limits of signoff/amf_chip.limits.toml | sdc, constrained and exceptions pass (early check) | place-03 early |
 | Cell count | about 31,000, ceiling 62,000 | 45,133 without buffers and ties at LANES = 2 | place-03 synthesis |
 | Utilization | 53% within two points | 53.7% placed | place-03 |
@@ -42,7 +43,7 @@ names the run that made it (runs/ has the records).
 | IR drop | 1.6% per rail (2% at 1.25 times peak) | not run | none |
 | Antenna | zero | not routed | none |
 | Decap | 8% of core rows, none missing in 150 um | 12.9% with 3 of 4,111 windows uncovered, on a copy of the cts-01 database | cts-01 |
-| Spare cells | about 2% of cell area, within 150 um of every flop | 2.05%, farthest flop 140 um | cts-01 |
+| Spare cells | about 2% of cell area, within 150 um of every flop | 2.04%, farthest flop 142 um | cts-02 |
 | Fill, DRC, LVS | clean with seal ring and fill | not run | none |
 | Metal-only ECO | overflow bit, empty front-end XOR | not done | none |
 
@@ -63,9 +64,10 @@ Open, each with its figure in signoff/pending:
   are scripted and in the Makefile, but none past the clock tree has completed
   a run, so no check after placement has run: netlist simulations,
   equivalence, crossings, routed timing in every mode, power, IR drop,
-  antennas, DRC and LVS. The one clock tree run (cts-01) met setup and hold
-  with estimated parasitics but left utilization at 56.1%, clk skew at
-  0.32 ns and clk insertion at 4.74 ns.
+  antennas, DRC and LVS. The clock tree run from the committed scripts
+  (cts-02) meets setup and hold on every functional register path with
+  estimated parasitics, but leaves utilization at 56.3% and clk insertion at
+  4.62 ns, and the video outputs are not yet judged.
 - The three scan-in hops from the adc_data pads miss their one-period bound by
   up to 0.25 ns at placement (run place-03).
 - Twelve A_BIST_* macro inputs showed slews up to about 4 ns after placement
