@@ -920,16 +920,21 @@ named ``u_pad_<port>``, with bus bits as ``u_pad_adc_data_3`` and supplies as
 Edge   Pads in order                                                          Count
 ====== ====================================================================== =====
 West   adc_data[0:6], VSS, adc_clk, VDD, adc_data[7:13]                       17
-South  IOVSS, IOVDD, vid_data[0:7], VSS, vid_clk, VDD, vid_valid,             24
+South  vid_clk, IOVSS, IOVDD, vid_data[0:7], VSS, VDD, vid_valid,             24
        vid_data[8:15], IOVDD, IOVSS
 East   VSS, clk, VDD, rst_n, trig, ring_clk, ring_sel, ring_di, IOVDD,        13
        ring_do, IOVSS, scan_en, test_mode
 North  VDD, VSS, IOVDD, IOVSS, VDD, VSS                                       6
 ====== ====================================================================== =====
 
-Every side has at least one core VDD and one core VSS pad. adc_clk and vid_clk
-sit in the middle of the buses they time, so every bit of a bus lies within
-about 800 um of its clock pad. The west, south and north pads are spread
+Every side has at least one core VDD and one core VSS pad. adc_clk sits in
+the middle of its bus, so every bit lies within about 800 um of it. vid_clk
+sits at the west end of the south side, next to the scan-in pads at the foot
+of the west side, because its divider register heads scan chain 0 and its
+scan input from adc_data[0] has only about 1.4 ns of the 8.68 ns crossing
+bound after the 7.0 ns input delay. The video registers sit beside their own
+pads, so data and vid_clk differ only by the clock tree's skew, far inside the
+4.3 ns hold and 5.2 ns setup margins. The west, south and north pads are spread
 evenly along their sides. The east pads stop below the keep-out, at a pitch of
 at most 120 um. An I/O filler fills every gap between pads, because some
 supply pads break the kit's rules where they abut another pad. The die fits 28

@@ -108,6 +108,14 @@ proc balance_net {net} {
   foreach load $loads {
     lassign $load iterm count sum depth
     set missing [expr {$deepest - $depth}]
+    # The falling-edge vid_clk divider is left early. Its paths into the
+    # rising-edge video logic have half a period, and it sits at the chain
+    # head by the scan-in pads, far from that logic (run cts-03: -0.05 ns
+    # with it levelled). The forwarded vid_clk tolerates up to 5.2 ns early
+    # and 4.3 ns late against the video data.
+    if {[string match {sg13g2_inv_*} [[[$iterm getInst] getMaster] getName]]} {
+      set missing 0.0
+    }
     if {$missing > $balance_margin} {
       set stages [expr {int(round($missing / $stage_delay))}]
       if {$stages > 0} {

@@ -37,8 +37,12 @@ foreach inst [$block getInsts] {
 # Outline
 # ============================================================================
 
-# Scan flops, the clock tree and timing repair add 15 to 20% to the logic.
-set growth        1.175
+# From the synthesized netlist without buffers to the clock tree, scan
+# flops, tie cells, timing repair, hold buffers, the tree and the spare
+# groups added 34% to the logic area (run cts-02: 638,700 um2 here, 854,800
+# um2 after the tree), so the core is sized for 35% growth and utilization
+# ends near 53% once routed.
+set growth        1.35
 set utilization   0.53
 set keepout_size  300.0
 set ring_depth    360.0
@@ -104,12 +108,16 @@ place_pads -row IO_WEST {
   u_pad_adc_data_11 u_pad_adc_data_12 u_pad_adc_data_13
 }
 
-# South, left to right. vid_clk sits in the middle of the bus it times.
+# South, left to right. vid_clk sits at the west end, next to the scan-in
+# pads, because its divider register heads scan chain 0 and must lie within
+# reach of adc_data[0] (input delay 7.0 ns of the 8.68 ns bound). The video
+# registers sit by their own pads, so only the clock tree's skew separates
+# data from vid_clk, well inside the 4.3 ns hold and 5.2 ns setup margins.
 place_pads -row IO_SOUTH {
-  u_pad_iovss_s0 u_pad_iovdd_s0
+  u_pad_vid_clk u_pad_iovss_s0 u_pad_iovdd_s0
   u_pad_vid_data_0 u_pad_vid_data_1 u_pad_vid_data_2 u_pad_vid_data_3
   u_pad_vid_data_4 u_pad_vid_data_5 u_pad_vid_data_6 u_pad_vid_data_7
-  u_pad_vss_s u_pad_vid_clk u_pad_vdd_s u_pad_vid_valid
+  u_pad_vss_s u_pad_vdd_s u_pad_vid_valid
   u_pad_vid_data_8 u_pad_vid_data_9 u_pad_vid_data_10 u_pad_vid_data_11
   u_pad_vid_data_12 u_pad_vid_data_13 u_pad_vid_data_14 u_pad_vid_data_15
   u_pad_iovdd_s1 u_pad_iovss_s1

@@ -63,15 +63,30 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # Global placement
 # ============================================================================
 
-# The placer's virtual repair is kept out of the netlist: with two corners
-# loaded, keeping its buffers crashed the next timing update (RSZ rebuffer).
-global_placement -timing_driven -keep_resize_below_overflow 0.0 -density 0.62
+# Placement is driven by wire length. In timing-driven mode the placer's
+# virtual repair stopped this netlist with an assertion in the rebuffer's
+# required-time search (RequiredCmp::requiredsSave, sta::Delay index out of
+# range) at its first timing iteration, with one corner or two and with any
+# net share; timing is repaired at the next stage instead.
+global_placement -density 0.62
 
 # ============================================================================
 # Scan chains
 # ============================================================================
 
 source flow/scan_stitch.tcl
+
+# The falling-edge vid_clk divider heads chain 0. It goes to the core's
+# southwest corner, between the vid_clk pad that it drives and the
+# adc_data[0] pad that feeds its scan input.
+set core [$block getCoreArea]
+foreach {flop domain} $domain_of {
+  if {![string match *_fall $domain]} continue
+  lassign [scan_center [$block findInst u_pad_vid_clk]] pad_x pad_y
+  $flop setLocation [expr {max([$core xMin] + 20 * $dbu, $pad_x - 40 * $dbu)}] [expr {[$core yMin] + 8 * $dbu}]
+  $flop setPlacementStatus PLACED
+  puts "scan head [$flop getName] placed by the vid_clk pad"
+}
 
 # Legal positions for the stitch's latches and for the few cells that global
 # placement leaves on a blockage.

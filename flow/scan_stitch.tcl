@@ -205,6 +205,39 @@ foreach {domain count} $small {
 # The main domain is cut into bands by height, one band a chain, sized so
 # that every chain ends up with the same number of flops.
 set main_units [lsort -integer -index 1 [dict get $units_of $main_domain]]
+
+# A chain without a falling-edge head starts with the main-domain unit
+# nearest its scan-in pad. The pad's input delay (7.0 ns against adc_clk)
+# leaves about 1.4 ns of the one-period bound for the first hop, which a
+# head deep in a band cannot meet. The falling-edge head of its chain is
+# placed beside the pads by the global placement stage.
+set head_of {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set falling 0
+  foreach domain [dict get $segments $chain] {
+    if {[string match *_fall $domain]} {
+      set falling 1
+    }
+  }
+  if {$falling} continue
+  lassign [scan_center [[$block findITerm u_pad_adc_data_$chain/p2c] getInst]] px py
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach unit $main_units {
+    set distance [expr {abs([lindex $unit 0] - $px) + abs([lindex $unit 1] - $py)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set unit [lindex $main_units $best]
+  set main_units [lreplace $main_units $best $best]
+  dict set head_of $chain $unit
+  dict incr loads $chain [llength [lindex $unit 2]]
+}
+
 set target [expr {int(ceil(double($total) / $chain_count))}]
 set band_of {}
 set position 0
@@ -258,6 +291,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach domain $chain_domains {
     if {$domain eq $main_domain} {
       set units [scan_serpentine [dict get $band_of $chain]]
+      if {[dict exists $head_of $chain]} {
+        set units [linsert $units 0 [dict get $head_of $chain]]
+      }
     } else {
       set units [scan_serpentine [dict get $units_of $domain]]
     }

@@ -28,7 +28,10 @@ set spare_cells {
 }
 set spare_share    0.02
 set spare_reach    150.0
-set spare_pitch    200.0
+# Groups displaced around the macros left one flop 151 um from its nearest
+# group on an 11 x 8 grid (run cts-03), so columns are closer than rows.
+set spare_pitch_x  185.0
+set spare_pitch_y  200.0
 set tie_fanout     8
 set keepout_size   300.0
 
@@ -70,8 +73,8 @@ set core_height [expr {[$core dy] / double($dbu)}]
 
 # The grid is the finer of the one that gives the area share and the one
 # whose cell half-diagonal stays within reach of every flop.
-set columns [expr {int(ceil($core_width / $spare_pitch))}]
-set rows    [expr {int(ceil($core_height / $spare_pitch))}]
+set columns [expr {int(ceil($core_width / $spare_pitch_x))}]
+set rows    [expr {int(ceil($core_height / $spare_pitch_y))}]
 set wanted  [expr {$spare_share * $cell_area / $group_area}]
 while {$columns * $rows < $wanted} {
   if {$core_width / $columns >= $core_height / $rows} {

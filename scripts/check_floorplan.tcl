@@ -37,6 +37,9 @@ proc overlaps {box llx lly urx ury} {
 
 set utilization_target 53.0
 set utilization_band   2.0
+# Cell area after routing over cell area at global placement (runs place-03
+# and cts-02: 728,300 um2 globally placed, 854,800 um2 after the tree).
+set growth_to_routed   1.18
 set keepout_size       300.0
 set signal_layers      Metal2-Metal5
 
@@ -76,8 +79,23 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
-result utilization [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
-  [format "%.1f%% (target %.0f +- %.0f)" $utilization $utilization_target $utilization_band]
+
+# The target holds on the routed database. Before the clock tree the cell
+# area is projected forward by the growth that the tree, its repair and the
+# spare groups gave in the latest full run; from the tree on, it is taken as
+# it stands.
+set has_tree 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set has_tree 1
+    break
+  }
+}
+set growth [expr {$has_tree ? 1.0 : $growth_to_routed}]
+set projected [expr {100.0 * ($cell_area * $growth + $macro_area) / $free_area}]
+result utilization [expr {abs($projected - $utilization_target) <= $utilization_band}] \
+  [format "%.1f%% projected with growth %.2f, %.1f%% as placed (target %.0f +- %.0f)" \
+    $projected $growth $utilization $utilization_target $utilization_band]
 
 # ============================================================================
 # Keep-out

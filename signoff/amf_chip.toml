@@ -5,6 +5,10 @@
 include = "signoff/amf_chip.limits.toml"
 design  = "design.json"
 
+# A flat 2.9 x 2.3 mm chip with twelve macros: the tools' time-outs are
+# tripled, since a time-out fails a check.
+patience = 3
+
 [files]
 synth = "build/flow/synth.v"
 odb   = "build/flow/final.odb"

@@ -73,15 +73,16 @@ kit's rules where they abut another pad. The ports are the bond pads.
 Side    Pads                                                             Count
 ======  ===============================================================  ======
 West    adc_data[0:6], VSS, adc_clk, VDD, adc_data[7:13]                  17
-South   IOVSS, IOVDD, vid_data[0:7], VSS, vid_clk, VDD, vid_valid,        24
+South   vid_clk, IOVSS, IOVDD, vid_data[0:7], VSS, VDD, vid_valid,        24
         vid_data[8:15], IOVDD, IOVSS
 East    VSS, clk, VDD, rst_n, trig, ring_clk, ring_sel, ring_di, IOVDD,   13
         ring_do, IOVSS, scan_en, test_mode
 North   VDD, VSS, IOVDD, IOVSS, VDD, VSS                                  6
 ======  ===============================================================  ======
 
-adc_clk and vid_clk sit in the middle of the buses they time, so that every
-bit of a bus is within about 800 um of its clock pad. The north and south sides
+adc_clk sits in the middle of its bus, so that every bit is within about 800
+um of it. vid_clk sits at the west end of the south side, beside the scan-in
+pads, because its divider register heads scan chain 0 (run place-04). The north and south sides
 hold up to 27 pads and the east and west sides up to 20.
 
 3. Macro bands
