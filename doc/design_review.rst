@@ -5,9 +5,8 @@ dassie-amf Design Review
 1. Findings
 ===========
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and worked from the requirements and the plan alone. A second review looked
-at the changes that followed. Every finding is listed below with its failing
+The plan was reviewed before any design work, from the requirements and the
+plan alone. A second review of the plan followed. Every finding is listed below with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. R1 to R11 are from the first review and S1 to S4 from the second.
 

@@ -226,6 +226,29 @@ place_row [find_macro *u_bank_a?.u_macro] $bank_x $bank_a_y R0 $channel
 place_row [find_macro *u_taps?.u_macro]   $taps_x $taps_y   MX $channel
 place_row [find_macro *u_vec?.u_macro]    $vec_x  $vec_y    R0 $channel
 
+# The tap and BIST bus channel between the set A banks and the taps is left
+# to routing: neither row has pins on that side. Wire-length-driven placement
+# had put solver cells there, on the far side of the taps from the rest of
+# the solver, and the global router then took their nets round the tap row
+# through the channels (run grt-01: up to 0.38 pF on 100 um nets, -4.9 ns).
+# The blockage is soft, so that repair buffers may still land in it.
+set bank_a_top 0
+set taps_bottom 0
+set channel_llx 0
+set channel_urx 0
+foreach name [find_macro *u_bank_a?.u_macro] {
+  set box [[$block findInst $name] getBBox]
+  set bank_a_top [expr {max($bank_a_top, [$box yMax])}]
+  set channel_llx [expr {$channel_llx == 0 ? [$box xMin] : min($channel_llx, [$box xMin])}]
+  set channel_urx [expr {max($channel_urx, [$box xMax])}]
+}
+foreach name [find_macro *u_taps?.u_macro] {
+  set box [[$block findInst $name] getBBox]
+  set taps_bottom [expr {$taps_bottom == 0 ? [$box yMin] : min($taps_bottom, [$box yMin])}]
+}
+set tap_blockage [odb::dbBlockage_create $block $channel_llx $bank_a_top $channel_urx $taps_bottom]
+$tap_blockage setSoft
+
 # ============================================================================
 # Keep-out
 # ============================================================================

@@ -51,15 +51,19 @@ if {$route_stage ne "detailed"} {
 
   estimate_parasitics -global_routing
   timing_summary "global route"
+  report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+    -fields {fanout cap slew} > $flow_dir/grt_setup_before.rpt
 
   # ============================================================================
   # Repair at global route
   # ============================================================================
 
-  # Setup reads pessimistic here and is left to the extracted view. Slew,
-  # capacitance and hold are repaired, and the moved cells rerouted.
+  # Slew, capacitance, setup and hold are repaired, and the moved cells
+  # rerouted. Nets that the router takes round a macro row are longer than
+  # their placement estimate, so setup is repaired here too.
   global_route -start_incremental
   repair_design
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
   detailed_placement
   global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_repair.rpt
@@ -99,9 +103,9 @@ if {$route_stage ne "detailed"} {
 # ============================================================================
 
 set_thread_count 8
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set route_args [list \
-  -top_routing_layer   Metal5 \
   -output_drc          $flow_dir/route_drc.rpt \
   -output_maze         $flow_dir/route_maze.log \
   -drc_report_iter_step 5 \

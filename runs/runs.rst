@@ -16,6 +16,9 @@ place-02     88e1560    placement -0.410   -0.88    -0.232   not run   -     764
 place-03     b0c6edf    placement -0.248   -0.47    -0.200   not run   -     772,379      place-03-scan-and-sdc.rst
 cts-01       88e1560    clock     +0.056   0        +0.018   not run   -     849,845      cts-01-first-tree.rst
 cts-02       b0c6edf    clock     -0.237   -0.43    +0.028   not run   -     854,764      cts-02-committed-tree.rst
+place-04     b0c6edf    placement -0.411   -0.74    -0.197   not run   -     772,406      place-04-larger-core.rst
+cts-03       b0c6edf    clock     -0.052   -0.05    +0.027   not run   -     850,694      cts-04-divider-early.rst
+cts-04       b0c6edf    clock     +0.013   0        +0.025   not run   -     852,157      cts-04-divider-early.rst
 ============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
