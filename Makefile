@@ -20,7 +20,7 @@ PICTURE   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/p
 
 export FLOW_DIR FLOW_HOME
 
-.PHONY: all test ci function synth floorplan pdn global place cts grt route finish gds \
+.PHONY: all test ci function synth floorplan pdn global place cts grt route eco finish gds \
         picture check-floorplan check-layout early vectors model-selftest signoff clean-flow FORCE
 
 all: place
@@ -53,6 +53,8 @@ $(FLOW_DIR)/grt.sum:       flow/route.tcl flow/decap.tcl flow/setup.tcl $(SDC) F
 	$(stamp)
 $(FLOW_DIR)/route.sum:     flow/route.tcl flow/setup.tcl FORCE
 	$(stamp)
+$(FLOW_DIR)/eco.sum:       flow/eco.tcl flow/extract.tcl flow/setup.tcl $(SDC) FORCE
+	$(stamp)
 $(FLOW_DIR)/finish.sum:    flow/finish.tcl flow/setup.tcl FORCE
 	$(stamp)
 $(FLOW_DIR)/gds.sum:       flow/gds.py FORCE
@@ -83,6 +85,7 @@ place:     $(FLOW_DIR)/place.odb
 cts:       $(FLOW_DIR)/cts.odb
 grt:       $(FLOW_DIR)/grt.odb
 route:     $(FLOW_DIR)/route.odb
+eco:       $(FLOW_DIR)/eco.odb
 finish:    $(FLOW_DIR)/final.odb
 gds:       $(FLOW_DIR)/final.gds
 
@@ -116,9 +119,13 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.sum
 	ROUTE_STAGE=detailed $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/grt.odb
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/finish.sum
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.sum
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/route.odb
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/finish.sum
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
+	@test -s $@ -a $@ -nt $(FLOW_DIR)/eco.odb
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.sum
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 \

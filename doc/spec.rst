@@ -63,6 +63,14 @@ module ``amf_core`` with its twelve SRAMs. It is placed and routed flat, so the
 IR-drop limit and the timing budgets are not shared out between levels, and
 the sign-off timing is the flat timing.
 
+RTL freeze. The RTL is frozen as of commit b0c6edf, the last commit that
+changed ``rtl/``. The first full pass through routing (runs place-05 to
+route-01 in ``runs/``) called for no further RTL change: its last half-cycle
+path from the vid_clk divider was closed in the clock tree. From the freeze
+on, an RTL change needs a reason from a report, a review finding or a failing
+test, and a late change is made as a metal-only change on the frozen
+database, with its RTL as a patch.
+
 2. Data Path
 ============
 

@@ -3,11 +3,16 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+
+# As in the tree and routing stages, the video outputs are left to the
+# sign-off command, which times them one corner at a time: with both corners
+# in one session vid_clk's latency mixes them.
+set_false_path -to [get_ports {vid_data[*] vid_valid}]
 
 set block [ord::get_db_block]
 
@@ -18,7 +23,20 @@ set block [ord::get_db_block]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 
+# global_connect passes over cells with dont_touch, which the spare groups'
+# gates and ties carry, so their supply pins are joined with it lifted.
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+puts "global_connect: [llength $untouched] dont_touch cells joined to their supplies"
 
 # ============================================================================
 # Final views

@@ -210,16 +210,26 @@ def fill_layer(name, cell_index, footprint, row_step, column_step, free):
     log(f"{name}: {boxes} fill boxes")
 
 
-# Metal1 to Metal5: 2 x 5 um boxes, 1.2 um apart, 1.0 um from any wire
-metal_fills = [("Metal1", 8, 2.0, 5.0), ("Metal2", 10, 5.0, 2.0), ("Metal3", 30, 2.0, 5.0),
-               ("Metal4", 50, 5.0, 2.0), ("Metal5", 67, 2.0, 5.0)]
+# Metal1 to Metal5: 2 x 5 um boxes along each layer's routing direction,
+# then 2 x 2 um boxes in the gaps that are left. Boxes keep 0.5 um from each
+# other and 0.45 um from any wire (the kit asks 0.42 um). With 1.2 um between
+# boxes, 1.0 um from wires and the long side across the routing, Metal2 came
+# to less than its 35% global and 25% windowed minimum (run route-01). Boxes
+# 0.5 um apart cover at most 73% of an empty area, below the 75% maximum.
+metal_fills = [("Metal1", 8, 5.0, 2.0), ("Metal2", 10, 2.0, 5.0), ("Metal3", 30, 5.0, 2.0),
+               ("Metal4", 50, 2.0, 5.0), ("Metal5", 67, 5.0, 2.0)]
 for name, number, width, height in metal_fills:
-    index = fill_cell(f"FILL_{name}", number, width, height)
-    spacing = um(1.2)
-    footprint = pya.Box(-spacing // 2, -spacing // 2, um(width) + spacing // 2, um(height) + spacing // 2)
-    free = free_area([(number, 0), (number, 2), (number, 23), (26, 0), (160, 0)], um(1.0), pad_outlines,
-                     min(footprint.width(), footprint.height()) // 2 - 1)
-    fill_layer(name, index, footprint, pya.Vector(footprint.width(), 0), pya.Vector(0, footprint.height()), free)
+    spacing = um(0.5)
+    blocking = [(number, 0), (number, 2), (number, 23), (26, 0), (160, 0)]
+    for suffix, box_width, box_height in (("", width, height), ("_2x2", 2.0, 2.0)):
+        index = fill_cell(f"FILL_{name}{suffix}", number, box_width, box_height)
+        footprint = pya.Box(-spacing // 2, -spacing // 2, um(box_width) + spacing // 2, um(box_height) + spacing // 2)
+        # The footprint keeps half the spacing round each box, so blockers
+        # are grown by the rest of the distance.
+        free = free_area(blocking + [(number, 22)], um(0.2), pad_outlines,
+                         min(footprint.width(), footprint.height()) // 2 - 1)
+        fill_layer(f"{name}{suffix}", index, footprint, pya.Vector(footprint.width(), 0),
+                   pya.Vector(0, footprint.height()), free)
 
 # TopMetal1 and TopMetal2: 10 x 5 um boxes, 3 um apart, 4.9 um from any wire
 top_fills = [("TopMetal1", 126, 10.0, 5.0), ("TopMetal2", 134, 5.0, 10.0)]

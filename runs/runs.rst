@@ -4,9 +4,13 @@ Runs
 
 Every flow run that decided something is listed below with the stage it
 reached. Setup figures are at the slow corner (1.08 V, 125 C) with 5% OCV and
-0.26 ns uncertainty, hold at the fast corner, both in func with estimated
-placement parasitics and ideal clocks. Area is the standard-cell area without
-fill and decap. A record of each run is in the file named.
+0.26 ns uncertainty, hold at the fast corner, both in func, as the stage's
+own report gives them: placement rows with estimated parasitics and ideal
+clocks, clock rows with propagated clocks and placement parasitics, global
+rows with global-route parasitics, and routed rows with parasitics extracted
+by OpenRCX. The stages leave the video outputs to the sign-off command. Area
+is the standard-cell area without fill and decap. A record of each run is in
+the file named.
 
 ============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 Run          RTL        Stage     WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (um2)   Record
@@ -19,6 +23,10 @@ cts-02       b0c6edf    clock     -0.237   -0.43    +0.028   not run   -     854
 place-04     b0c6edf    placement -0.411   -0.74    -0.197   not run   -     772,406      place-04-larger-core.rst
 cts-03       b0c6edf    clock     -0.052   -0.05    +0.027   not run   -     850,694      cts-04-divider-early.rst
 cts-04       b0c6edf    clock     +0.013   0        +0.025   not run   -     852,157      cts-04-divider-early.rst
+grt-01       b0c6edf    global    -3.021   -211.8   -0.004   0         -     not read     grt-01-tap-row-detours.rst
+place-05     b0c6edf    placement -0.335   -1.06    -0.205   not run   -     772,336      grt-02-tap-channel-blocked.rst
+cts-05       b0c6edf    clock     -0.252   -0.46    +0.015   not run   -     853,951      grt-02-tap-channel-blocked.rst
+grt-02       b0c6edf    global    -0.000   -0.00    +0.024   0         -     857,074      grt-02-tap-channel-blocked.rst
 ============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script

@@ -9,10 +9,14 @@ design  = "design.json"
 # tripled, since a time-out fails a check.
 patience = 3
 
+# The flow's results folder; another may be given with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

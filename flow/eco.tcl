@@ -1,0 +1,206 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing and antenna repair on the routed database
+# ----------------------------------------------------------------------------
+
+# The routed design is extracted, and every setup or hold miss that the
+# extracted parasitics show is repaired in place: cells are resized or
+# buffered, the changed nets lose their wires, and the router routes them
+# again. Antenna misses left by the routing stage are repaired last.
+
+source flow/setup.tcl
+read_db $flow_dir/route.odb
+set ::clock_tree_built 1
+read_sdc sdc/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# As in the earlier stages, the video outputs are left to the sign-off
+# command, which times them one corner at a time.
+set_false_path -to [get_ports {vid_data[*] vid_valid}]
+
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+set setup_margin 0.05
+set hold_margin  0.03
+
+# Extraction runs in a child session on a database written to disk, since
+# it alters the router's patches in the database that it reads.
+proc extract {database name} {
+  global flow_dir
+  set ::env(EXTRACT_DB)   $database
+  set ::env(EXTRACT_SPEF) $flow_dir/$name.spef
+  exec openroad -no_init -exit flow/extract.tcl > $flow_dir/$name.extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/$name.spef
+  }
+}
+
+proc timing_summary {label} {
+  global flow_dir
+  set line [format "%-24s setup WNS %7.3f TNS %9.3f (slow)   hold WNS %7.3f TNS %8.3f (fast)" $label \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+  puts $line
+  set report [open $flow_dir/eco.rpt a]
+  puts $report $line
+  close $report
+}
+
+# Each net's pins with their cells' positions, so that a net whose pins
+# changed or moved can be found after the repair.
+proc net_signatures {} {
+  global block
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set route_args [list \
+  -output_drc          $flow_dir/eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -droute_end_iter     64 \
+  -verbose             1]
+
+file delete -force $flow_dir/eco.rpt
+
+# ============================================================================
+# Timing repair rounds
+# ============================================================================
+
+# A round extracts the database on disk, and if any setup or hold slack is
+# below its margin, repairs, legalizes and routes the changed nets again.
+# The second round asks for a larger setup margin, because the new wires come
+# out longer than the resizer's estimate (run eco-01: +0.057 ns estimated,
+# -0.090 ns extracted).
+proc repair_round {round margin_setup margin_hold} {
+  global block flow_dir route_args
+  set before [net_signatures]
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -max_passes 50
+  repair_timing -hold -hold_margin $margin_hold -max_buffer_percent 2
+  detailed_placement
+  check_placement -verbose
+
+  # Wires of nets that gained, lost or moved a pin are removed, so that the
+  # router connects them afresh; new nets have no wire yet.
+  set after [net_signatures]
+  set rerouted 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts "eco round $round: $rerouted nets to route again"
+
+  global_route -end_incremental
+  set_thread_count 8
+  detailed_route {*}$route_args
+  set_thread_count 4
+}
+
+set database $flow_dir/route.odb
+foreach {round margin} {1 0.05 2 0.15} {
+  extract $database eco_round$round
+  timing_summary "round $round, extracted"
+  if {$round == 1} {
+    report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+      -fields {fanout cap slew} > $flow_dir/eco_setup_before.rpt
+    report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+      > $flow_dir/eco_hold_before.rpt
+  }
+  if {[worst_slack -max -corner slow] >= 0.0 && [worst_slack -min -corner fast] >= 0.0} {
+    break
+  }
+  repair_round $round $margin $hold_margin
+  set database $flow_dir/eco_round$round.odb
+  write_db $database
+}
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# Gate pins named under a violation in a check_antennas report.
+proc antenna_pins {report} {
+  set pins {}
+  set pin ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match "*VIOLATED*" $line] && $pin ne "" && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return $pins
+}
+
+# Diodes first. A gate that two rounds of diodes leave over the ratio gets a
+# buffer beside it, so that only a short wire reaches its gate (run eco-01:
+# two nets kept ratios of 324 and 417 through three rounds of diodes).
+for {set round 0} {$round < 3} {incr round} {
+  if {[check_antennas -report_file $flow_dir/eco_antennas.rpt] == 0} break
+  if {$round < 2} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  } else {
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+    global_route -start_incremental
+    set count 0
+    foreach name [antenna_pins $flow_dir/eco_antennas.rpt] {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        error "eco: antenna pin $name not found"
+      }
+      set net  [$iterm getNet]
+      set inst [$iterm getInst]
+      set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$count]
+      set short  [odb::dbNet_create $block antenna_buffer_net_$count]
+      $iterm disconnect
+      $iterm connect $short
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $short
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: antenna buffer $count at $name"
+      incr count
+    }
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+  }
+  set_thread_count 8
+  detailed_route {*}$route_args
+  set_thread_count 4
+}
+check_antennas -report_file $flow_dir/eco_antennas.rpt
+
+write_db $flow_dir/eco.odb
+
+extract $flow_dir/eco.odb eco_after
+timing_summary "repaired, extracted"
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} > $flow_dir/eco_setup_after.rpt
