@@ -12,6 +12,8 @@ THREADS     ?= 4
 
 RTL       := $(sort $(wildcard rtl/*.v))
 SDC       := sdc/func.sdc sdc/shift.sdc sdc/mbist.sdc sdc/common.sdc
+# The stages read the functional constraints only.
+FLOW_SDC  := sdc/func.sdc sdc/common.sdc
 CONFIG    := signoff/amf_chip.toml
 ORFS_WORK := $(abspath $(FLOW_DIR))/orfs
 ORFS_NET  := $(ORFS_WORK)/results/ihp-sg13g2/amf_chip/base/1_2_yosys.v
@@ -39,21 +41,21 @@ endef
 
 $(FLOW_DIR)/synth.sum:     $(RTL) flow/config.mk flow/synth.tcl FORCE
 	$(stamp)
-$(FLOW_DIR)/floorplan.sum: flow/floorplan.tcl flow/scan_replace.tcl flow/setup.tcl $(SDC) FORCE
+$(FLOW_DIR)/floorplan.sum: flow/floorplan.tcl flow/scan_replace.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/pdn.sum:       flow/pdn.tcl flow/setup.tcl FORCE
 	$(stamp)
-$(FLOW_DIR)/global.sum:    flow/place_global.tcl flow/scan_stitch.tcl flow/setup.tcl $(SDC) FORCE
+$(FLOW_DIR)/global.sum:    flow/place_global.tcl flow/scan_stitch.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
-$(FLOW_DIR)/place.sum:     flow/place.tcl flow/setup.tcl $(SDC) FORCE
+$(FLOW_DIR)/place.sum:     flow/place.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
-$(FLOW_DIR)/cts.sum:       flow/cts.tcl flow/spares.tcl flow/setup.tcl $(SDC) FORCE
+$(FLOW_DIR)/cts.sum:       flow/cts.tcl flow/spares.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
-$(FLOW_DIR)/grt.sum:       flow/route.tcl flow/decap.tcl flow/setup.tcl $(SDC) FORCE
+$(FLOW_DIR)/grt.sum:       flow/route.tcl flow/decap.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/route.sum:     flow/route.tcl flow/setup.tcl FORCE
 	$(stamp)
-$(FLOW_DIR)/eco.sum:       flow/eco.tcl flow/extract.tcl flow/setup.tcl $(SDC) FORCE
+$(FLOW_DIR)/eco.sum:       flow/eco.tcl flow/extract.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/finish.sum:    flow/finish.tcl flow/setup.tcl FORCE
 	$(stamp)

@@ -22,7 +22,6 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-set setup_margin 0.05
 set hold_margin  0.03
 
 # Extraction runs in a child session on a database written to disk, since
@@ -82,9 +81,9 @@ file delete -force $flow_dir/eco.rpt
 
 # A round extracts the database on disk, and if any setup or hold slack is
 # below its margin, repairs, legalizes and routes the changed nets again.
-# The second round asks for a larger setup margin, because the new wires come
+# Later rounds ask for a larger setup margin, because the new wires come
 # out longer than the resizer's estimate (run eco-01: +0.057 ns estimated,
-# -0.090 ns extracted).
+# -0.090 ns extracted; run eco-02: -0.100 ns left after two rounds).
 proc repair_round {round margin_setup margin_hold} {
   global block flow_dir route_args
   set before [net_signatures]
@@ -117,8 +116,95 @@ proc repair_round {round margin_setup margin_hold} {
   set_thread_count 4
 }
 
-set database $flow_dir/route.odb
-foreach {round margin} {1 0.05 2 0.15} {
+# ============================================================================
+# Clock buffers over the fanout limit
+# ============================================================================
+
+# The tree builder left root buffers of some gated branches with 16 loads,
+# against Liberty's limit of 8 (run eco-02, signoff electrical). Each gets a
+# twin of the same size beside it on the same input, which takes half of its
+# loads, so the branch delay stays nearly as it was.
+proc split_clock_fanout {limit} {
+  global block
+  set changed {}
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match clkdly_* $name]} continue
+    set output [$inst findITerm X]
+    set input  [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    # Loads are split by position, west half to the twin.
+    set loads [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $loads]
+    set twin  [odb::dbInst_create $block [$inst getMaster] ${name}_twin]
+    set twin_net [odb::dbNet_create $block ${name}_twin_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [$input getNet]
+    [$twin findITerm X] connect $twin_net
+    foreach iterm [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]] {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    lappend changed [$input getNet] $net
+    puts "eco: $name drove [llength $loads] loads, half now on ${name}_twin"
+    incr count
+  }
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $count
+}
+
+set before [net_signatures]
+global_route -start_incremental
+set split [split_clock_fanout 8]
+if {$split > 0} {
+  global_connect
+  detailed_placement
+  # Cells that the legalizer moved lose their wires too.
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+global_route -end_incremental
+if {$split > 0} {
+  set_thread_count 8
+  detailed_route {*}$route_args
+  set_thread_count 4
+  write_db $flow_dir/eco_clock.odb
+  set database $flow_dir/eco_clock.odb
+} else {
+  set database $flow_dir/route.odb
+}
+
+# ============================================================================
+# Timing rounds
+# ============================================================================
+
+foreach {round margin} {1 0.05 2 0.15 3 0.25} {
   extract $database eco_round$round
   timing_summary "round $round, extracted"
   if {$round == 1} {
@@ -157,15 +243,16 @@ proc antenna_pins {report} {
 
 # Diodes first. A gate that two rounds of diodes leave over the ratio gets a
 # buffer beside it, so that only a short wire reaches its gate (run eco-01:
-# two nets kept ratios of 324 and 417 through three rounds of diodes).
-for {set round 0} {$round < 3} {incr round} {
+# two nets kept ratios of 324 and 417 through three rounds of diodes; run
+# eco-02: after one buffer the same net broke the rule at another gate).
+set buffer_count 0
+for {set round 0} {$round < 5} {incr round} {
   if {[check_antennas -report_file $flow_dir/eco_antennas.rpt] == 0} break
   if {$round < 2} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   } else {
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
     global_route -start_incremental
-    set count 0
     foreach name [antenna_pins $flow_dir/eco_antennas.rpt] {
       set iterm [$block findITerm $name]
       if {$iterm eq "NULL"} {
@@ -173,8 +260,8 @@ for {set round 0} {$round < 3} {incr round} {
       }
       set net  [$iterm getNet]
       set inst [$iterm getInst]
-      set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$count]
-      set short  [odb::dbNet_create $block antenna_buffer_net_$count]
+      set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$buffer_count]
+      set short  [odb::dbNet_create $block antenna_buffer_net_$buffer_count]
       $iterm disconnect
       $iterm connect $short
       [$buffer findITerm A] connect $net
@@ -185,8 +272,8 @@ for {set round 0} {$round < 3} {incr round} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      puts "eco: antenna buffer $count at $name"
-      incr count
+      puts "eco: antenna buffer $buffer_count at $name"
+      incr buffer_count
     }
     global_connect
     detailed_placement

@@ -191,7 +191,8 @@ for {set row 0} {$row < $rows} {incr row} {
       if {$kind eq "diode"} continue
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        # The flop's clock pin has the CLOCK use in the LEF, not SIGNAL.
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
         if {[$mterm getName] eq "CLK"} {
           $iterm connect $clock_net
         } else {

@@ -151,8 +151,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set bounds [$wire getBBox]
-  if {$bounds eq "NULL" || ![inside_keepout [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]} continue
+  # The wire's bounding box comes back as an optional that Tcl cannot read,
+  # so every shape of every routed net is walked.
   set walker [odb::dbWirePathItr]
   $walker begin $wire
   set hit 0

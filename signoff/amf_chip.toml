@@ -130,6 +130,11 @@ modes  = ["func", "mbist"]
 reason = "Pad reset, asserted asynchronously and released by each domain's synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_core.u_reg_ring.config_q[27]"]
+reason = "Datapath reset bit of the ring, which also resets the ADC domain: asserted asynchronously and released on adc_clk by that domain's reset synchronizer"
+
+[[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
@@ -144,7 +149,3 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain passes from one clock domain to the next"
 
-[[allow]]
-what   = "constant_output"
-names  = ["u_core.u_reg_ring.u_reserved_tie"]
-reason = "The reserved status bit reads zero until the metal-only change rewires it"

@@ -15,6 +15,7 @@ cts         flow/cts.tcl, spares.tcl    Spare groups, clock trees,        cts.od
 grt         flow/route.tcl, decap.tcl   Global route, repair, antenna     grt.odb
                                         diodes, decap
 route       flow/route.tcl              Detailed route, antenna rounds    route.odb
+eco         flow/eco.tcl, extract.tcl   Repair on the extracted layout    eco.odb
 finish      flow/finish.tcl             Filler, final views, extraction   final.odb, final.def
 gds         flow/gds.py                 Stream, seal ring, fill           final.gds
 ==========  ==========================  ================================  ===================
@@ -133,9 +134,17 @@ Metal4    0.15
 Metal5    0.15
 ========  ==========
 
-After global routing, slew, capacitance and hold are repaired with global
-route parasitics and the moved cells are rerouted incrementally. Setup is not
-repaired there, because it reads about 0.6 ns pessimistic before extraction.
+After global routing, slew, capacitance, setup and hold are repaired with
+global route parasitics and the moved cells are rerouted incrementally. Setup
+is repaired there because nets that the router takes round a macro row come
+out far longer than their placement estimate (run grt-01).
+
+The channel between the set A banks and the taps has no pins on either side
+and is kept for the tap and BIST buses by a soft placement blockage. Without
+it, wire-length-driven placement put solver cells there, on the far side of
+the tap row from the rest of the solver, and their nets went round the row
+(run grt-01: -3.0 ns after repair, 4.15 m of wire; run grt-02 with the
+blockage: 0.000 ns, 3.76 m).
 
 Antenna diodes (sg13g2_antennanp) are then inserted by ``repair_antennas``
 with a ratio margin of 30%, before detailed routing, so that the detours of
@@ -162,11 +171,38 @@ lowest rows. Any 150 um square contains several full tiles in each
 direction, so every square that holds logic also holds decap, unless its rows
 are packed solid.
 
+4.1 Repair on the routed layout
+-------------------------------
+
+``flow/eco.tcl`` is the last change to the routed database before filler.
+Extraction runs in a child session (``flow/extract.tcl``) on a database
+written to disk, because OpenRCX rewrites the router's patches in the
+database that it reads, and the router then stops on non-orthogonal wires
+(DRT-1010, run eco-01). The child session sets every cut layer's resistance
+to the technology LEF's (20 ohm for Via1 to Via4), since the earlier stages'
+``set_layer_rc`` leaves 2 ohm in the database; the sign-off command extracts
+with the LEF's values.
+
+The stage then works in this order:
+
+1. Clock buffers that drive more than eight loads get a twin of the same size
+   on the same input, which takes the western half of the loads.
+2. Up to three rounds of repair, each on a fresh extraction and stopped as
+   soon as setup and hold are met: ``repair_design``, setup repair with a
+   margin of 0.05, 0.15 and 0.25 ns in turn, hold repair with 0.03 ns,
+   legalization, and new routes for every net whose pins changed or moved
+   (their wires are removed, the global route is updated incrementally and
+   the detailed router connects them).
+3. Antenna repair: two rounds of diodes, then a buffer beside every gate that
+   is still over the ratio, with a detailed route after each round.
+
 5. Filler, final views and extraction
 =====================================
 
 ``flow/finish.tcl`` fills the remaining row gaps with sg13g2_fill_8 down to
-sg13g2_fill_1, joins every supply pin to VDD and VSS, and writes the final
+sg13g2_fill_1, joins every supply pin to VDD and VSS (with dont_touch lifted
+for the moment, since ``global_connect`` passes over the spare groups' gates
+and ties otherwise), and writes the final
 views below. The database and the DEF are written before extraction, which
 drops the router's patches from the database in memory.
 
@@ -201,8 +237,8 @@ Free area is worked out in 200 um tiles on four threads.
 ==================  ============  =========  =====================================
 Layer (datatype 22) Box (um)      Space      Kept away from
 ==================  ============  =========  =====================================
-Metal1, 3, 5        2 x 5         1.2 um     Same layer 1.0 um, pads, TRANS
-Metal2, 4           5 x 2         1.2 um     Same layer 1.0 um, pads, TRANS
+Metal1, 3, 5        5 x 2, 2 x 2  0.5 um     Same layer 0.45 um, pads, TRANS
+Metal2, 4           2 x 5, 2 x 2  0.5 um     Same layer 0.45 um, pads, TRANS
 TopMetal1           10 x 5        3.0 um     Same layer 4.9 um, pads
 TopMetal2           5 x 10        3.0 um     Same layer 4.9 um, pads
 Activ               3.4 x 3.4     1.6 um     Every cell outline and the seal
