@@ -83,15 +83,23 @@ file delete -force $flow_dir/eco.rpt
 # below its margin, repairs, legalizes and routes the changed nets again.
 # Later rounds ask for a larger setup margin, because the new wires come
 # out longer than the resizer's estimate (run eco-01: +0.057 ns estimated,
-# -0.090 ns extracted; run eco-02: -0.100 ns left after two rounds).
+# -0.090 ns extracted; run eco-03: -1.190, -0.371 and -0.352 ns after
+# margins of 0.05 and 0.15 ns).
 proc repair_round {round margin_setup margin_hold} {
   global block flow_dir route_args
   set before [net_signatures]
 
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -max_passes 50
-  repair_timing -hold -hold_margin $margin_hold -max_buffer_percent 2
+  # A later round can find a net whose incremental global route no longer
+  # reaches all its pins (RSZ-0074, run eco-03, third round). The round then
+  # ends with what it has changed, which is legalized and routed as usual.
+  if {[catch {
+    repair_design
+    repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -max_passes 50
+    repair_timing -hold -hold_margin $margin_hold -max_buffer_percent 2
+  } message]} {
+    puts "eco round $round: repair stopped: $message"
+  }
   detailed_placement
   check_placement -verbose
 
@@ -204,7 +212,7 @@ if {$split > 0} {
 # Timing rounds
 # ============================================================================
 
-foreach {round margin} {1 0.05 2 0.15 3 0.25} {
+foreach {round margin} {1 0.15 2 0.35 3 0.45} {
   extract $database eco_round$round
   timing_summary "round $round, extracted"
   if {$round == 1} {

@@ -189,7 +189,7 @@ The stage then works in this order:
    on the same input, which takes the western half of the loads.
 2. Up to three rounds of repair, each on a fresh extraction and stopped as
    soon as setup and hold are met: ``repair_design``, setup repair with a
-   margin of 0.05, 0.15 and 0.25 ns in turn, hold repair with 0.03 ns,
+   margin of 0.15, 0.35 and 0.45 ns in turn, hold repair with 0.03 ns,
    legalization, and new routes for every net whose pins changed or moved
    (their wires are removed, the global route is updated incrementally and
    the detailed router connects them).
