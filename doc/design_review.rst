@@ -164,8 +164,11 @@ covers it. R1 to R11 are from the first review and S1 to S4 from the second.
 2. Status
 =========
 
-Every bench run named above passes on the RTL (``signoff run --only
-design,bench``, commit given in the README). The netlist simulations, the
-sign-off checks after routing (slack, sdc and exceptions on the final layout,
-IR drop, antennas) and the metal-only change's checks have not run yet, so the
-rows that name them are open until the first full sign-off run.
+Every bench run named above passes on the RTL and, in the sign-off command's
+gatesim check, on the synthesized and the final netlist (run signoff-01,
+commit given in the README). In that run the sdc, exceptions, crossings and
+antenna checks pass, slack passes in func and mbist at every corner except
+nine solver MAC endpoints at the slow corner, and the video outputs of R6
+meet their budgets at every corner. The IR drop on the workload's peak window
+is 3.80% on VDD against 1.6%, so R8's row is still open. The metal-only
+change's checks (R11) have not run.

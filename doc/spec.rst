@@ -64,9 +64,13 @@ IR-drop limit and the timing budgets are not shared out between levels, and
 the sign-off timing is the flat timing.
 
 RTL freeze. The RTL is frozen as of commit b0c6edf, the last commit that
-changed ``rtl/``. The first full pass through routing (runs place-05 to
-route-01 in ``runs/``) called for no further RTL change: its last half-cycle
-path from the vid_clk divider was closed in the clock tree. From the freeze
+changed ``rtl/``. The first full pass (runs place-04 to signoff-01 in
+``runs/``) called for no further RTL change: the last half-cycle path from
+the vid_clk divider was closed in the clock tree, every register path met
+setup after placement, and the misses left after routing lie in placement,
+repair, the power grid and the test-mode timing, not in the logic depth. At
+53% utilization the routed cell area (859,071 um2 with 925,099 um2 of macros)
+gives a die of 2,892 x 2,313 um (6,689,196 um2). From the freeze
 on, an RTL change needs a reason from a report, a review finding or a failing
 test, and a late change is made as a metal-only change on the frozen
 database, with its RTL as a patch.

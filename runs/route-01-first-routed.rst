@@ -57,3 +57,10 @@ Two nets kept their antenna ratios (417 and 324) through three rounds of
 diodes. The stage now runs a second repair round with a 0.15 ns setup margin
 and puts a buffer beside any gate that two rounds of diodes leave over the
 ratio.
+
+Run eco-02 is the stage with a second repair round (0.15 ns margin) and the
+antenna buffer, again on the route-01 database. It ended at -0.100 ns of setup
+(TNS -0.100 ns, one endpoint), +0.031 ns of hold and one antenna net, whose
+violation moved to another gate of the same net after the buffer. The
+sign-off command's timing on that layout read -0.53 ns of setup in func, and
+found the 96 spare flops' clock pins undriven; runs cts-06 to eco-04 followed.

@@ -27,6 +27,15 @@ grt-01       b0c6edf    global    -3.021   -211.8   -0.004   0         -     not
 place-05     b0c6edf    placement -0.335   -1.06    -0.205   not run   -     772,336      grt-02-tap-channel-blocked.rst
 cts-05       b0c6edf    clock     -0.252   -0.46    +0.015   not run   -     853,951      grt-02-tap-channel-blocked.rst
 grt-02       b0c6edf    global    -0.000   -0.00    +0.024   0         -     857,074      grt-02-tap-channel-blocked.rst
+route-01     b0c6edf    routed    -1.091   -8.06    -0.025   0         0     not read     route-01-first-routed.rst
+eco-01       b0c6edf    routed    -0.090   -0.13    +0.025   0         0     not read     route-01-first-routed.rst
+eco-02       b0c6edf    routed    -0.100   -0.10    +0.031   0         0     857,689      route-01-first-routed.rst
+cts-06       b0c6edf    clock     -0.252   -0.76    +0.019   not run   -     not read     eco-03-second-route.rst
+grt-03       b0c6edf    global    -0.243   -0.64    +0.017   0         -     not read     eco-03-second-route.rst
+route-02     b0c6edf    routed    -1.190   -4.51    +0.002   0         0     not read     eco-03-second-route.rst
+eco-03       b0c6edf    routed    -0.352   -0.35    +0.040   0         -     not read     eco-03-second-route.rst
+eco-04       b0c6edf    routed    -0.299   -0.35    +0.041   0         0     859,071      signoff-01-first-full-run.rst
+signoff-01   b0c6edf    sign-off  -0.775   -2.43    -3.532   0         @D@   859,071      signoff-01-first-full-run.rst
 ============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
@@ -34,5 +43,9 @@ alone, before the script joined the Makefile. Run cts-02 is ``make cts`` on
 the database of run place-03. Both are timed with estimated parasitics and
 propagated clocks, and leave the video outputs to the sign-off command.
 
-DRC is not run before detailed routing. No run has been routed from the
-committed scripts yet.
+DRC is not run before detailed routing. In routed rows DRC is the detailed
+router's own marker count. Routed rows from route-02 on extract with the
+technology LEF's via resistance, the earlier ones with the 2 ohm that the
+placement stages leave in the database. Row signoff-01 gives the sign-off
+command's own figures: setup at the slow corner in func, hold as its worst over
+modes and corners (shift), and the kit's DRC deck.

@@ -134,12 +134,6 @@ scheme = "reset"
 from   = ["u_core.u_reg_ring.config_q[27]"]
 reason = "Datapath reset bit of the ring, which also resets the ADC domain: asserted asynchronously and released on adc_clk by that domain's reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "In test mode the pad reset bypasses the synchronizers and drives every flop directly"
-
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
