@@ -35,7 +35,7 @@ grt-03       b0c6edf    global    -0.243   -0.64    +0.017   0         -     not
 route-02     b0c6edf    routed    -1.190   -4.51    +0.002   0         0     not read     eco-03-second-route.rst
 eco-03       b0c6edf    routed    -0.352   -0.35    +0.040   0         -     not read     eco-03-second-route.rst
 eco-04       b0c6edf    routed    -0.299   -0.35    +0.041   0         0     859,071      signoff-01-first-full-run.rst
-signoff-01   b0c6edf    sign-off  -0.775   -2.43    -3.532   0         @D@   859,071      signoff-01-first-full-run.rst
+signoff-01   b0c6edf    sign-off  -0.775   -2.43    -3.532   0         0     859,071      signoff-01-first-full-run.rst
 ============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script

@@ -12,7 +12,13 @@ Checks that passed: lock, design, size, bench (ten runs and the four
 figures), coverage, mutants, gatesim (the bench on the synthesized and the
 final netlist from random starts and from all ones, MBIST passing on all
 twelve macros), equiv, rtl, structure, placement, macros, grid, antenna,
-power, corners, parasitics, clocks, sdc, constrained, exceptions and LVS.
+power (81.0 mW on the workload's peak window, 26.9 mW of it in the
+macros), corners, parasitics, clocks, sdc, constrained, exceptions, DRC with
+the density rules (3,295 s) and LVS (975 s). Coverage was 99.1% of lines and
+98.0% of branches, mutants 29 of 30 and 19 of 20 in control. The run ended in
+``SIGNOFF FAIL``, on the misses below and on pending rows written before any
+routed layout existed, which are removed. ``--record`` wrote
+runs/signoff.csv.
 
 Checks that failed, each in signoff/pending:
 

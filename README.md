@@ -11,78 +11,101 @@ macros and a 60-pad ring and is placed and routed flat.
 
 ![Placement of amf_chip](flow/amf_chip_place.png)
 
-The placed chip is shown above: set B banks at the bottom, the lane channel,
-set A banks, the tap memories, the solver band and the vector memories at the
-top, with the keep-out at the northeast core corner.
+The placed chip is shown above (run place-05): set B banks at the bottom, the
+lane channel, set A banks, the tap channel kept clear for routing, the tap
+memories, the solver band and the vector memories at the top, with the
+keep-out at the northeast core corner.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest figure.
-Figures come from commit a84c5a2 (RTL as in b0c6edf), and each names the run
-that made it (runs/ has the records). "signoff function" is `make function`,
-which the CI run of that commit repeated with the same figures.
+The table gives each target of the specification against the figure of the
+first full pass. Figures come from commit 268a889 (RTL frozen at b0c6edf):
+"signoff" is the sign-off command's whole run on the routed, filled layout of
+that commit (runs eco-04 and signoff-01), and "layout check" is
+`scripts/check_layout.tcl` on the same final database. runs/ has the records.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 115.2 MHz (8.68 ns), WNS >= 0 | After the clock tree every functional register path meets; WNS -0.237 ns on three scan-in hops (not routed) | cts-02 |
-| Hold at the fast corner | >= 0 in every mode | +0.028 ns after the clock tree, video outputs not yet judged | cts-02 |
-| Constraints of func, shift and mbist | limits of signoff/amf_chip.limits.toml | sdc, constrained and exceptions pass (early check) | place-03 early |
-| Cell count | about 31,000, ceiling 62,000 | 45,133 without buffers and ties at LANES = 2 | place-03 synthesis |
-| Utilization | 53% within two points | 53.7% placed | place-03 |
-| Die | 1.25 times as wide as tall | 2,830 x 2,264 um, core 2,109.6 x 1,542.2 um | place-03 |
-| Keep-out | 300 x 300 um at the NE core corner, empty | placement and routing blockages on every layer, empty | place-03 check-floorplan |
-| Pads | 60, five VDD and five VSS, one of each per side | 60 pads on their planned sides | place-03 check-floorplan |
-| Scan | four chains, full scan | 1,383 / 1,383 / 1,383 / 1,382 flops, 2 lockup latches | place-03 |
-| solve64_cycles | <= 40,000 | 14,400 | bench test=workload |
-| solve24_cycles | <= 12,000 | 2,643 | bench test=short |
-| sweep64_cycles | <= 115,200 | 65,550 | bench test=workload |
-| sweep24_cycles | <= 38,400 | 24,590 | bench test=short |
-| Bench on RTL | every run passes | 10 of 10 runs | signoff function |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.0% branches | signoff function |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | signoff function |
-| IR drop | 1.6% per rail (2% at 1.25 times peak) | not run | none |
-| Antenna | zero | not routed | none |
-| Decap | 8% of core rows, none missing in 150 um | 12.9% with 3 of 4,111 windows uncovered, on a copy of the cts-01 database | cts-01 |
-| Spare cells | about 2% of cell area, within 150 um of every flop | 2.04%, farthest flop 142 um | cts-02 |
-| Fill, DRC, LVS | clean with seal ring and fill | not run | none |
+| Setup, func and mbist, slow corner, 5% OCV, extracted | 115.2 MHz (8.68 ns), WNS >= 0 | -0.775 ns on 9 solver MAC endpoints (TNS -2.43 ns); -0.299 ns in the flow's own extraction | signoff-01 |
+| Hold, every mode and corner | >= 0 | met in func and mbist; -3.53 ns in shift on up to 188 scan inputs | signoff-01 |
+| Video port, shift port, ring port budgets | limits of signoff/amf_chip.limits.toml | met | signoff-01 |
+| Constraints of func, shift and mbist | sdc, constrained, exceptions | pass | signoff-01 |
+| Clocks (tree, edges, port registers) | signoff clocks | pass | signoff-01 |
+| clk skew, insertion | own limits 0.30 ns, 4.34 ns | 0.771 ns, 3.90 to 4.67 ns | layout check |
+| Slew, capacitance, fanout | Liberty and SDC limits | 37 slew and 25 capacitance misses on long nets; fanout met | signoff-01 |
+| Cell count | about 31,000, ceiling 62,000 | 45,133 without buffers and ties at LANES = 2 | synthesis |
+| Utilization | 53% within two points | 52.8% routed | layout check |
+| Die | 1.25 times as wide as tall | 2,895 x 2,316 um, core 2,174.9 x 1,595.2 um | place-05 |
+| Outline for 53% from the routed cell area | goal at RTL freeze | 2,892 x 2,313 um, 6,689,196 um2 | layout check |
+| Keep-out | 300 x 300 um at the NE core corner, empty | empty on every layer, in the database and the GDS | layout check, gds |
+| Pads | 60, five VDD and five VSS, one of each per side | 60 pads on their planned sides | check-floorplan |
+| Scan | four chains, full scan | 1,383 / 1,383 / 1,383 / 1,382 flops, 2 lockup latches; flush passes on the final netlist | scan flush |
+| solve64_cycles | <= 40,000 | 14,400 | signoff-01 bench |
+| solve24_cycles | <= 12,000 | 2,643 | signoff-01 bench |
+| sweep64_cycles | <= 115,200 | 65,550 | signoff-01 bench |
+| sweep24_cycles | <= 38,400 | 24,590 | signoff-01 bench |
+| Bench on RTL and netlists | every run passes | 10 of 10 runs on RTL; synthesized and final netlists from random starts and all ones, MBIST passing on all twelve macros | signoff-01 |
+| Equivalence, netlist against RTL, structure, crossings | pass | pass | signoff-01 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.0% of branches | signoff-01 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | signoff-01 |
+| IR drop | 1.6% per rail | 3.80% VDD, 2.39% VSS at 81 mW | signoff-01 |
+| Antenna | zero | zero | signoff-01 |
+| Decap | 8% of core rows, none missing in 150 um | 12.87%, 1 of 4,320 windows uncovered | layout check |
+| Spare cells | about 2% of cell area, within 150 um of every flop | 2.21%, farthest flop 138 um | layout check |
+| Routing | Metal1 to Metal5, no open, short or rule marker | clean; the 42 bond-pad ports on TopMetal2 are counted against Metal5 | signoff-01 |
+| DRC, density, LVS | clean with seal ring and fill | DRC clean with the density rules, LVS clean (the kit's SRAMs, pads and bond pad compared as black boxes) | signoff-01 |
+| Four-state reset | no control output unknown after reset | 899 samples, no X | reset check |
 | Metal-only ECO | overflow bit, empty front-end XOR | not done | none |
 
 ## Status
 
-The design is not signed off. What is closed and what is open is listed below.
+The design is not signed off. Run signoff-01 ended in SIGNOFF FAIL: on the
+misses listed below, which signoff/pending now holds with their figures, and on
+pending rows and one crossing entry left from before the run, which are
+removed (run signoff-02 reran crossings and structure, and both pass). RTL freeze is declared at commit b0c6edf (see the
+specification, section 1); a later RTL change needs a reason from a report, a
+review finding or a failing test.
 
-Closed: the full-size RTL of all units with the review's fixes, the
-bit-exact reference model and its vectors, the self-checking bench (ten runs,
-including MBIST pass and fail, every reset alone and together, and the
-throughput workload), coverage and mutants on the RTL, the constraints of the
-three modes, ORFS synthesis, and the project's floorplan, power grid, scan
-stitch and placement at 115.2 MHz within 5% of the period.
+Closed: the full-size RTL with the review's fixes, the bit-exact model and its
+vectors, the self-checking bench on RTL and on both netlists, coverage and
+mutants, equivalence, crossings, the constraints of the three modes, and the
+scripted flow from ORFS synthesis through floorplan, grid, placement with scan,
+clock trees with spare groups, global and detailed routing, the ECO stage on
+the extracted layout, filler, and the GDS with seal ring and fill. The scan
+flush on the final netlist and the four-state reset simulation pass.
 
-Open, each with its figure in signoff/pending:
+Open, each in signoff/pending with its figure:
 
-- The clock tree, routing, decap, spare cells, fill, seal ring and GDS stages
-  are scripted and in the Makefile, but none past the clock tree has completed
-  a run, so no check after placement has run: netlist simulations,
-  equivalence, crossings, routed timing in every mode, power, IR drop,
-  antennas, DRC and LVS. The clock tree run from the committed scripts
-  (cts-02) meets setup and hold on every functional register path with
-  estimated parasitics, but leaves utilization at 56.3% and clk insertion at
-  4.62 ns, and the video outputs are not yet judged.
-- The three scan-in hops from the adc_data pads miss their one-period bound by
-  up to 0.25 ns at placement (run place-03).
-- Twelve A_BIST_* macro inputs showed slews up to about 4 ns after placement
-  (run place-02), which repair did not fix.
+- Setup at the slow corner misses by 0.775 ns on nine solver MAC endpoints,
+  where one long net was not rebuffered by the ECO stage.
+- Shift-mode hold misses by up to 3.53 ns on the scan inputs: the chain heads
+  are clk flops behind 4 ns of tree, and the functional crossing bound leaves
+  no room to delay their scan input. Heads in the adc_clk domain are the next
+  change.
+- IR drop is 3.80% on VDD and 2.39% on VSS against 1.6%; the top stripes are
+  2.2 um wide.
+- 37 slew and 25 capacitance misses remain on long nets.
+- clk skew is 0.771 ns with extracted parasitics (0.30 ns own limit), since
+  the tree was levelled with placement estimates; insertion 4.67 ns and the
+  macro clock balance (+0.497 ns) miss the project's own limits too.
+- One 150 um window along u_bank_a1 holds logic but no decap.
+- The routing check counts the bond-pad ports on TopMetal2 against the signal
+  layer limit of Metal5; this is listed as a limit that does not fit a padded
+  chip.
 - The cell count is 45,133 against a planned 31,000, mainly because the
   solver (about 18,700 cells) and the DDC (about 4,300) exceed their
   estimates. LANES = 2 is the value nearest the plan.
 - At loading factors below 16 the solver's fixed-point taps for long,
   magnetron-like replicas depart from a floating-point solve (relative error
   up to about 1 at loading 0), although model and RTL agree bit for bit.
-- One mutant survives as probably equivalent (conv_array in_valid reset), and
-  one shows only in test mode (a clock gate's test enable).
+- Two mutants survive: a clock gate's test enable stuck at 0, which shows
+  only in test mode, and the conv_array in_valid reset; neither has a better
+  test yet.
+- Global placement is driven by wire length, because the timing-driven mode
+  of the installed OpenROAD stops on an assertion in its rebuffer.
 - The metal-only ECO (sticky video FIFO overflow bit) is not done. The base
-  design keeps its landing points: the reserved ring bit 103 on a tie cell and
-  the video_fifo_full net.
+  design keeps its landing points: the reserved ring bit 103 on a tie cell,
+  the video_fifo_full net and 96 spare groups.
 
 ## Use
 
@@ -99,11 +122,12 @@ check of constraints on the placed database. Other targets:
 |---|---|
 | `make synth` | ORFS synthesis, build/flow/synth.v |
 | `make floorplan`, `pdn`, `global`, `place` | The project's OpenROAD stages, each saving build/flow/STAGE.odb |
-| `make cts`, `grt`, `route`, `finish`, `gds` | Clock tree, routing, final views and the GDS with seal ring and fill |
+| `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | Clock tree, global and detailed routing, repair on the extracted layout, final views and the GDS with seal ring and fill |
 | `make check-layout` | Decap, spare cells, keep-out, skew and insertion on the final database |
 | `make check-floorplan CHECK_DB=...` | Floorplan and scan targets on a database |
 | `make vectors` | Bench vectors from the reference model |
-| `make signoff` | The whole sign-off run |
+| `make signoff` | The whole sign-off run, then the layout check, the scan flush on the final netlist and the four-state reset simulation |
+| `make picture` | The README's picture from the placed database |
 
 Each stage reruns only when the content of its inputs changes. `build/` may be
 a link to a cache folder.
