@@ -285,14 +285,14 @@ sram_clock        Each SRAM's clock arrival against the mean of its read        
 7.1 Results
 -----------
 
-The checks were run on trial databases of the flow, listed below. The clock
-figures are at the slow corner from placement estimates, since no extracted
-database exists yet.
+The checks were run on the databases listed below. From run route-01 on, the
+clock figures use the SPEF beside the database; before it, placement
+estimates.
 
 =======================================================  =============================================
 Input                                                    Result
 =======================================================  =============================================
-cts.odb (spares, balanced tree, repaired)                FAIL: utilization 56.1%, no decap yet,
+cts.odb of run cts-01 (spares, balanced tree, repaired)  FAIL: utilization 56.1%, no decap yet,
                                                          skew_clk 0.323 ns, insertion_clk 4.74 ns,
                                                          sram_clock 0.152 ns. Spares, keep-out,
                                                          adc_clk and ring_clk PASS
@@ -301,9 +301,23 @@ Earlier cts.odb after decap.tcl                          decap_share PASS (12.89
                                                          along a macro)
 Same database with every decap cell removed              decap_share FAIL (0.00%), decap_coverage
                                                          FAIL (4,111 of 4,111), exit 1
+final.odb of run eco-04 with its SPEF (run signoff-01)   PASS utilization 52.8%, keep-out, decap
+                                                         share 12.87%, spares 2.21% and 138 um, adc_clk
+                                                         and ring_clk. FAIL decap_coverage (1 of
+                                                         4,320 windows), skew_clk 0.771 ns,
+                                                         insertion_clk 4.672 ns, sram_clock +0.497 ns
 =======================================================  =============================================
 
-``flow/gds.py`` was run on a trial DEF of the placed database. It streamed,
-placed the seal ring and filled every layer in under four minutes, and exited
-with 1 because a flop that abuts the keep-out reaches into it with its NWell
-(0.24 um) and pSD. The rows must stop a few sites short of the keep-out.
+The keep-out part of the check walks every routed wire, since the wire's
+bounding box comes back from OpenROAD as an optional that Tcl cannot read; on
+the final database the whole check takes 37 s.
+
+``flow/gds.py`` streamed the final DEF of run eco-04, placed the seal ring
+and filled every layer in under four minutes, and its keep-out check found
+nothing in the keep-out on any layer. The first trial stream, of a placed
+database, had found a flop's NWell (0.24 um) and pSD reaching into the
+keep-out, so the rows beside it stop one channel short. With the first fill
+pattern (1.2 um between boxes, 1.0 um from wires) the kit's density deck
+found Metal2 below its 35% global minimum and Metal2 to Metal5 below 25% in
+some 800 um windows (run route-01); the present pattern passes the deck
+(run signoff-01).
