@@ -28,7 +28,7 @@ that commit (runs eco-04 and signoff-01), and "layout check" is
 |---|---|---|---|
 | Setup, func and mbist, slow corner, 5% OCV, extracted | 115.2 MHz (8.68 ns), WNS >= 0 | -0.775 ns on 9 solver MAC endpoints (TNS -2.43 ns); -0.299 ns in the flow's own extraction | signoff-01 |
 | Hold, every mode and corner | >= 0 | met in func and mbist; -3.53 ns in shift on up to 188 scan inputs | signoff-01 |
-| Video port, shift port, ring port budgets | limits of signoff/amf_chip.limits.toml | met | signoff-01 |
+| Port budgets | limits of signoff/amf_chip.limits.toml | video, ADC and ring ports met in func and mbist, shift outputs met; the shift scan inputs miss hold (row above) | signoff-01 |
 | Constraints of func, shift and mbist | sdc, constrained, exceptions | pass | signoff-01 |
 | Clocks (tree, edges, port registers) | signoff clocks | pass | signoff-01 |
 | clk skew, insertion | own limits 0.30 ns, 4.34 ns | 0.771 ns, 3.90 to 4.67 ns | layout check |
@@ -45,7 +45,7 @@ that commit (runs eco-04 and signoff-01), and "layout check" is
 | sweep64_cycles | <= 115,200 | 65,550 | signoff-01 bench |
 | sweep24_cycles | <= 38,400 | 24,590 | signoff-01 bench |
 | Bench on RTL and netlists | every run passes | 10 of 10 runs on RTL; synthesized and final netlists from random starts and all ones, MBIST passing on all twelve macros | signoff-01 |
-| Equivalence, netlist against RTL, structure, crossings | pass | pass | signoff-01 |
+| Equivalence, netlist against RTL, structure, crossings | pass | pass | signoff-01, signoff-02 |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.0% of branches | signoff-01 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | signoff-01 |
 | IR drop | 1.6% per rail | 3.80% VDD, 2.39% VSS at 81 mW | signoff-01 |
