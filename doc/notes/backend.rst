@@ -306,6 +306,8 @@ final.odb of run eco-04 with its SPEF (run signoff-01)   PASS utilization 52.8%,
                                                          and ring_clk. FAIL decap_coverage (1 of
                                                          4,320 windows), skew_clk 0.771 ns,
                                                          insertion_clk 4.672 ns, sram_clock +0.497 ns
+Same database with a 40 um Metal3 wire drawn across the  FAIL keepout_empty (1 object inside, the
+middle of the keep-out                                   probe wire), exit 1
 =======================================================  =============================================
 
 The keep-out part of the check walks every routed wire, since the wire's
