@@ -234,17 +234,17 @@ and placed as a static cell in ``amf_chip``. Fill is drawn in the top cell,
 only inside the seal ring and never in the keep-out, in the patterns below.
 Free area is worked out in 200 um tiles on four threads.
 
-==================  ============  =========  =====================================
-Layer (datatype 22) Box (um)      Space      Kept away from
-==================  ============  =========  =====================================
-Metal1, 3, 5        5 x 2, 2 x 2  0.5 um     Same layer 0.45 um, pads, TRANS
-Metal2, 4           2 x 5, 2 x 2  0.5 um     Same layer 0.45 um, pads, TRANS
-TopMetal1           10 x 5        3.0 um     Same layer 4.9 um, pads
-TopMetal2           5 x 10        3.0 um     Same layer 4.9 um, pads
-Activ               3.4 x 3.4     1.6 um     Every cell outline and the seal
-                                             ring 1.5 um
-GatPoly             5 x 1.4       kit grid   As Activ
-==================  ============  =========  =====================================
+===================  ============  =========  =====================================
+Layer (datatype 22)  Box (um)      Space      Kept away from
+===================  ============  =========  =====================================
+Metal1, 3, 5         5 x 2, 2 x 2  0.5 um     Same layer 0.45 um, pads, TRANS
+Metal2, 4            2 x 5, 2 x 2  0.5 um     Same layer 0.45 um, pads, TRANS
+TopMetal1            10 x 5        3.0 um     Same layer 4.9 um, pads
+TopMetal2            5 x 10        3.0 um     Same layer 4.9 um, pads
+Activ                3.4 x 3.4     1.6 um     Every cell outline and the seal
+                                              ring 1.5 um
+GatPoly              5 x 1.4       kit grid   As Activ
+===================  ============  =========  =====================================
 
 The Activ and GatPoly patterns are the kit's own (staggered, as in
 ``sg13g2_filler_ActGatP.lym``). Because nothing may be drawn on a device
@@ -269,7 +269,7 @@ utilization       Standard cells without fill and decap, plus macros, over the  
 keepout_empty     Cells, rows, supply wires and decoded signal wires that reach    none
                   the keep-out, on every layer
 decap_share       Decap area over the area of all rows                             at least 8%
-decap_coverage    150 um windows, slid in 25 um steps, that hold logic but no     none
+decap_coverage    150 um windows, slid in 25 um steps, that hold logic but no      none
                   decap
 spare_share       Spare cell area over the standard-cell area                      1.5% to 2.5%
 spare_groups      Groups missing a flop, AND, OR, NAND, NOR, inverter, mux or      none

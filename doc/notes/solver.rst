@@ -95,9 +95,9 @@ conditioned system whose solution saturates the Q3.15 format.
 4. Tap output
 =============
 
-With w the bit length of the largest |x_I| or |x_Q|, the taps are x shifted
+With w the bit length of the largest ``|x_I|`` or ``|x_Q|``, the taps are x shifted
 left by 15 - w when w <= 15, and shifted right by w - 15 with truncation toward
-zero otherwise, so max(|t_I|, |t_Q|) lies in [2^14, 2^15). The exponent is
+zero otherwise, so ``max(|t_I|, |t_Q|)`` lies in [2^14, 2^15). The exponent is
 
     E = 29 + n - q - w, held in 0 to 63,
 
