@@ -7,8 +7,11 @@ cells = 62000                      # ceiling: twice the planned 31,000
 [limits]
 ir_drop_pct = 1.6                  # 2% at 1.25 times the workload's power
 
+# The chip's signal ports are its bond pads, which the pad ring draws on
+# TopMetal2, and the routing check counts ports. Signal and clock wiring is
+# held to Metal1 to Metal5 by the goal signal_wire_above_metal5_um below.
 [routing]
-top_layer        = "Metal5"
+top_layer        = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -148,3 +151,25 @@ max    = 115200
 [[goal]]
 figure = "bench_sweep24_cycles"
 max    = 38400
+
+# Signal and clock wiring on Metal1 to Metal5 only: the routed signal wire
+# length less its Metal1 to Metal5 parts (1 um for rounding)
+
+[[goal]]
+figure = "signal_wire_above_metal5_um"
+value  = "wire_length_um - wire_length_Metal1_um - wire_length_Metal2_um - wire_length_Metal3_um - wire_length_Metal4_um - wire_length_Metal5_um"
+max    = 1.0
+
+# Outline: the die that 53% core utilization gives from the routed cell
+# area at RTL freeze (859,071 um2 of cells, 925,099 um2 of macros, the
+# 300 x 300 um keep-out, a 360 um pad ring), 1.25 times as wide as tall
+
+[[goal]]
+figure = "die_area_um2"
+max    = 6690000
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.245
+max    = 1.255
