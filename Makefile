@@ -170,6 +170,41 @@ vectors:
 test ci: model-selftest function global check-floorplan early
 
 # ============================================================================
+# Metal-only ECO
+# ============================================================================
+
+ECO_DIR    ?= build/eco
+PYTHON_EXE ?= python3
+KLAYOUT    := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
+
+export ECO_DIR
+
+.PHONY: eco-layout xor-frontend
+
+eco-layout: $(ECO_DIR)/final.gds $(ECO_DIR)/eco_nets.rpt
+xor-frontend: $(ECO_DIR)/xor.rpt
+
+$(ECO_DIR)/layout.sum: flow/eco_metal.tcl flow/extract.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+	$(stamp)
+$(ECO_DIR)/gds.sum: flow/eco_gds.py FORCE
+	$(stamp)
+
+$(ECO_DIR)/final.odb: $(FLOW_DIR)/final.odb $(ECO_DIR)/layout.sum
+	$(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(ECO_DIR)/eco_metal.log
+	@test -s $@ -a $@ -nt $(FLOW_DIR)/final.odb
+
+$(ECO_DIR)/eco_nets.rpt: $(ECO_DIR)/final.odb flow/eco_nets.py
+	python3 flow/eco_nets.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def $@ > /dev/null
+
+# The ECO GDS takes the seal ring and fill of the base GDS, so it needs both.
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(FLOW_DIR)/final.gds $(ECO_DIR)/gds.sum
+	$(KLAYOUT) -r flow/eco_gds.py 2>&1 | tee $(ECO_DIR)/gds.log
+
+$(ECO_DIR)/xor.rpt: $(ECO_DIR)/final.gds $(FLOW_DIR)/final.gds scripts/xor_frontend.py
+	$(PYTHON_EXE) scripts/xor_frontend.py $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds $@.new
+	mv -f $@.new $@
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
