@@ -55,7 +55,7 @@ $(FLOW_DIR)/grt.sum:       flow/route.tcl flow/decap.tcl flow/setup.tcl $(FLOW_S
 	$(stamp)
 $(FLOW_DIR)/route.sum:     flow/route.tcl flow/setup.tcl FORCE
 	$(stamp)
-$(FLOW_DIR)/eco.sum:       flow/eco.tcl flow/extract.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+$(FLOW_DIR)/eco.sum:       flow/eco.sh flow/eco.tcl flow/setup.tcl $(SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/finish.sum:    flow/finish.tcl flow/setup.tcl FORCE
 	$(stamp)
@@ -122,7 +122,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.sum
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/grt.odb
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.sum
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
+	flow/eco.sh
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/route.odb
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/finish.sum

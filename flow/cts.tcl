@@ -41,6 +41,99 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ============================================================================
+# Large clock gates at the root
+# ============================================================================
+
+# The tree builder hangs every clock gate at a leaf, level with the
+# registers. The solver's gate then adds its own deep branch, with nested
+# gates, below a full tree, and levelling delays every free register to
+# match it (run signoff-01: 4.67 ns of insertion against 4.34). A gate with
+# more than 256 registers below it takes its clock from the first branching
+# net of its tree instead.
+proc clock_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      set below [[$inst findITerm GCLK] getNet]
+    } elseif {[string match {sg13g2_buf_*} $master]} {
+      set below [[$inst findITerm X] getNet]
+    } else {
+      incr count
+      continue
+    }
+    if {$below ne "NULL"} {
+      incr count [clock_sinks $below]
+    }
+  }
+  return $count
+}
+
+proc branching_net {net} {
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm X] getNet]
+  }
+}
+
+# The pad whose tree reaches a net through buffers alone, or nothing for a
+# net behind a gate, so that nested gates stay where they are.
+proc tree_pad {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match {sg13g2_IOPad*} $master]} {
+      return [$driver getName]
+    }
+    if {![string match {sg13g2_buf_*} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set gate_sinks 256
+foreach clock_pad {u_pad_clk u_pad_adc_clk u_pad_ring_clk} {
+  set root [branching_net [[$block findITerm $clock_pad/p2c] getNet]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set clock_pin [$inst findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    if {$clock_net eq "NULL" || $clock_net eq $root} continue
+    if {[clock_sinks [[$inst findITerm GCLK] getNet]] <= $gate_sinks} continue
+    if {[tree_pad $clock_net] ne $clock_pad} continue
+    $clock_pin disconnect
+    $clock_pin connect $root
+    puts "clock gate [$inst getName] ([clock_sinks [[$inst findITerm GCLK] getNet]] registers) moved to [$root getName]"
+  }
+}
+
+estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
@@ -170,7 +263,7 @@ set_false_path -to [get_ports {vid_data[*] vid_valid}]
 
 estimate_parasitics -placement
 
-repair_design
+repair_design -max_wire_length 400 -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50
 
 # Setup repair strings dozens of rebuffer cells along side paths and then

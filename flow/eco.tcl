@@ -1,44 +1,52 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Timing and antenna repair on the routed database
+# eco.tcl  One repair session on the routed database
 # ----------------------------------------------------------------------------
 
-# The routed design is extracted, and every setup or hold miss that the
-# extracted parasitics show is repaired in place: cells are resized or
-# buffered, the changed nets lose their wires, and the router routes them
-# again. Antenna misses left by the routing stage are repaired last.
+# flow/eco.sh runs this script once a session. ECO_STEP names the step
+# (clock, func, shift, antenna or report), ECO_IN and ECO_OUT the databases
+# and ECO_PARASITICS the sign-off command's parasitics of ECO_IN, so that the
+# repair sees the slacks that sign-off will read (run eco-03: -0.299 ns here
+# with the flow's own extraction, -0.775 ns at sign-off on the same layout).
 
 source flow/setup.tcl
-read_db $flow_dir/route.odb
+set step $::env(ECO_STEP)
+set mode [expr {$step eq "shift" ? "shift" : "func"}]
+if {[info exists ::env(ECO_MODE)]} {
+  set mode $::env(ECO_MODE)
+}
+read_db $::env(ECO_IN)
 set ::clock_tree_built 1
-read_sdc sdc/func.sdc
+read_sdc sdc/$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
-# As in the earlier stages, the video outputs are left to the sign-off
-# command, which times them one corner at a time.
+# With both corners in one session, vid_clk's latency mixes them, so the
+# video outputs are left to the sign-off command, which times them one
+# corner at a time.
 set_false_path -to [get_ports {vid_data[*] vid_valid}]
 
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-set hold_margin  0.03
+set route_args [list \
+  -output_drc          $flow_dir/eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -droute_end_iter     64 \
+  -verbose             1]
 
-# Extraction runs in a child session on a database written to disk, since
-# it alters the router's patches in the database that it reads.
-proc extract {database name} {
-  global flow_dir
-  set ::env(EXTRACT_DB)   $database
-  set ::env(EXTRACT_SPEF) $flow_dir/$name.spef
-  exec openroad -no_init -exit flow/extract.tcl > $flow_dir/$name.extract.log 2>@1
-  foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/$name.spef
-  }
+set setup_margin    0.10
+set hold_margin     0.05
+set max_wire_length 400
+
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+  read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 }
 
 proc timing_summary {label} {
-  global flow_dir
-  set line [format "%-24s setup WNS %7.3f TNS %9.3f (slow)   hold WNS %7.3f TNS %8.3f (fast)" $label \
+  global flow_dir step mode
+  set line [format "%-34s setup WNS %7.3f TNS %9.3f (slow)   hold WNS %7.3f TNS %8.3f (fast)" "$label, $step, $mode" \
     [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
     [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
   puts $line
@@ -67,47 +75,12 @@ proc net_signatures {} {
   return $signatures
 }
 
-set route_args [list \
-  -output_drc          $flow_dir/eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -droute_end_iter     64 \
-  -verbose             1]
-
-file delete -force $flow_dir/eco.rpt
-
-# ============================================================================
-# Timing repair rounds
-# ============================================================================
-
-# A round extracts the database on disk, and if any setup or hold slack is
-# below its margin, repairs, legalizes and routes the changed nets again.
-# Later rounds ask for a larger setup margin, because the new wires come
-# out longer than the resizer's estimate (run eco-01: +0.057 ns estimated,
-# -0.090 ns extracted; run eco-03: -1.190, -0.371 and -0.352 ns after
-# margins of 0.05 and 0.15 ns).
-proc repair_round {round margin_setup margin_hold} {
-  global block flow_dir route_args
-  set before [net_signatures]
-
-  global_route -start_incremental
-  # A later round can find a net whose incremental global route no longer
-  # reaches all its pins (RSZ-0074, run eco-03, third round). The round then
-  # ends with what it has changed, which is legalized and routed as usual.
-  if {[catch {
-    repair_design
-    repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -max_passes 50
-    repair_timing -hold -hold_margin $margin_hold -max_buffer_percent 2
-  } message]} {
-    puts "eco round $round: repair stopped: $message"
-  }
-  detailed_placement
-  check_placement -verbose
-
-  # Wires of nets that gained, lost or moved a pin are removed, so that the
-  # router connects them afresh; new nets have no wire yet.
-  set after [net_signatures]
+# Wires of nets that gained, lost or moved a pin are removed, so that the
+# router connects them afresh; new nets have no wire yet.
+proc reroute_changed {before} {
+  global block route_args
   set rerouted 0
-  dict for {name pins} $after {
+  dict for {name pins} [net_signatures] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
       set net [$block findNet $name]
       if {[$net getWire] ne "NULL"} {
@@ -116,12 +89,20 @@ proc repair_round {round margin_setup margin_hold} {
       incr rerouted
     }
   }
-  puts "eco round $round: $rerouted nets to route again"
-
+  puts "eco: $rerouted nets to route again"
   global_route -end_incremental
-  set_thread_count 8
-  detailed_route {*}$route_args
-  set_thread_count 4
+  if {$rerouted > 0} {
+    set_thread_count 8
+    detailed_route {*}$route_args
+    set_thread_count 4
+  }
+  return $rerouted
+}
+
+proc write_status {clean} {
+  set file [open $::env(ECO_OUT).status w]
+  puts $file $clean
+  close $file
 }
 
 # ============================================================================
@@ -181,58 +162,6 @@ proc split_clock_fanout {limit} {
   return $count
 }
 
-set before [net_signatures]
-global_route -start_incremental
-set split [split_clock_fanout 8]
-if {$split > 0} {
-  global_connect
-  detailed_placement
-  # Cells that the legalizer moved lose their wires too.
-  dict for {name pins} [net_signatures] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-global_route -end_incremental
-if {$split > 0} {
-  set_thread_count 8
-  detailed_route {*}$route_args
-  set_thread_count 4
-  write_db $flow_dir/eco_clock.odb
-  set database $flow_dir/eco_clock.odb
-} else {
-  set database $flow_dir/route.odb
-}
-
-# ============================================================================
-# Timing rounds
-# ============================================================================
-
-foreach {round margin} {1 0.15 2 0.35 3 0.45} {
-  extract $database eco_round$round
-  timing_summary "round $round, extracted"
-  if {$round == 1} {
-    report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-      -fields {fanout cap slew} > $flow_dir/eco_setup_before.rpt
-    report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-      > $flow_dir/eco_hold_before.rpt
-  }
-  if {[worst_slack -max -corner slow] >= 0.0 && [worst_slack -min -corner fast] >= 0.0} {
-    break
-  }
-  repair_round $round $margin $hold_margin
-  set database $flow_dir/eco_round$round.odb
-  write_db $database
-}
-
-# ============================================================================
-# Antennas
-# ============================================================================
-
 # Gate pins named under a violation in a check_antennas report.
 proc antenna_pins {report} {
   set pins {}
@@ -249,53 +178,137 @@ proc antenna_pins {report} {
   return $pins
 }
 
-# Diodes first. A gate that two rounds of diodes leave over the ratio gets a
-# buffer beside it, so that only a short wire reaches its gate (run eco-01:
-# two nets kept ratios of 324 and 417 through three rounds of diodes; run
-# eco-02: after one buffer the same net broke the rule at another gate).
-set buffer_count 0
-for {set round 0} {$round < 5} {incr round} {
-  if {[check_antennas -report_file $flow_dir/eco_antennas.rpt] == 0} break
-  if {$round < 2} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  } else {
-    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-    global_route -start_incremental
-    foreach name [antenna_pins $flow_dir/eco_antennas.rpt] {
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL"} {
-        error "eco: antenna pin $name not found"
-      }
-      set net  [$iterm getNet]
-      set inst [$iterm getInst]
-      set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$buffer_count]
-      set short  [odb::dbNet_create $block antenna_buffer_net_$buffer_count]
-      $iterm disconnect
-      $iterm connect $short
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $short
-      lassign [$inst getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: antenna buffer $buffer_count at $name"
-      incr buffer_count
-    }
+if {$step eq "clock"} {
+
+  # ============================================================================
+  # Clock fanout
+  # ============================================================================
+
+  set before [net_signatures]
+  global_route -start_incremental
+  set split [split_clock_fanout 8]
+  if {$split > 0} {
     global_connect
     detailed_placement
-    global_route -end_incremental
   }
-  set_thread_count 8
-  detailed_route {*}$route_args
-  set_thread_count 4
+  reroute_changed $before
+  write_db $::env(ECO_OUT)
+  write_status 1
+} elseif {$step eq "func"} {
+
+  # ============================================================================
+  # Functional repair
+  # ============================================================================
+
+  # Slew, capacitance, long wires, setup and hold of the functional mode. A
+  # net whose incremental global route no longer reaches all its pins stops
+  # the resizer (RSZ-0074, run eco-03); the round then ends with what it has
+  # changed, which is legalized and routed as usual.
+  timing_summary "[file rootname [file tail $::env(ECO_IN)]]"
+  report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} > [file rootname $::env(ECO_OUT)]_setup.rpt
+  set clean [expr {[worst_slack -max -corner slow] >= 0.05 && [worst_slack -min -corner fast] >= 0.0}]
+  set before [net_signatures]
+  global_route -start_incremental
+  if {[catch {
+    repair_design -max_wire_length $max_wire_length -slew_margin 15 -cap_margin 15
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  } message]} {
+    puts "eco: repair stopped: $message"
+  }
+  detailed_placement
+  check_placement -verbose
+  set changed [reroute_changed $before]
+  write_db $::env(ECO_OUT)
+  write_status [expr {$clean && $changed == 0}]
+} elseif {$step eq "shift"} {
+
+  # ============================================================================
+  # Shift hold
+  # ============================================================================
+
+  # The scan paths are timed only here: the functional mode bounds each SCD
+  # hop and leaves its hold to this mode, where scan_en selects SCD.
+  timing_summary "[file rootname [file tail $::env(ECO_IN)]]"
+  report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    > [file rootname $::env(ECO_OUT)]_hold.rpt
+  set clean [expr {[worst_slack -min -corner fast] >= 0.0 && [worst_slack -min -corner slow] >= 0.0}]
+  set before [net_signatures]
+  global_route -start_incremental
+  if {[catch {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  } message]} {
+    puts "eco: repair stopped: $message"
+  }
+  detailed_placement
+  check_placement -verbose
+  set changed [reroute_changed $before]
+  write_db $::env(ECO_OUT)
+  write_status [expr {$clean && $changed == 0}]
+} elseif {$step eq "antenna"} {
+
+  # ============================================================================
+  # Antennas
+  # ============================================================================
+
+  # Diodes first. A gate that two rounds of diodes leave over the ratio gets a
+  # buffer beside it, so that only a short wire reaches its gate (run eco-01:
+  # two nets kept ratios of 324 and 417 through three rounds of diodes; run
+  # eco-02: after one buffer the same net broke the rule at another gate).
+  set buffer_count 0
+  for {set round 0} {$round < 5} {incr round} {
+    if {[check_antennas -report_file $flow_dir/eco_antennas.rpt] == 0} break
+    if {$round < 2} {
+      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    } else {
+      set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+      global_route -start_incremental
+      foreach name [antenna_pins $flow_dir/eco_antennas.rpt] {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+          error "eco: antenna pin $name not found"
+        }
+        set net  [$iterm getNet]
+        set inst [$iterm getInst]
+        set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$buffer_count]
+        set short  [odb::dbNet_create $block antenna_buffer_net_$buffer_count]
+        $iterm disconnect
+        $iterm connect $short
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $short
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: antenna buffer $buffer_count at $name"
+        incr buffer_count
+      }
+      global_connect
+      detailed_placement
+      global_route -end_incremental
+    }
+    set_thread_count 8
+    detailed_route {*}$route_args
+    set_thread_count 4
+  }
+  check_antennas -report_file $flow_dir/eco_antennas.rpt
+  write_db $::env(ECO_OUT)
+  write_status 1
+} elseif {$step eq "report"} {
+
+  # ============================================================================
+  # Report
+  # ============================================================================
+
+  timing_summary "[file rootname [file tail $::env(ECO_IN)]]"
+  report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} > $flow_dir/eco_final_${mode}_setup.rpt
+  report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    > $flow_dir/eco_final_${mode}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/eco_final_${mode}_electrical.rpt
+} else {
+  error "eco: unknown step $step"
 }
-check_antennas -report_file $flow_dir/eco_antennas.rpt
-
-write_db $flow_dir/eco.odb
-
-extract $flow_dir/eco.odb eco_after
-timing_summary "repaired, extracted"
-report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -fields {fanout cap slew} > $flow_dir/eco_setup_after.rpt

@@ -60,6 +60,16 @@ set core_height [expr {(-$offset + sqrt($offset * $offset + 4 * 1.25 * $core_tar
 set core_height [expr {max($core_height, 1530.0)}]
 
 set die_height [expr {ceil($core_height + 2 * $ring_depth)}]
+
+# The outline is frozen at the figure reported at RTL freeze: 2,892 x 2,313
+# um, the 53% outline from the routed cell area (859,071 um2 of cells and
+# 925,099 um2 of macros). The estimate above only guards against a netlist
+# that no longer fits it.
+set frozen_height 2313.0
+if {$die_height > $frozen_height + 10.0} {
+  error "the netlist needs a die $die_height um tall, above the frozen outline"
+}
+set die_height $frozen_height
 set die_width  [expr {ceil(1.25 * $die_height)}]
 
 set core_llx [expr {ceil($ring_depth / $site_width) * $site_width}]

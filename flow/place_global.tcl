@@ -88,8 +88,39 @@ foreach {flop domain} $domain_of {
   puts "scan head [$flop getName] placed by the vid_clk pad"
 }
 
-# Legal positions for the stitch's latches and for the few cells that global
-# placement leaves on a blockage.
+# ============================================================================
+# Decap seeds
+# ============================================================================
+
+# A decap cell every 75 um along rows 75 um apart, placed ahead of
+# legalization, so that no 150 um window is packed solid with logic and left
+# without room for the decap that follows global routing (run signoff-01:
+# one window at the foot of u_bank_a1).
+set seed_master [[ord::get_db] findMaster sg13g2_decap_4]
+set seed_pitch  [expr {round(75.0 * $dbu)}]
+set seed_count  0
+set seed_y      -1
+set seed_next_y [[$block getCoreArea] yMin]
+foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
+  set box [$row getBBox]
+  if {[$box yMin] != $seed_y} {
+    if {[$box yMin] < $seed_next_y} continue
+    set seed_y      [$box yMin]
+    set seed_next_y [expr {$seed_y + $seed_pitch}]
+  }
+  set site [[$row getSite] getWidth]
+  for {set x [expr {[$box xMin] + $seed_pitch / 4}]} {$x + [$seed_master getWidth] < [$box xMax]} {incr x $seed_pitch} {
+    set seed [odb::dbInst_create $block $seed_master decap_seed_$seed_count]
+    $seed setOrient [$row getOrient]
+    $seed setLocation [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}] [$box yMin]
+    $seed setPlacementStatus PLACED
+    incr seed_count
+  }
+}
+puts "decap seeds: $seed_count"
+
+# Legal positions for the stitch's latches, the decap seeds and the few
+# cells that global placement leaves on a blockage.
 detailed_placement
 
 # ============================================================================

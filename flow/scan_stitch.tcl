@@ -186,10 +186,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   dict set loads $chain 0
 }
 
+# Chains 1 to 3 start on adc_clk flops. Their scan inputs come from the ADC
+# bus pads, and in shift the tester drives them against the in-phase clocks
+# with no minimum delay, so the head must have a short clock tree for the
+# hold delay on its scan branch to fit (run signoff-01: -3.53 ns against clk
+# heads behind 4 ns of tree). The adc_clk domain is cut by height into one
+# segment a chain.
+set head_domain adc_clk
+set head_chains {1 2 3}
+if {![dict exists $units_of $head_domain]} {
+  error "scan_stitch: no $head_domain flops to head chains $head_chains"
+}
+set head_units [lsort -integer -index 1 [dict get $units_of $head_domain]]
+set head_target [expr {int(ceil(double([dict get $count_of $head_domain]) / [llength $head_chains]))}]
+set head_segment {}
+set position 0
+foreach chain $head_chains {
+  set group {}
+  set size 0
+  while {$position < [llength $head_units] && ($size < $head_target || $chain == [lindex $head_chains end])} {
+    set unit [lindex $head_units $position]
+    lappend group $unit
+    incr size [llength [lindex $unit 2]]
+    incr position
+  }
+  dict set head_segment $chain $group
+  dict incr loads $chain $size
+}
+
 # Falling-edge domains go first so that they head their chains.
 set small {}
 foreach {domain count} $domains {
-  if {$domain eq $main_domain} continue
+  if {$domain eq $main_domain || $domain eq $head_domain} continue
   if {[string match *_fall $domain]} {
     set small [linsert $small 0 $domain $count]
   } else {
@@ -219,7 +247,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set falling 1
     }
   }
-  if {$falling} continue
+  if {$falling || [dict exists $head_segment $chain]} continue
   lassign [scan_center [[$block findITerm u_pad_adc_data_$chain/p2c] getInst]] px py
   set best -1
   set best_distance 0
@@ -267,12 +295,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in [[$block findITerm u_pad_adc_data_$chain/p2c] getNet]
   set mux_pin [$block findITerm u_scan_out_mux_$chain/A1]
 
-  # Segment order: falling-edge heads, then the main domain, then the rest.
+  # Segment order: falling-edge or adc_clk heads, then the main domain, then
+  # the rest.
   set chain_domains {}
   foreach domain [dict get $segments $chain] {
     if {[string match *_fall $domain]} {
       lappend chain_domains $domain
     }
+  }
+  if {[dict exists $head_segment $chain]} {
+    lappend chain_domains $head_domain
   }
   lappend chain_domains $main_domain
   foreach domain [dict get $segments $chain] {
@@ -293,6 +325,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set units [scan_serpentine [dict get $band_of $chain]]
       if {[dict exists $head_of $chain]} {
         set units [linsert $units 0 [dict get $head_of $chain]]
+      }
+    } elseif {$domain eq $head_domain} {
+      # The segment starts at whichever end lies nearer the scan-in pad.
+      set units [scan_serpentine [dict get $head_segment $chain]]
+      lassign $source_xy px py
+      set first [lindex $units 0]
+      set last  [lindex $units end]
+      if {abs([lindex $last 0] - $px) + abs([lindex $last 1] - $py) < abs([lindex $first 0] - $px) + abs([lindex $first 1] - $py)} {
+        set units [lreverse $units]
       }
     } else {
       set units [scan_serpentine [dict get $units_of $domain]]

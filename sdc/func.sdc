@@ -161,7 +161,15 @@ set_false_path -hold -from [get_clocks clk] \
 
 # A scan flop selects SCD only while scan_en is high, which this mode holds
 # low, and the kit's Liberty puts no SCE condition on the SCD checks. Every
-# chain hop, those between clocks included, is bounded to one core period
-# here, and its hold is checked in the shift mode, where SCD is selected.
-set_max_delay 8.68 -ignore_clock_latency -to [get_pins -hierarchical */SCD]
+# chain hop between registers, those between clocks included, is bounded to
+# one core period here, and its hold is checked in the shift mode, where SCD
+# is selected. Equivalence with scan_en held low proves that no SCD pin
+# reaches a register in this mode.
+set_max_delay 8.68 -ignore_clock_latency -from [all_registers] -to [get_pins -hierarchical */SCD]
 set_false_path -hold -to [get_pins -hierarchical */SCD]
+
+# Chain 0 starts at the falling-edge vid_clk divider on clk, so its scan
+# input crosses from the ADC bus and keeps the one-period bound. Chains 1 to
+# 3 start on adc_clk flops, where adc_data reaches SCD under the bus's own
+# input delay, with room for the hold delay that shift needs on that branch.
+set_max_delay 8.68 -ignore_clock_latency -from [get_ports {adc_data[0]}] -to [get_pins -hierarchical */SCD]

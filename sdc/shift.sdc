@@ -48,3 +48,16 @@ set_output_delay -clock clk -min 0.0  $tester_outputs
 # half period to reach the pad (run signoff r2: -4.41 ns).
 set_output_delay -clock clk -clock_fall -max 20.0 [get_ports vid_clk]
 set_output_delay -clock clk -clock_fall -min 0.0  [get_ports vid_clk]
+
+# ============================================================================
+# Functional data pins
+# ============================================================================
+
+# scan_en is held high here, so every scan flop loads SCD and its D pin is
+# not observed (the cell's function is SCE ? SCD : D). The kit's Liberty puts
+# no SCE condition on the D checks, so without this the functional paths
+# between the in-phase tester clocks would be held to a shift they never
+# make. Setup on D stays timed. The scan flush simulation of the final
+# netlist shows every chained flop loading SCD in this mode.
+set functional_d_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"] -filter "name == D"]
+set_false_path -hold -to $functional_d_pins

@@ -1,0 +1,87 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# eco.sh  Repair rounds on the routed database
+# ----------------------------------------------------------------------------
+
+set -euo pipefail
+
+flow_dir=${FLOW_DIR:-build/flow}
+openroad="openroad -no_init -exit"
+rm -f "$flow_dir/eco.rpt"
+
+# ============================================================================
+# Sign-off parasitics of a database
+# ============================================================================
+
+# The sign-off command extracts the database as its timing check will, slow
+# with maximum and fast with minimum RC, and the repair reads those files.
+parasitics() {
+  local database=$1 name=$2
+  local work=$flow_dir/eco_$name
+  rm -rf "$work"
+  mkdir -p "$work/in"
+  ln -s "$(realpath "$database")" "$work/in/final.odb"
+  ln -s "$(realpath "$flow_dir/synth.v")" "$work/in/synth.v"
+  if ! signoff run signoff/amf_chip.toml --only parasitics -D flow="$work/in" --out "$work/signoff" -j 4 \
+       > "$work/signoff.log" 2>&1; then
+    echo "eco: sign-off parasitics of $database failed, see $work/signoff.log" >&2
+    return 1
+  fi
+  for corner in slow_1p08V_125C fast_1p32V_m40C; do
+    if [ ! -s "$work/signoff/parasitics/$corner.spef" ]; then
+      echo "eco: no $corner parasitics for $database" >&2
+      return 1
+    fi
+  done
+  echo "$work/signoff/parasitics"
+}
+
+session() {
+  local step=$1 input=$2 output=$3 spef=${4:-}
+  ECO_STEP=$step ECO_IN=$input ECO_OUT=$output ECO_PARASITICS=$spef \
+    $openroad flow/eco.tcl 2>&1 | tee -a "$flow_dir/eco.log"
+  if [ "$step" != report ] && [ ! -s "$output" ]; then
+    echo "eco: $step session wrote no $output" >&2
+    exit 1
+  fi
+}
+
+: > "$flow_dir/eco.log"
+
+# ============================================================================
+# Clock fanout
+# ============================================================================
+
+session clock "$flow_dir/route.odb" "$flow_dir/eco_clock.odb"
+database=$flow_dir/eco_clock.odb
+
+# ============================================================================
+# Rounds
+# ============================================================================
+
+# A round repairs the functional mode, then shift hold on the scan paths,
+# each on the round's sign-off parasitics. The rounds stop once neither
+# session finds anything to repair.
+for round in 1 2 3; do
+  spef=$(parasitics "$database" round$round)
+  session func  "$database" "$flow_dir/eco_round${round}_func.odb" "$spef"
+  session shift "$flow_dir/eco_round${round}_func.odb" "$flow_dir/eco_round$round.odb" "$spef"
+  database=$flow_dir/eco_round$round.odb
+  if [ "$(cat "$flow_dir/eco_round${round}_func.odb.status")" = 1 ] && \
+     [ "$(cat "$flow_dir/eco_round$round.odb.status")" = 1 ]; then
+    echo "eco: round $round found nothing to repair"
+    break
+  fi
+done
+
+# ============================================================================
+# Antennas and final figures
+# ============================================================================
+
+session antenna "$database" "$flow_dir/eco.odb"
+
+spef=$(parasitics "$flow_dir/eco.odb" final)
+for mode in func shift mbist; do
+  ECO_MODE=$mode session report "$flow_dir/eco.odb" "" "$spef"
+done
+cat "$flow_dir/eco.rpt"
