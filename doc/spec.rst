@@ -38,13 +38,13 @@ Sweep                2,048 range bins of 34.7 ns (5.2 m) each
 Lanes                LANES = 2 (2 to 4 allowed by the architecture)
 Output               16-bit magnitude, one word per 57.6 MHz vid_clk period
 Repetition rate      1 kHz at N up to 64, 3 kHz at N up to 24
-Size                 45,043 cells at LANES = 2 (synthesis without buffers,
-                     ties, pads and macros), 12 SRAM macros, 60 pads
+Size                 45,133 logic cells at LANES = 2 (synthesis without
+                     buffers, pads and macros), 12 SRAM macros, 60 pads
 ==================== ===========================================================
 
 LANES is a parameter of ``amf_core`` (2, 3 or 4) that sets the size of the
-design. It is set to 2, the value whose cell count comes nearest the planned
-31,000. Synthesis with the Kogge-Stone adder map gives the counts below,
+design. It is set to 2, the value whose cell count comes nearest the first
+estimate of 31,000, and the planned size is the measured one at that value. Synthesis with the Kogge-Stone adder map gives the counts below,
 without buffers, tie cells, pads and macros. Every value is above the planned
 size and below the ceiling of 62,000. The solver (about 18,700 cells) and the
 DDC (about 4,300) are the largest overruns against their estimates of 11,000
@@ -57,6 +57,17 @@ LANES   Cells    Flops  Logic area (um2)
 3       52,611   5,914  726,230
 4       59,471   6,313  809,449
 ======= ======== ====== ===================
+
+The synthesized netlist that the sign-off command's size check reads holds
+87,796 instances at LANES = 2 (87,766 counted by that check in run
+signoff-01, against its bar of 1.5 x 62,000 = 93,000). Of these, 42,585 are
+buffers that ABC maps for fanout and load (27,851 ``buf_1``, 7,038 ``buf_2``,
+4,138 ``buf_4``, 3,159 ``buf_8`` and 399 ``buf_16``). The rest are 34,314
+logic gates, 5,185 inverters, 5,531 flops, 106 clock gates, 3 tie cells, 60
+pads and 12 macros. The floorplan stage removes ABC's buffers and counts
+45,133 logic cells, because placement-driven repair buffers the placed
+netlist better than a wire-load estimate does. The cells of the final
+netlist by class are listed in section 11.4.
 
 The chip is one level, ``amf_chip``, which holds the pad ring and the core
 module ``amf_core`` with its twelve SRAMs. It is placed and routed flat, so the
@@ -838,15 +849,40 @@ k + L.
 
 The chains follow the rules below.
 
-- Each of the small domains (the falling-edge divider, adc_clk and ring_clk)
-  lies whole in one chain, and the clk flops are split into four bands of the
-  core.
+- Chain 0 starts with the falling-edge divider, which is placed by the
+  vid_clk and adc_data[0] pads. Chains 1 to 3 start with a segment of the
+  adc_clk flops, cut by height into three. The tester drives scan-in with no
+  minimum delay against the in-phase clocks, so a head must have a short
+  clock tree for the hold delay on its scan branch to fit. The adc_clk tree
+  is about 1.4 ns deep at the slow corner, against about 4 ns for clk.
+- The clk flops are split into four bands of the core, one a chain. The
+  ring_clk flops lie whole in one chain, after its clk band.
 - Where a chain passes from one domain to another, a lockup latch
   (``sg13g2_dllrq_1``, named ``scan_lockup_<chain>_<n>``) is clocked by the
   launching domain and is transparent while that clock is low. No latch follows
   the falling-edge divider, which already launches half a period early.
 - A synchronizer's first stage is stitched straight into its own second stage,
   so its output feeds exactly one flop and no chain ends on a first stage.
+
+The kit's scan flop has no SCE condition on its timing checks, so each mode
+times both data pins and the constraints below remove the check of the pin
+that the mode does not select. The functional exceptions rest on the
+equivalence proof, which holds scan_en at 0 and shows that no SCD pin reaches
+a register. The shift exception rests on the cell's function (SCE ? SCD : D)
+with scan_en at 1, and the scan flush simulation of the final netlist shows
+every chained flop loading SCD.
+
+============== =========================================== ==============================================
+Mode           SCD pins                                    D pins
+============== =========================================== ==============================================
+func, mbist    Register hops bounded to 8.68 ns, ignoring  Timed normally
+               clock latency. adc_data[0] to the divider
+               bounded to 8.68 ns. adc_data[1] to [3] timed
+               against adc_clk with the bus's input delay.
+               No hold check.
+shift          Setup and hold timed at 50 ns against the   Setup timed, no hold check
+               tester's 0 to 20 ns
+============== =========================================== ==============================================
 
 In test_mode every clock gate passes its clock, and every ``reset_sync`` takes
 rst_n both for its output and for the clear of its own two flops. The second
@@ -959,46 +995,46 @@ pads on the north and south sides and 21 on the east and west sides
 11.1 Die and Core Size
 ----------------------
 
-The outline is derived from the synthesized netlist each time the floorplan
-runs. Utilization is the standard-cell area (without fill and decap) plus the
-macro area, over the core area less the keep-out, and must be 53% within two
-points on the routed database. ABC's buffers are removed before the logic area
-is measured, and 17.5% is added for scan replacement, the clock tree and
-timing repair. The synthesis at LANES = 2 of run place-03 gives the
-derivation below.
+The outline is fixed at the figure reported at RTL freeze. It was derived from
+the routed cell area of run signoff-01, so that utilization is 53% on the
+routed database. Utilization is the standard-cell area (without fill and
+decap) plus the macro area, over the core area less the keep-out, and must be
+53% within two points on the routed database. The growth from the
+synthesized logic without ABC's buffers (641,434 um2) to the routed cells was
+34%, from scan replacement, tie cells, the clock tree, timing repair, hold
+buffers and the spare groups.
 
 ==================================== ===================
 Quantity                             Value
 ==================================== ===================
-Logic cells, without buffers         45,133
-Logic area                           641,434 um2
-Logic area with 17.5% growth         753,685 um2
+Routed cell area (run signoff-01)    859,071 um2
 Macro area                           925,099 um2
 Keep-out                             90,000 um2
-Core area at 53%                     3,257,517 um2
+Core area at 53%                     3,456,358 um2
 ==================================== ===================
 
 The macro area is 8 x 79,720 + 2 x 93,180 + 2 x 50,489 um2, and the core area
-is (753,685 + 925,099) / 0.53 + 300 x 300 um2. The pad ring takes 360 um from
+is (859,071 + 925,099) / 0.53 + 300 x 300 um2. The pad ring takes 360 um from
 every die edge: a 70 um seal ring, 70 um of bond pads, the 180 um pad cells
 and a 40 um margin for the core ring and its pad straps. With the die 1.25
 times as wide as tall, a core of height h is 1.25 h + 180 um wide, and h solves
-(1.25 h + 180) h = 3,257,517, so h = 1,544 um. The die is rounded up to whole
+(1.25 h + 180) h = 3,456,358, so h = 1,592.4 um. The die is rounded up to whole
 micrometres and the core down to the site grid (0.48 um) and the row height
-(3.78 um), which gives the outline below.
+(3.78 um), which gives the outline below. The limits hold the die area to at
+most 6,690,000 um2 and its aspect ratio to 1.245 to 1.255.
 
 ======= ==================== ======================
 Outline Width x height (um)  Lower-left corner (um)
 ======= ==================== ======================
-Die     2,830 x 2,264        0, 0
-Core    2,109.60 x 1,542.24  360.00, 362.88
+Die     2,892 x 2,313        0, 0
+Core    2,172.00 x 1,591.38  360.00, 362.88
 ======= ==================== ======================
 
-The resulting utilization with growth is 1,678,784 / (3,253,463 - 90,000) =
-53.1%. Less the 320 um corners, the north and south sides hold
-2,190 / 80 = 27 pads and the east and west sides 1,624 / 80 = 20. The macro bands need at least
-1,450 um of core height and 1,787 um of width, so the core is never made less
-than 1,530 um tall. The outline becomes a goal on the die area at RTL freeze.
+The die area is 6,689,196 um2 and its aspect ratio 1.2503. Less the 320 um
+corners, the north and south sides hold 2,252 / 80 = 28 pads and the east and
+west sides 1,673 / 80 = 20. The macro bands need at least 1,450 um of core
+height and 1,787 um of width. The floorplan stage stops if the synthesized
+netlist, grown by the measured 1.35, would need a die more than 10 um taller.
 
 11.2 Bands
 ----------

@@ -54,27 +54,36 @@ inverter), adc_clk and ring_clk.
 3.2 Order and balance
 ---------------------
 
-Each small domain (clk_fall, adc_clk, ring_clk) is kept whole in one chain.
+Chain 0 starts with the clk_fall segment, the vid_clk divider placed by the
+vid_clk and adc_data[0] pads. Chains 1 to 3 start with the adc_clk flops, cut
+by height into three segments, each entered from whichever end lies nearer
+its scan-in pad. The tester drives the scan inputs against the in-phase
+clocks with no minimum delay, so the head's clock insertion must be covered by
+delay on the scan branch. Behind the clk tree (about 4 ns at the slow corner)
+that needed more than the functional one-period bound left, and chain heads
+on clk missed shift hold by up to 3.53 ns (run signoff-01). The adc_clk tree
+is about 1.4 ns deep, and shift-mode hold repair adds the delay on the scan
+branch only.
+
 The clk flops are split into four horizontal bands of the core, sized so that
-every chain has the same number of flops to within the size of one unit. Within
-a domain segment, flops are ordered in horizontal strips of alternate
+every chain has the same number of flops to within the size of one unit. The
+ring_clk domain is kept whole in the lightest chain, after its clk band.
+Within a segment, flops are ordered in horizontal strips of alternate
 direction, about two flop pitches high, with an even strip count so that the
 chain returns to the west side where the scan pads and the scan-out
-multiplexers are placed. A chain is made of the falling-edge segment (if any),
-then its clk band, then its other small domain.
+multiplexers are placed.
 
-The chains of the trial layout (synthesized RTL, own floorplan and global
-placement) are listed below. The stitch report of each build is the reference,
-since counts move with synthesis.
+The chains of the current layout are listed below (``scan_chains.rpt`` of
+the flow's global placement stage).
 
-=====  =====  ==============  ================  =======  ========
-Chain  Flops  Scan in         Domains in order  Latches  Wire
-=====  =====  ==============  ================  =======  ========
-0      1552   adc_data[0]     clk_fall, clk     0        38.2 mm
-1      1552   adc_data[1]     clk, ring_clk     1        39.5 mm
-2      1552   adc_data[2]     clk, adc_clk      1        39.7 mm
-3      1549   adc_data[3]     clk               0        36.3 mm
-=====  =====  ==============  ================  =======  ========
+=====  =====  ==============  ==========================  =======  ========
+Chain  Flops  Scan in         Domains in order            Latches  Wire
+=====  =====  ==============  ==========================  =======  ========
+0      1383   adc_data[0]     clk_fall, clk, ring_clk     1        33.3 mm
+1      1383   adc_data[1]     adc_clk, clk                1        29.9 mm
+2      1383   adc_data[2]     adc_clk, clk                1        30.7 mm
+3      1382   adc_data[3]     adc_clk, clk                1        31.6 mm
+=====  =====  ==============  ==========================  =======  ========
 
 3.3 Lockup latches
 ------------------
@@ -92,7 +101,20 @@ it. The divider launches half a period before the next rising edge of the same
 clock, which already gives that margin. A latch clocked by the divider's
 inverted clock would open on the capture edge and race it.
 
-3.4 Synchronizers
+3.4 Constraints of the scan pins
+--------------------------------
+
+The kit's scan flop has no SCE condition on its timing checks, so each mode
+removes the check of the data pin that it does not select. In func and mbist
+every register-to-SCD hop is bounded to one core period without clock
+latency and has no hold check, adc_data[0] into the divider keeps the same
+bound, and adc_data[1] to [3] reach their adc_clk heads under the bus's own
+input delay. In shift the SCD pins are timed in full and the D pins keep
+their setup check only. The flow's repair rounds on the routed database time
+shift in a session of their own (``flow/eco.sh``), so that hold on the scan
+paths is repaired there.
+
+3.5 Synchronizers
 -----------------
 
 A synchronizer first stage (``stage1_q`` in ``sync_2ff`` and ``reset_sync``)
