@@ -52,7 +52,8 @@ session() {
 # Clock fanout
 # ============================================================================
 
-session clock "$flow_dir/route.odb" "$flow_dir/eco_clock.odb"
+spef=$(parasitics "$flow_dir/route.odb" clock)
+session clock "$flow_dir/route.odb" "$flow_dir/eco_clock.odb" "$spef"
 database=$flow_dir/eco_clock.odb
 
 # ============================================================================

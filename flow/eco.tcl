@@ -162,6 +162,92 @@ proc split_clock_fanout {limit} {
   return $count
 }
 
+# ============================================================================
+# Leaf levelling
+# ============================================================================
+
+# The tree is levelled at the clock stage on placement estimates, and the
+# routed gated branches then arrive up to 0.4 ns late (run signoff-01: 0.771
+# ns of skew over the clk registers). Each leaf buffer, one that drives
+# registers and macros only, gets delay buffers in front of it until its
+# registers' mean arrival on the extracted parasitics is within the margin
+# of the target, 0.22 ns before the latest leaf of its clock, which keeps
+# the spread of the registers' arrivals inside the 0.30 ns skew limit.
+proc clock_leaves {} {
+  global block
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match clkdly_* $name]} continue
+    if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match {sg13g2_*df*} [$master getName]]} {
+        lappend sinks $iterm
+      } else {
+        set leaf 0
+      }
+    }
+    if {$leaf && [llength $sinks]} {
+      lappend leaves [list $inst $sinks]
+    }
+  }
+  return $leaves
+}
+
+proc level_leaves {stage_delay spread margin max_stages} {
+  global block
+  set means {}
+  foreach leaf [clock_leaves] {
+    lassign $leaf inst sinks
+    set clocks [get_property [get_pins [[lindex $sinks 0] getName]] clocks]
+    if {[llength $clocks] != 1} continue
+    set clock [get_name $clocks]
+    set sum 0.0
+    foreach iterm $sinks {
+      set sum [expr {$sum + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
+    }
+    lappend means [list $inst $clock [expr {$sum / [llength $sinks]}]]
+  }
+  set by_clock [dict create]
+  foreach entry $means {
+    lassign $entry inst clock mean
+    dict lappend by_clock $clock $mean
+  }
+  set target [dict create]
+  dict for {clock values} $by_clock {
+    dict set target $clock [expr {[tcl::mathfunc::max {*}$values] - $spread}]
+  }
+  set changed {}
+  set added 0
+  foreach entry $means {
+    lassign $entry inst clock mean
+    set missing [expr {[dict get $target $clock] - $mean}]
+    if {$missing <= $margin} continue
+    set stages [expr {min($max_stages, int(round($missing / $stage_delay)))}]
+    set input [$inst findITerm A]
+    lappend changed [$input getNet]
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$input getName]] \
+        -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+        -buffer_name clkdly_eco_$added -net_name clkdly_eco_net_$added
+      incr added
+    }
+  }
+  dict for {clock values} $by_clock {
+    puts [format "eco: %s leaves %.3f to %.3f ns, target %.3f ns" $clock \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [dict get $target $clock]]
+  }
+  puts "eco: $added delay buffers in front of [llength [lsort -unique $changed]] leaves"
+  return $added
+}
+
 # Gate pins named under a violation in a check_antennas report.
 proc antenna_pins {report} {
   set pins {}
@@ -186,11 +272,10 @@ if {$step eq "clock"} {
 
   set before [net_signatures]
   global_route -start_incremental
-  set split [split_clock_fanout 8]
-  if {$split > 0} {
-    global_connect
-    detailed_placement
-  }
+  split_clock_fanout 8
+  level_leaves 0.11 0.22 0.05 10
+  global_connect
+  detailed_placement
   reroute_changed $before
   write_db $::env(ECO_OUT)
   write_status 1
