@@ -71,6 +71,7 @@ class Outcome:
     video_idle:   int = 0
     exponent:     int = 0
     video:        list = None
+    overflow:     int = 0
 
 
 # ----------------------------------------------------------------------------
@@ -78,15 +79,21 @@ class Outcome:
 # ----------------------------------------------------------------------------
 
 class Schedule:
-    """Datapath occupancy in core cycles from the start of the run."""
+    """Datapath occupancy in core cycles from the start of the run.
 
-    def __init__(self, lane_count=4, guard=GUARD):
+    sticky_overflow adds status bit 103 of the metal-only change. Without it
+    the bit is the base design's tie and reads 0.
+    """
+
+    def __init__(self, lane_count=4, guard=GUARD, sticky_overflow=False):
         self.lane_count = lane_count
         self.guard = guard
+        self.sticky_overflow = sticky_overflow
         self.clear()
 
     def clear(self):
         """State after a datapath reset: both sets free, set 0 next."""
+        self.overflow = False
         self.last_set = 1 - capture.FIRST_SET
         self.capture_free = IDLE
         self.solver_free = IDLE
@@ -138,6 +145,9 @@ class Schedule:
         outcome.sweep_start = sweep_start
         outcome.sweep_end = sweep_end
         outcome.video_idle = sweep_end + VIDEO_DRAIN + VIDEO_GAP
+        if self.sticky_overflow:
+            outcome.overflow = lanes.video_fifo_overflow(tap_count, self.lane_count)
+            self.overflow = self.overflow or outcome.overflow > 0
 
         self.last_set = set_index
         self.capture_free = capture_done
@@ -146,6 +156,10 @@ class Schedule:
         self.video_idle = outcome.video_idle
         self.set_free[set_index] = sweep_end
         return outcome
+
+    def status_bit_103(self):
+        """Bit 103 once the last accepted sweep has ended."""
+        return int(self.sticky_overflow and self.overflow)
 
 
 def peak_windows(outcomes, tap_count=64):
@@ -193,9 +207,9 @@ def sweep_for(adc, outcome):
     return exponent, video
 
 
-def simulate(adc, triggers, lane_count=4, guard=GUARD):
+def simulate(adc, triggers, lane_count=4, guard=GUARD, sticky_overflow=False):
     """Outcome of every trigger, with the video of each accepted one."""
-    schedule = Schedule(lane_count, guard)
+    schedule = Schedule(lane_count, guard, sticky_overflow)
     outcomes = []
     for trigger in sorted(triggers, key=lambda t: t.sample):
         outcome = schedule.offer(trigger)
@@ -331,11 +345,47 @@ def selftest():
     return 1 if failed else 0
 
 
+def selftest_sticky_overflow():
+    """Bit 103 stays 0 at every paced tap count and is set without the pacing."""
+    failed = 0
+    for lane_count in (2, 3, 4):
+        worst = max(lanes.video_fifo_overflow(n, lane_count)
+                    for n in range(capture.TAP_COUNT_MIN, capture.TAP_COUNT_MAX + 1))
+        unpaced = lanes.video_fifo_overflow(2, lane_count, paced=False)
+        passed = worst == 0 and unpaced > 0
+        print("lanes %d  words offered while full: paced %d, unpaced at 2 taps %d  %s"
+              % (lane_count, worst, unpaced, "ok" if passed else "FAIL"))
+        failed += not passed
+
+    # A run of the ECO variant reads 0, and a datapath reset clears the bit.
+    schedule = Schedule(2, sticky_overflow=True)
+    schedule.offer(Trigger(5000, 4, 16, 0))
+    schedule.offer(Trigger(200000, 64, 16, 0))
+    paced_bit = schedule.status_bit_103()
+
+    # No paced sweep overflows, so the set bit is forced before the reset.
+    schedule.overflow = True
+    schedule.offer(Trigger(400000, 4, 16, 0, after_reset=True))
+    cleared_bit = schedule.status_bit_103()
+    base_bit = Schedule(2).status_bit_103()
+    for name, seen in (("bit 103 after paced sweeps", paced_bit),
+                       ("bit 103 after a datapath reset", cleared_bit),
+                       ("bit 103 of the base design", base_bit)):
+        print("%-32s %d  %s" % (name, seen, "ok" if seen == 0 else "FAIL"))
+        failed += seen != 0
+    print("selftest sticky overflow: %s" % ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--sticky-overflow", action="store_true",
+                        help="model status bit 103 of the metal-only change")
     arguments = parser.parse_args()
     if not arguments.selftest:
         parser.print_help()
         sys.exit(2)
+    if arguments.sticky_overflow:
+        sys.exit(selftest() or selftest_sticky_overflow())
     sys.exit(selftest())

@@ -9,6 +9,7 @@ MAX_TAPS = 64
 ACC_BITS = 36
 VIDEO_MAX = 65535
 CYCLE_COUNT_MAX = (1 << 17) - 1
+VIDEO_FIFO_DEPTH = 16
 
 # Pipeline depths of the RTL, in clk cycles
 LANE_LATENCY = 6
@@ -86,3 +87,40 @@ def sweep_cycles(tap_count, lanes):
     kept = BINS - (groups - 1) * lanes
     last_write = last_read + LANE_LATENCY + MAGNITUDE_LATENCY + kept - 1
     return min(last_write + 1, CYCLE_COUNT_MAX)
+
+
+def group_period(tap_count, lanes, paced=True):
+    """Cycles from one group start to the next."""
+    return max(tap_count, 2 * lanes) if paced else tap_count
+
+
+def video_fifo_overflow(tap_count, lanes, paced=True):
+    """Words offered to the video FIFO while it is full, over one sweep.
+
+    The lanes write each group's words in consecutive cycles, and the port
+    takes one word at every other clk edge. Both phases of vid_clk are tried
+    and the worse count is returned. paced=False drops the 2 * LANES floor
+    of the group period, which the RTL never does.
+    """
+    groups = -(-BINS // lanes)
+    kept = BINS - (groups - 1) * lanes
+    period = group_period(tap_count, lanes, paced)
+    writes = set()
+    for group in range(groups):
+        words = kept if group == groups - 1 else lanes
+        writes.update(group * period + word for word in range(words))
+    last = max(writes)
+
+    worst = 0
+    for phase in (0, 1):
+        fill = 0
+        offered_full = 0
+        for cycle in range(last + 2 * VIDEO_FIFO_DEPTH):
+            write = cycle in writes
+            full = fill == VIDEO_FIFO_DEPTH
+            push = write and not full
+            pop = cycle % 2 == phase and fill > 0
+            offered_full += write and full
+            fill += push - pop
+        worst = max(worst, offered_full)
+    return worst
