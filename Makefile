@@ -23,7 +23,8 @@ PICTURE   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/p
 export FLOW_DIR FLOW_HOME
 
 .PHONY: all test ci function synth floorplan pdn global place cts grt route eco finish gds \
-        picture check-floorplan check-layout early vectors model-selftest signoff clean-flow FORCE
+        picture check-floorplan check-layout early vectors model-selftest signoff clean-flow FORCE \
+        eco-rtl eco-bench eco-model-selftest
 
 all: place
 
@@ -166,8 +167,29 @@ model-selftest:
 vectors:
 	python3 tests/cases/generate.py
 
+# ============================================================================
+# Sticky overflow variant
+# ============================================================================
+
+ECO_RTL    := build/eco/rtl
+ECO_CONFIG := signoff/amf_chip-eco.toml
+
+# The variant's RTL is the frozen RTL with the change applied to a copy. Fuzz 0
+# stops the build when the patch no longer fits the frozen files exactly.
+eco-rtl:
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp rtl/*.v $(ECO_RTL)/
+	patch -s -p2 --fuzz=0 -d $(ECO_RTL) < eco/sticky_overflow.patch
+
+eco-bench: eco-rtl
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/eco-bench
+
+eco-model-selftest:
+	python3 -m model.amf_model --selftest --sticky-overflow
+
 # The README's test command
-test ci: model-selftest function global check-floorplan early
+test ci: model-selftest function global check-floorplan early eco-model-selftest eco-bench
 
 # ============================================================================
 # Sign-off
