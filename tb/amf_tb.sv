@@ -577,6 +577,11 @@ module amf_tb;
   real         returned_ns      = -1.0;
   logic [40:0] config_shadow    = CONFIG_RESET;
 
+  // Bit 103 reads 0 unless the video FIFO has overflowed. Once set it must
+  // hold until rst_n, dp_reset or MBIST has reset the datapath.
+  bit          overflow_seen    = 1'b0;
+  bit          overflow_reset   = 1'b0;
+
   always @(posedge ring_clk) begin
     if (ring_sel)
       ring_quiet_edges = 0;
@@ -633,6 +638,8 @@ module amf_tb;
     logic [103:0] word;
     ring_frame({63'd0, value}, word, not_before);
     config_shadow = value;
+    if (value[27] || value[28])
+      overflow_reset = 1'b1;
     if (cycle_checks)
       check_cycle_fields(word, returned_ns, "configuration frame");
   endtask
@@ -650,8 +657,20 @@ module amf_tb;
   task automatic check_ring_word(logic [103:0] word, logic [40:0] config_expected, string what);
     if (word[40:0] !== config_expected)
       fail($sformatf("ring: %s returned config %011h, expected %011h", what, word[40:0], config_expected));
-    if (word[103] !== 1'b0)
-      fail($sformatf("ring: %s returned reserved bit 103 as %b", what, word[103]));
+    if ($isunknown(word[103])) begin
+      fail($sformatf("ring: %s returned bit 103 as %b", what, word[103]));
+    end else if (word[103] && !overflow_seen) begin
+      fail($sformatf("ring: %s shows a video FIFO overflow in bit 103", what));
+      overflow_seen  = 1'b1;
+      overflow_reset = 1'b0;
+    end else if (word[103]) begin
+      step($sformatf("%s: bit 103 still set", what));
+    end else if (overflow_seen && !overflow_reset) begin
+      fail($sformatf("ring: %s shows bit 103 cleared with no reset", what));
+    end else if (overflow_seen) begin
+      step($sformatf("%s: bit 103 cleared", what));
+      overflow_seen = 1'b0;
+    end
   endtask
 
   function automatic int field_drop(logic [103:0] word);
@@ -741,6 +760,7 @@ module amf_tb;
   task automatic assert_rst_n(string cause);
     rst_n = 1'b0;
     reset_count++;
+    overflow_reset = 1'b1;
     cancel_traffic(cause);
     expected_drops = 0;
     config_shadow  = CONFIG_RESET;
@@ -970,6 +990,29 @@ module amf_tb;
   // Test: workload, short, taps4_7, tapchange
   // ==========================================================================
 
+  // Status read once more, then dp_reset set and cleared. Bit 103 must read
+  // the same twice and 0 in the first frame after the reset.
+  task automatic check_overflow_clear();
+    logic [103:0] word;
+    logic [40:0]  value;
+    real          set_ns;
+    read_status(word);
+    cycle_checks = 1'b0;
+    value     = config_shadow;
+    value[27] = 1'b1;
+    write_config(value);
+    set_ns = ring_update_ns;
+    mark_datapath_reset(set_ns + cycles_ns(DP_ASSERT_CYCLES), set_ns + 11000.0);
+    wait_until(set_ns + cycles_ns(DP_ASSERT_CYCLES), "dp_reset after the run");
+    cancel_traffic("dp_reset");
+    value[27] = 1'b0;
+    write_config(value);
+    ring_frame({63'd0, value}, word);
+    check_ring_word(word, value, "first frame after dp_reset");
+    if (word[103] !== 1'b0)
+      fail("ring: dp_reset left bit 103 set");
+  endtask
+
   task automatic test_vectors();
     logic [103:0] status;
     load_vectors();
@@ -983,6 +1026,8 @@ module amf_tb;
     end
     if (test_name == "short")
       report_throughput(status, 24, SOLVE24_BUDGET, SWEEP24_BUDGET);
+    if (test_name == "taps4_7")
+      check_overflow_clear();
   endtask
 
   // ==========================================================================
