@@ -473,6 +473,7 @@ module amf_tb;
   bit  after_reset      = 1'b0;
   bit  datapath_reset   = 1'b0;
   bit  reset_edge       = 1'b0;
+  real words_lost_ns    = -1.0;
 
   always @(posedge vid_clk) begin
     if (vid_valid === 1'b1) begin
@@ -519,8 +520,10 @@ module amf_tb;
     end else begin
       if (gap_periods < 1000000)
         gap_periods++;
-      if (sweep_open && gap_periods == START_GAP)
+      if (sweep_open && gap_periods == START_GAP) begin
         fail($sformatf("video: gap of %0d vid_clk periods inside a sweep after bin %0d", START_GAP, sweep_words));
+        words_lost_ns = $realtime;
+      end
     end
   end
 
@@ -638,8 +641,10 @@ module amf_tb;
     logic [103:0] word;
     ring_frame({63'd0, value}, word, not_before);
     config_shadow = value;
-    if (value[27] || value[28])
+    if (value[27] || value[28]) begin
       overflow_reset = 1'b1;
+      words_lost_ns  = -1.0;
+    end
     if (cycle_checks)
       check_cycle_fields(word, returned_ns, "configuration frame");
   endtask
@@ -671,6 +676,11 @@ module amf_tb;
       step($sformatf("%s: bit 103 cleared", what));
       overflow_seen = 1'b0;
     end
+`ifdef AMF_STICKY_OVERFLOW
+    // A sweep that stopped short without a reset lost words in the FIFO.
+    if (words_lost_ns >= 0.0 && returned_ns > words_lost_ns && word[103] !== 1'b1)
+      fail($sformatf("ring: %s shows bit 103 clear after video words were lost", what));
+`endif
   endtask
 
   function automatic int field_drop(logic [103:0] word);
@@ -761,6 +771,7 @@ module amf_tb;
     rst_n = 1'b0;
     reset_count++;
     overflow_reset = 1'b1;
+    words_lost_ns  = -1.0;
     cancel_traffic(cause);
     expected_drops = 0;
     config_shadow  = CONFIG_RESET;
