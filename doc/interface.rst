@@ -171,8 +171,9 @@ Bits     Field          Acc  Reset         Effect
                                            last tap written, saturating at 65,535.
 102:86   sweep_cycles   ro   0             Cycles of the last sweep, from the first bank read to the write of the
                                            last word into the video FIFO, both included, saturating at 131,071.
-103      reserved       ro   0             Reads 0, driven by a tie cell. Holds the video FIFO's sticky overflow
-                                           bit after the metal-only change.
+103      video_overflow ro   0             ECO variant only: 1 after a word was offered to the full video FIFO,
+                                           sticky, cleared by rst_n, dp_reset or MBIST (section 4.4). Reads 0
+                                           in the base design, where a tie cell drives it.
 ======== ============== ==== ============= ===================================================================
 
 The bits of mbist_select and mbist_fail follow the macro order below.
@@ -187,6 +188,34 @@ Bit   Macro        Bit   Macro
 4     u_bank_b0    10    u_vec0
 5     u_bank_b1    11    u_vec1
 ===== ============ ===== ============
+
+4.4 Sticky Overflow Bit
+-----------------------
+
+Bit 103 records that the video FIFO has dropped a word. It exists only in the
+ECO variant, and in the base design it always reads 0. The pacing of the lanes
+keeps the FIFO from overflowing, so in normal operation the bit reads 0 in
+both. The events that change it are listed below.
+
+============================================= ==============================================================
+Event                                         Bit 103
+============================================= ==============================================================
+Word offered to the video FIFO while it is    Set by the clk edge that drops the word, so it is 1 one clk
+full                                          cycle after the event. It stays 1 until one of the resets below.
+rst_n                                         Cleared. The first frame after rst_n returns 0, because the
+                                              snapshot and the status holding register are reset as well.
+dp_reset set (bit 27)                         Cleared when rst_dp_n is asserted, on the clk edge that loads
+                                              dp_reset. The snapshot of that frame is taken on the same edge
+                                              and may still hold 1, so the next frame can return 1 and the
+                                              frame after it returns 0.
+mbist_run set (bit 28)                        Cleared as for dp_reset, because MBIST holds rst_dp_n low.
+Ring write to bit 103                         No effect. There is no clear by a ring write.
+============================================= ==============================================================
+
+The clk side takes the snapshot on the third or fourth clk edge after a
+frame's update edge (section 4.2), and the next frame returns it. The snapshot
+contains the bit if the overflow came on an earlier clk edge. A host that
+sends two frames after an overflow therefore reads 1.
 
 5. Requests That Meet
 =====================
@@ -246,6 +275,10 @@ trig high when rst_adc_n is released                 Seen as a rising edge, so t
                                                      edge after release is marked.
 Write and read of one sweep bank or tap buffer       Cannot occur. The capture and the solver write the other set and buffer
                                                      than the lanes read, and an RTL assertion checks it.
-Video FIFO written while full                        Cannot occur, because of the pacing. The metal-only change records it
-                                                     in bit 103.
+Video FIFO written while full                        Cannot occur, because of the pacing. In the ECO variant it sets bit 103
+                                                     (section 4.4).
+Overflow in the cycle in which rst_dp_n is asserted  The reset wins, and bit 103 reads 0 with the FIFO empty.
+(ECO variant)
+Overflow on the clk edge of a status snapshot        The snapshot holds the bit from before that edge, and the overflow
+(ECO variant)                                        shows in the next snapshot.
 ==================================================== =========================================================================

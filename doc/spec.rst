@@ -1086,17 +1086,119 @@ NAND, NOR, inverter and multiplexer cells, and antenna diodes
 13. Metal-Only Change
 =====================
 
+13.1 Sticky Overflow Bit
+------------------------
+
 The late change adds a sticky overflow bit for the video FIFO, made from spare
-cells with metal changes only. Bit 103 of the ring is reserved for it. In the
-base design it reads 0 and is driven by an instantiated ``sg13g2_tielo``
-(``u_reg_ring/u_reserved_tie``) through the existing snapshot and status
-holding registers, so the change rewires the tie's output and no field moves.
-The FIFO's full flag is kept in the base design on the net
-``video_fifo_full`` of ``amf_core``, which has no load until the change. The
-bit is set when the video FIFO is written while full and is cleared by
-rst_dp_n. Because the pacing keeps the FIFO from overflowing, the change is
-shown working with a fault that removes the pacing. The front-end layers of
-the changed GDS must equal those of the base GDS.
+cells with metal changes only. The bit exists only in the ECO variant. In the
+base design ring bit 103 reads 0 and is driven by an instantiated
+``sg13g2_tielo`` (``u_reg_ring/u_reserved_tie``) through the existing snapshot
+and status holding registers, so the change rewires the tie's output and no
+field moves. The tie cell stays in the changed layout with its output open.
+
+The bit is one register on clk, reset asynchronously by rst_dp_n:
+
+    video_overflow_q <= video_overflow_q | (fifo_wr_en & video_fifo_full)
+
+A word is offered to the FIFO by ``fifo_wr_en`` from ``magnitude``, and
+``video_out`` takes it as push = fifo_wr_en && !fifo_full. The AND term is
+therefore exactly a word that is offered while the FIFO is full and is dropped.
+The full flag is kept in the base design on the net ``video_fifo_full`` of
+``amf_core`` (``(* keep *)``, no load until the change). rst_dp_n is the
+FIFO's own reset (section 8.1), so the bit is cleared together with the FIFO.
+In the frozen RTL ``video_out`` forms push this way, its FIFO registers are
+reset by rst_dp_n on clk, and ``reg_ring`` places bit 103 at the top of the
+status word, so the register above is the bit that the requirements ask for.
+The spare cells of one group and their connections are listed below.
+
+================== ======================================================================
+Spare cell         Connections
+================== ======================================================================
+sg13g2_and2_1      A = fifo_wr_en, B = video_fifo_full
+sg13g2_or2_1       A = output of the AND, B = Q of the flop
+sg13g2_sdfrbpq_1   D = output of the OR, CLK = clk, RESET_B = rst_dp_n, SCE and SCD
+                   stay tied low, Q drives the net of ring bit 103
+================== ======================================================================
+
+The flop is not on a scan chain, since a metal-only change cannot restitch the
+chains. Scan therefore does not test the new bit.
+
+13.2 Setting and Clearing
+-------------------------
+
+The bit is set by the clk edge at which a word is offered to the full FIFO
+and holds until rst_dp_n is asserted, which rst_n, dp_reset and MBIST each do.
+It then travels to the ring through the existing snapshot and holding
+registers. When a ring frame sees it, and how each reset clears it, is given
+in the interface specification, section 4.4.
+
+The bit has no clear by a ring write. The status bits are read-only, and an
+update copies only bits 40:0 to the shadow. A write clear would need a new
+configuration bit and a pulse through the update handshake, which is more
+logic than a spare group offers and would change the field map. A sweep that
+overflowed has lost words, and the host must reset the datapath before it
+trusts the video again, which clears the bit as well.
+
+13.3 ECO Variant
+----------------
+
+The frozen RTL, scripts and vectors are not changed, so make still rebuilds
+the base database. The variant differs from the base as listed below.
+
+================ ============================== ===================================================
+Item             Base                           ECO variant
+================ ============================== ===================================================
+RTL              ``rtl/``                       ``build/eco/rtl``, made by ``make eco-rtl``, which
+                                                applies ``eco/sticky_overflow.patch`` to a copy
+Define           none                           ``AMF_STICKY_OVERFLOW``, set by
+                                                ``designs/amf_chip-eco.json``
+Bit 103          tie cell, reads 0              sticky overflow bit
+Model            ``Schedule()``                 ``Schedule(sticky_overflow=True)``, checked by
+                                                ``make eco-model-selftest``
+Sign-off         ``signoff/amf_chip.toml``      ``signoff/amf_chip-eco.toml``, same limits file,
+                                                modes, corners and macros, with the fault below
+                                                and the base database as the frozen start
+Layout           base database                  spare cells rewired, base layers, placement, pins
+                                                and outline kept
+================ ============================== ===================================================
+
+The change is drawn on the base database by a script of its own, and the
+front-end layers of the changed GDS must equal those of the base GDS.
+
+13.4 Verification
+-----------------
+
+Every bench run checks that bit 103 reads 0 in each status frame, because the
+pacing keeps the FIFO from overflowing and the tie of the base design reads 0.
+Once the bench has read a 1 it requires 1 in every later frame until it has
+applied rst_n, dp_reset or MBIST. In the ECO variant it also requires 1 in
+every frame whose snapshot follows a sweep that stopped short without a
+reset. test=taps4_7 reads the status once more after its last sweep, then
+sets and clears dp_reset and requires 0 in the first frame after.
+
+At two lanes the pacing floor of 2 LANES equals the 4-tap minimum, so no
+legal tap count can overflow the FIFO. The fault ``unpaced_lanes`` of the ECO
+configuration therefore removes the floor and lowers both tap clamps to 2.
+The ring value of 2 in test=taps4_7 then gives a 2-tap sweep, whose lanes
+make one word a cycle against one every two cycles at the port. The model
+gives 1,009 words offered to the full FIFO for that sweep, and none at any
+paced tap count from 4 to 64 at two, three and four lanes. The ECO design
+file raises Verilator's error limit in the taps4_7 run, so that a faulted run
+goes on past the FIFO's own assertion and reads the ring.
+
+The results of run sticky-01 are listed below.
+
+============================= ============== ================= ====================================
+Configuration                 Fault          Bench runs        Bit 103 in taps4_7
+============================= ============== ================= ====================================
+``amf_chip.toml``             none           10 of 10 pass     0 in every frame
+``amf_chip-eco.toml``         none           10 of 10 pass     0 in every frame
+``amf_chip-eco.toml``         unpaced_lanes  taps4_7 fails     1, 1 again, 0 after dp_reset
+============================= ============== ================= ====================================
+
+In the faulted run the FIFO's assertion reported 1,009 dropped words, as the
+model predicts. Coverage, mutants, gate simulation, equivalence, crossings and
+the layout checks have not been run on the ECO variant.
 
 14. Verification
 ================
@@ -1115,7 +1217,8 @@ Run                                 Checks
 test=workload                       Four 64-tap events, every bin, FIGURE lines for the 64-tap solve and
                                     sweep, the peak window
 test=short                          24-tap events, FIGURE lines for the 24-tap solve and sweep
-test=taps4_7                        4 and 7 taps and a ring value of 2 clamped to 4, every word received
+test=taps4_7                        4 and 7 taps and a ring value of 2 clamped to 4, every word received,
+                                    status read again and after a dp_reset (section 13.4)
 test=tapchange                      Tap count 24, 64, 40 and 127 (clamped), triggers refused during a
                                     solve, a capture and a held set
 test=mbist                          Abort in mid-march, then MBIST over a sweep in progress and a waiting

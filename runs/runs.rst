@@ -49,3 +49,6 @@ technology LEF's via resistance, the earlier ones with the 2 ohm that the
 placement stages leave in the database. Row signoff-01 gives the sign-off
 command's own figures: setup at the slow corner in func, hold as its worst over
 modes and corners (shift), and the kit's DRC deck.
+
+Run sticky-01 is a bench run of the ECO variant with and without its fault,
+not a flow run, and is recorded in sticky-01-overflow-bit.rst.
