@@ -38,13 +38,13 @@ Sweep                2,048 range bins of 34.7 ns (5.2 m) each
 Lanes                LANES = 2 (2 to 4 allowed by the architecture)
 Output               16-bit magnitude, one word per 57.6 MHz vid_clk period
 Repetition rate      1 kHz at N up to 64, 3 kHz at N up to 24
-Size                 45,043 cells at LANES = 2 (synthesis without buffers,
-                     ties, pads and macros), 12 SRAM macros, 60 pads
+Size                 45,133 logic cells at LANES = 2 (synthesis without
+                     buffers, pads and macros), 12 SRAM macros, 60 pads
 ==================== ===========================================================
 
 LANES is a parameter of ``amf_core`` (2, 3 or 4) that sets the size of the
-design. It is set to 2, the value whose cell count comes nearest the planned
-31,000. Synthesis with the Kogge-Stone adder map gives the counts below,
+design. It is set to 2, the value whose cell count comes nearest the first
+estimate of 31,000, and the planned size is the measured one at that value. Synthesis with the Kogge-Stone adder map gives the counts below,
 without buffers, tie cells, pads and macros. Every value is above the planned
 size and below the ceiling of 62,000. The solver (about 18,700 cells) and the
 DDC (about 4,300) are the largest overruns against their estimates of 11,000
@@ -57,6 +57,17 @@ LANES   Cells    Flops  Logic area (um2)
 3       52,611   5,914  726,230
 4       59,471   6,313  809,449
 ======= ======== ====== ===================
+
+The synthesized netlist that the sign-off command's size check reads holds
+87,796 instances at LANES = 2 (87,766 counted by that check in run
+signoff-01, against its bar of 1.5 x 62,000 = 93,000). Of these, 42,585 are
+buffers that ABC maps for fanout and load (27,851 ``buf_1``, 7,038 ``buf_2``,
+4,138 ``buf_4``, 3,159 ``buf_8`` and 399 ``buf_16``). The rest are 34,314
+logic gates, 5,185 inverters, 5,531 flops, 106 clock gates, 3 tie cells, 60
+pads and 12 macros. The floorplan stage removes ABC's buffers and counts
+45,133 logic cells, because placement-driven repair buffers the placed
+netlist better than a wire-load estimate does. The cells of the final
+netlist by class are listed in section 11.4.
 
 The chip is one level, ``amf_chip``, which holds the pad ring and the core
 module ``amf_core`` with its twelve SRAMs. It is placed and routed flat, so the
@@ -838,15 +849,40 @@ k + L.
 
 The chains follow the rules below.
 
-- Each of the small domains (the falling-edge divider, adc_clk and ring_clk)
-  lies whole in one chain, and the clk flops are split into four bands of the
-  core.
+- Chain 0 starts with the falling-edge divider, which is placed by the
+  vid_clk and adc_data[0] pads. Chains 1 to 3 start with a segment of the
+  adc_clk flops, cut by height into three. The tester drives scan-in with no
+  minimum delay against the in-phase clocks, so a head must have a short
+  clock tree for the hold delay on its scan branch to fit. The adc_clk tree
+  is about 1.4 ns deep at the slow corner, against about 4 ns for clk.
+- The clk flops are split into four bands of the core, one a chain. The
+  ring_clk flops lie whole in one chain, after its clk band.
 - Where a chain passes from one domain to another, a lockup latch
   (``sg13g2_dllrq_1``, named ``scan_lockup_<chain>_<n>``) is clocked by the
   launching domain and is transparent while that clock is low. No latch follows
   the falling-edge divider, which already launches half a period early.
 - A synchronizer's first stage is stitched straight into its own second stage,
   so its output feeds exactly one flop and no chain ends on a first stage.
+
+The kit's scan flop has no SCE condition on its timing checks, so each mode
+times both data pins and the constraints below remove the check of the pin
+that the mode does not select. The functional exceptions rest on the
+equivalence proof, which holds scan_en at 0 and shows that no SCD pin reaches
+a register. The shift exception rests on the cell's function (SCE ? SCD : D)
+with scan_en at 1, and the scan flush simulation of the final netlist shows
+every chained flop loading SCD.
+
+============== =========================================== ==============================================
+Mode           SCD pins                                    D pins
+============== =========================================== ==============================================
+func, mbist    Register hops bounded to 8.68 ns, ignoring  Timed normally
+               clock latency. adc_data[0] to the divider
+               bounded to 8.68 ns. adc_data[1] to [3] timed
+               against adc_clk with the bus's input delay.
+               No hold check.
+shift          Setup and hold timed at 50 ns against the   Setup timed, no hold check
+               tester's 0 to 20 ns
+============== =========================================== ==============================================
 
 In test_mode every clock gate passes its clock, and every ``reset_sync`` takes
 rst_n both for its output and for the clear of its own two flops. The second
@@ -959,46 +995,46 @@ pads on the north and south sides and 21 on the east and west sides
 11.1 Die and Core Size
 ----------------------
 
-The outline is derived from the synthesized netlist each time the floorplan
-runs. Utilization is the standard-cell area (without fill and decap) plus the
-macro area, over the core area less the keep-out, and must be 53% within two
-points on the routed database. ABC's buffers are removed before the logic area
-is measured, and 17.5% is added for scan replacement, the clock tree and
-timing repair. The synthesis at LANES = 2 of run place-03 gives the
-derivation below.
+The outline is fixed at the figure reported at RTL freeze. It was derived from
+the routed cell area of run signoff-01, so that utilization is 53% on the
+routed database. Utilization is the standard-cell area (without fill and
+decap) plus the macro area, over the core area less the keep-out, and must be
+53% within two points on the routed database. The growth from the
+synthesized logic without ABC's buffers (641,434 um2) to the routed cells was
+34%, from scan replacement, tie cells, the clock tree, timing repair, hold
+buffers and the spare groups.
 
 ==================================== ===================
 Quantity                             Value
 ==================================== ===================
-Logic cells, without buffers         45,133
-Logic area                           641,434 um2
-Logic area with 17.5% growth         753,685 um2
+Routed cell area (run signoff-01)    859,071 um2
 Macro area                           925,099 um2
 Keep-out                             90,000 um2
-Core area at 53%                     3,257,517 um2
+Core area at 53%                     3,456,358 um2
 ==================================== ===================
 
 The macro area is 8 x 79,720 + 2 x 93,180 + 2 x 50,489 um2, and the core area
-is (753,685 + 925,099) / 0.53 + 300 x 300 um2. The pad ring takes 360 um from
+is (859,071 + 925,099) / 0.53 + 300 x 300 um2. The pad ring takes 360 um from
 every die edge: a 70 um seal ring, 70 um of bond pads, the 180 um pad cells
 and a 40 um margin for the core ring and its pad straps. With the die 1.25
 times as wide as tall, a core of height h is 1.25 h + 180 um wide, and h solves
-(1.25 h + 180) h = 3,257,517, so h = 1,544 um. The die is rounded up to whole
+(1.25 h + 180) h = 3,456,358, so h = 1,592.4 um. The die is rounded up to whole
 micrometres and the core down to the site grid (0.48 um) and the row height
-(3.78 um), which gives the outline below.
+(3.78 um), which gives the outline below. The limits hold the die area to at
+most 6,690,000 um2 and its aspect ratio to 1.245 to 1.255.
 
 ======= ==================== ======================
 Outline Width x height (um)  Lower-left corner (um)
 ======= ==================== ======================
-Die     2,830 x 2,264        0, 0
-Core    2,109.60 x 1,542.24  360.00, 362.88
+Die     2,892 x 2,313        0, 0
+Core    2,172.00 x 1,591.38  360.00, 362.88
 ======= ==================== ======================
 
-The resulting utilization with growth is 1,678,784 / (3,253,463 - 90,000) =
-53.1%. Less the 320 um corners, the north and south sides hold
-2,190 / 80 = 27 pads and the east and west sides 1,624 / 80 = 20. The macro bands need at least
-1,450 um of core height and 1,787 um of width, so the core is never made less
-than 1,530 um tall. The outline becomes a goal on the die area at RTL freeze.
+The die area is 6,689,196 um2 and its aspect ratio 1.2503. Less the 320 um
+corners, the north and south sides hold 2,252 / 80 = 28 pads and the east and
+west sides 1,673 / 80 = 20. The macro bands need at least 1,450 um of core
+height and 1,787 um of width. The floorplan stage stops if the synthesized
+netlist, grown by the measured 1.35, would need a die more than 10 um taller.
 
 11.2 Bands
 ----------
@@ -1086,17 +1122,119 @@ NAND, NOR, inverter and multiplexer cells, and antenna diodes
 13. Metal-Only Change
 =====================
 
+13.1 Sticky Overflow Bit
+------------------------
+
 The late change adds a sticky overflow bit for the video FIFO, made from spare
-cells with metal changes only. Bit 103 of the ring is reserved for it. In the
-base design it reads 0 and is driven by an instantiated ``sg13g2_tielo``
-(``u_reg_ring/u_reserved_tie``) through the existing snapshot and status
-holding registers, so the change rewires the tie's output and no field moves.
-The FIFO's full flag is kept in the base design on the net
-``video_fifo_full`` of ``amf_core``, which has no load until the change. The
-bit is set when the video FIFO is written while full and is cleared by
-rst_dp_n. Because the pacing keeps the FIFO from overflowing, the change is
-shown working with a fault that removes the pacing. The front-end layers of
-the changed GDS must equal those of the base GDS.
+cells with metal changes only. The bit exists only in the ECO variant. In the
+base design ring bit 103 reads 0 and is driven by an instantiated
+``sg13g2_tielo`` (``u_reg_ring/u_reserved_tie``) through the existing snapshot
+and status holding registers, so the change rewires the tie's output and no
+field moves. The tie cell stays in the changed layout with its output open.
+
+The bit is one register on clk, reset asynchronously by rst_dp_n:
+
+    video_overflow_q <= video_overflow_q | (fifo_wr_en & video_fifo_full)
+
+A word is offered to the FIFO by ``fifo_wr_en`` from ``magnitude``, and
+``video_out`` takes it as push = fifo_wr_en && !fifo_full. The AND term is
+therefore exactly a word that is offered while the FIFO is full and is dropped.
+The full flag is kept in the base design on the net ``video_fifo_full`` of
+``amf_core`` (``(* keep *)``, no load until the change). rst_dp_n is the
+FIFO's own reset (section 8.1), so the bit is cleared together with the FIFO.
+In the frozen RTL ``video_out`` forms push this way, its FIFO registers are
+reset by rst_dp_n on clk, and ``reg_ring`` places bit 103 at the top of the
+status word, so the register above is the bit that the requirements ask for.
+The spare cells of one group and their connections are listed below.
+
+================== ======================================================================
+Spare cell         Connections
+================== ======================================================================
+sg13g2_and2_1      A = fifo_wr_en, B = video_fifo_full
+sg13g2_or2_1       A = output of the AND, B = Q of the flop
+sg13g2_sdfrbpq_1   D = output of the OR, CLK = clk, RESET_B = rst_dp_n, SCE and SCD
+                   stay tied low, Q drives the net of ring bit 103
+================== ======================================================================
+
+The flop is not on a scan chain, since a metal-only change cannot restitch the
+chains. Scan therefore does not test the new bit.
+
+13.2 Setting and Clearing
+-------------------------
+
+The bit is set by the clk edge at which a word is offered to the full FIFO
+and holds until rst_dp_n is asserted, which rst_n, dp_reset and MBIST each do.
+It then travels to the ring through the existing snapshot and holding
+registers. When a ring frame sees it, and how each reset clears it, is given
+in the interface specification, section 4.4.
+
+The bit has no clear by a ring write. The status bits are read-only, and an
+update copies only bits 40:0 to the shadow. A write clear would need a new
+configuration bit and a pulse through the update handshake, which is more
+logic than a spare group offers and would change the field map. A sweep that
+overflowed has lost words, and the host must reset the datapath before it
+trusts the video again, which clears the bit as well.
+
+13.3 ECO Variant
+----------------
+
+The frozen RTL, scripts and vectors are not changed, so make still rebuilds
+the base database. The variant differs from the base as listed below.
+
+================ ============================== ===================================================
+Item             Base                           ECO variant
+================ ============================== ===================================================
+RTL              ``rtl/``                       ``build/eco/rtl``, made by ``make eco-rtl``, which
+                                                applies ``eco/sticky_overflow.patch`` to a copy
+Define           none                           ``AMF_STICKY_OVERFLOW``, set by
+                                                ``designs/amf_chip-eco.json``
+Bit 103          tie cell, reads 0              sticky overflow bit
+Model            ``Schedule()``                 ``Schedule(sticky_overflow=True)``, checked by
+                                                ``make eco-model-selftest``
+Sign-off         ``signoff/amf_chip.toml``      ``signoff/amf_chip-eco.toml``, same limits file,
+                                                modes, corners and macros, with the fault below
+                                                and the base database as the frozen start
+Layout           base database                  spare cells rewired, base layers, placement, pins
+                                                and outline kept
+================ ============================== ===================================================
+
+The change is drawn on the base database by a script of its own, and the
+front-end layers of the changed GDS must equal those of the base GDS.
+
+13.4 Verification
+-----------------
+
+Every bench run checks that bit 103 reads 0 in each status frame, because the
+pacing keeps the FIFO from overflowing and the tie of the base design reads 0.
+Once the bench has read a 1 it requires 1 in every later frame until it has
+applied rst_n, dp_reset or MBIST. In the ECO variant it also requires 1 in
+every frame whose snapshot follows a sweep that stopped short without a
+reset. test=taps4_7 reads the status once more after its last sweep, then
+sets and clears dp_reset and requires 0 in the first frame after.
+
+At two lanes the pacing floor of 2 LANES equals the 4-tap minimum, so no
+legal tap count can overflow the FIFO. The fault ``unpaced_lanes`` of the ECO
+configuration therefore removes the floor and lowers both tap clamps to 2.
+The ring value of 2 in test=taps4_7 then gives a 2-tap sweep, whose lanes
+make one word a cycle against one every two cycles at the port. The model
+gives 1,009 words offered to the full FIFO for that sweep, and none at any
+paced tap count from 4 to 64 at two, three and four lanes. The ECO design
+file raises Verilator's error limit in the taps4_7 run, so that a faulted run
+goes on past the FIFO's own assertion and reads the ring.
+
+The results of run sticky-01 are listed below.
+
+============================= ============== ================= ====================================
+Configuration                 Fault          Bench runs        Bit 103 in taps4_7
+============================= ============== ================= ====================================
+``amf_chip.toml``             none           10 of 10 pass     0 in every frame
+``amf_chip-eco.toml``         none           10 of 10 pass     0 in every frame
+``amf_chip-eco.toml``         unpaced_lanes  taps4_7 fails     1, 1 again, 0 after dp_reset
+============================= ============== ================= ====================================
+
+In the faulted run the FIFO's assertion reported 1,009 dropped words, as the
+model predicts. Coverage, mutants, gate simulation, equivalence, crossings and
+the layout checks have not been run on the ECO variant.
 
 14. Verification
 ================
@@ -1115,7 +1253,8 @@ Run                                 Checks
 test=workload                       Four 64-tap events, every bin, FIGURE lines for the 64-tap solve and
                                     sweep, the peak window
 test=short                          24-tap events, FIGURE lines for the 24-tap solve and sweep
-test=taps4_7                        4 and 7 taps and a ring value of 2 clamped to 4, every word received
+test=taps4_7                        4 and 7 taps and a ring value of 2 clamped to 4, every word received,
+                                    status read again and after a dp_reset (section 13.4)
 test=tapchange                      Tap count 24, 64, 40 and 127 (clamped), triggers refused during a
                                     solve, a capture and a held set
 test=mbist                          Abort in mid-march, then MBIST over a sweep in progress and a waiting
