@@ -195,21 +195,39 @@ test ci: model-selftest function global check-floorplan early eco-model-selftest
 # Metal-only ECO
 # ============================================================================
 
-ECO_DIR    ?= build/eco
+# The variant's RTL copy and design file already sit in build/eco.
+ECO_DIR    := build/eco
+ECO_ORFS   := $(abspath $(ECO_DIR))/orfs
+ECO_NET    := $(ECO_ORFS)/results/ihp-sg13g2/amf_chip/base/1_2_yosys.v
 PYTHON_EXE ?= python3
 KLAYOUT    := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
 
 export ECO_DIR
 
-.PHONY: eco-layout xor-frontend
+.PHONY: eco-synth eco-layout xor-frontend eco-signoff
 
-eco-layout: $(ECO_DIR)/final.gds $(ECO_DIR)/eco_nets.rpt
+eco-synth:    $(ECO_DIR)/synth.v
+eco-layout:   $(ECO_DIR)/final.gds $(ECO_DIR)/eco_nets.rpt
 xor-frontend: $(ECO_DIR)/xor.rpt
 
-$(ECO_DIR)/layout.sum: flow/eco_metal.tcl flow/extract.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+$(ECO_DIR)/synth.sum:  $(RTL) eco/sticky_overflow.patch flow/config.mk flow/synth.tcl FORCE
 	$(stamp)
-$(ECO_DIR)/gds.sum: flow/eco_gds.py FORCE
+$(ECO_DIR)/layout.sum: flow/eco_metal.tcl flow/setup.tcl FORCE
 	$(stamp)
+$(ECO_DIR)/gds.sum:    flow/eco_gds.py FORCE
+	$(stamp)
+
+# The patched copy goes through the base's ORFS synthesis unchanged.
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sum
+	$(MAKE) eco-rtl
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_ORFS) \
+	  VERILOG_FILES="$(addprefix $(abspath $(ECO_RTL))/,$(notdir $(RTL)))" \
+	  VERILOG_DEFINES="-DAMF_STICKY_OVERFLOW" clean_synth
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_ORFS) \
+	  VERILOG_FILES="$(addprefix $(abspath $(ECO_RTL))/,$(notdir $(RTL)))" \
+	  VERILOG_DEFINES="-DAMF_STICKY_OVERFLOW" $(ECO_NET)
+	cp $(ECO_ORFS)/reports/ihp-sg13g2/amf_chip/base/synth_stat.txt $(ECO_DIR)/synth_stat.txt
+	cp $(ECO_NET) $@
 
 $(ECO_DIR)/final.odb: $(FLOW_DIR)/final.odb $(ECO_DIR)/layout.sum
 	$(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(ECO_DIR)/eco_metal.log
@@ -225,6 +243,9 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(FLOW_DIR)/final.gds $(ECO_DIR)/gds.
 $(ECO_DIR)/xor.rpt: $(ECO_DIR)/final.gds $(FLOW_DIR)/final.gds scripts/xor_frontend.py
 	$(PYTHON_EXE) scripts/xor_frontend.py $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds $@.new
 	mv -f $@.new $@
+
+eco-signoff: eco-synth eco-layout xor-frontend
+	signoff run $(ECO_CONFIG) -j $(THREADS)
 
 # ============================================================================
 # Sign-off

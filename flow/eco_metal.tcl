@@ -7,11 +7,6 @@ set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
 
 read_db $flow_dir/final.odb
-set ::clock_tree_built 1
-read_sdc sdc/func.sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_false_path -to [get_ports {vid_data[*] vid_valid}]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -402,39 +397,19 @@ write_def     $eco_dir/final.def
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $eco_dir/final.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_* sg13g2_decap_*} $eco_dir/final_pg.v
 
-# ============================================================================
-# Extracted timing
-# ============================================================================
-
-set ::env(EXTRACT_DB)   $eco_dir/final.odb
-set ::env(EXTRACT_SPEF) $eco_dir/final.spef
-exec openroad -no_init -exit flow/extract.tcl > $eco_dir/extract.log 2>@1
-foreach corner {slow fast} {
-  read_spef -corner $corner $eco_dir/final.spef
-}
-
 set report [open $eco_dir/eco.rpt w]
 puts $report [format "%-28s %s" "spare group" $group]
 puts $report [format "%-28s %s" "reset branch" [$reset_net getName]]
 if {$repeater ne "NULL"} {
   puts $report [format "%-28s %s" "status repeater" [$repeater getName]]
 }
-puts $report [format "%-28s %12.3f ns" "setup WNS (slow)" [worst_slack -max -corner slow]]
-puts $report [format "%-28s %12.3f ns" "setup TNS (slow)" [total_negative_slack -max -corner slow]]
-puts $report [format "%-28s %12.3f ns" "hold WNS (fast)" [worst_slack -min -corner fast]]
-puts $report [format "%-28s %12.3f ns" "hold TNS (fast)" [total_negative_slack -min -corner fast]]
-puts $report [format "%-28s %12d" "antenna violations" $violations]
+puts $report [format "%-28s %12d" "nets rewired" [llength $touched]]
+puts $report [format "%-28s %12d" "nets added" [llength $new_nets]]
 puts $report [format "%-28s %12d" "spare diodes used" $diode_count]
+puts $report [format "%-28s %12d" "antenna violations" $violations]
 puts $report [format "%-28s %12d" "routing violations" $drc_count]
 close $report
 puts [exec cat $eco_dir/eco.rpt]
-
-report_checks -corner slow -path_delay max -through [get_nets eco_sticky_q] -fields {fanout cap slew} \
-  > $eco_dir/eco_paths.rpt
-report_checks -corner slow -path_delay max -through [get_nets eco_sticky_next] -fields {fanout cap slew} \
-  >> $eco_dir/eco_paths.rpt
-report_checks -corner fast -path_delay min -through [get_nets eco_sticky_next] >> $eco_dir/eco_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/eco_electrical.rpt
 
 if {$violations > 0 || $drc_count > 0} {
   eco_error "$violations antenna and $drc_count routing violations left"

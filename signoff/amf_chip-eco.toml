@@ -10,9 +10,11 @@ design  = "designs/amf_chip-eco.json"
 # tripled, since a time-out fails a check.
 patience = 3
 
-# The base flow's results folder, which holds the start of the change.
+# The base flow's results folder, which holds the start of the change, and
+# the change's own.
 [vars]
 flow = "build/flow"
+eco  = "build/eco"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -155,9 +157,15 @@ fails = "bench:run/test=taps4_7*"
 # Layout of the change
 # ----------------------------------------------------------------------------
 
-# [files] is added with the ECO stage: the patched netlist as synth, and the
-# changed database and GDS as odb and gds.
+# The patched RTL copy through the base's ORFS synthesis, and the base
+# database rewired by flow/eco_metal.tcl.
+[files]
+synth = "$eco/synth.v"
+odb   = "$eco/final.odb"
+gds   = "$eco/final.gds"
 
 [frozen]
-start = "$flow/final.odb"
-keep  = ["base_layers", "placement", "pins", "outline"]
+start  = "$flow/final.odb"
+keep   = ["base_layers", "placement", "pins", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "Metal-only change: spare cells already placed in the base are rewired on Metal1 to Metal5, so every cell and its place, the layers below Metal1, the grid on TopMetal1 and TopMetal2, the pins and the outline stay as in the base."
