@@ -12,31 +12,34 @@ by OpenRCX. The stages leave the video outputs to the sign-off command. Area
 is the standard-cell area without fill and decap. A record of each run is in
 the file named.
 
-============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
-Run          RTL        Stage     WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (um2)   Record
-============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
-place-01     b9e1bcc    placement -1.585   -96.7    -0.214   not run   -     745,865      place-01-solver-paths.rst
-place-02     88e1560    placement -0.410   -0.88    -0.232   not run   -     764,521      place-02-solver-fix.rst
-place-03     b0c6edf    placement -0.248   -0.47    -0.200   not run   -     772,379      place-03-scan-and-sdc.rst
-cts-01       88e1560    clock     +0.056   0        +0.018   not run   -     849,845      cts-01-first-tree.rst
-cts-02       b0c6edf    clock     -0.237   -0.43    +0.028   not run   -     854,764      cts-02-committed-tree.rst
-place-04     b0c6edf    placement -0.411   -0.74    -0.197   not run   -     772,406      place-04-larger-core.rst
-cts-03       b0c6edf    clock     -0.052   -0.05    +0.027   not run   -     850,694      cts-04-divider-early.rst
-cts-04       b0c6edf    clock     +0.013   0        +0.025   not run   -     852,157      cts-04-divider-early.rst
-grt-01       b0c6edf    global    -3.021   -211.8   -0.004   0         -     not read     grt-01-tap-row-detours.rst
-place-05     b0c6edf    placement -0.335   -1.06    -0.205   not run   -     772,336      grt-02-tap-channel-blocked.rst
-cts-05       b0c6edf    clock     -0.252   -0.46    +0.015   not run   -     853,951      grt-02-tap-channel-blocked.rst
-grt-02       b0c6edf    global    -0.000   -0.00    +0.024   0         -     857,074      grt-02-tap-channel-blocked.rst
-route-01     b0c6edf    routed    -1.091   -8.06    -0.025   0         0     not read     route-01-first-routed.rst
-eco-01       b0c6edf    routed    -0.090   -0.13    +0.025   0         0     not read     route-01-first-routed.rst
-eco-02       b0c6edf    routed    -0.100   -0.10    +0.031   0         0     857,689      route-01-first-routed.rst
-cts-06       b0c6edf    clock     -0.252   -0.76    +0.019   not run   -     not read     eco-03-second-route.rst
-grt-03       b0c6edf    global    -0.243   -0.64    +0.017   0         -     not read     eco-03-second-route.rst
-route-02     b0c6edf    routed    -1.190   -4.51    +0.002   0         0     not read     eco-03-second-route.rst
-eco-03       b0c6edf    routed    -0.352   -0.35    +0.040   0         -     not read     eco-03-second-route.rst
-eco-04       b0c6edf    routed    -0.299   -0.35    +0.041   0         0     859,071      signoff-01-first-full-run.rst
-signoff-01   b0c6edf    sign-off  -0.775   -2.43    -3.532   0         0     859,071      signoff-01-first-full-run.rst
-============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
+============= ========== ========= ======== ======== ======== ========= ===== ============ ====================================
+Run           RTL        Stage     WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (um2)   Record
+============= ========== ========= ======== ======== ======== ========= ===== ============ ====================================
+place-01      b9e1bcc    placement -1.585   -96.7    -0.214   not run   -     745,865      place-01-solver-paths.rst
+place-02      88e1560    placement -0.410   -0.88    -0.232   not run   -     764,521      place-02-solver-fix.rst
+place-03      b0c6edf    placement -0.248   -0.47    -0.200   not run   -     772,379      place-03-scan-and-sdc.rst
+cts-01        88e1560    clock     +0.056   0        +0.018   not run   -     849,845      cts-01-first-tree.rst
+cts-02        b0c6edf    clock     -0.237   -0.43    +0.028   not run   -     854,764      cts-02-committed-tree.rst
+place-04      b0c6edf    placement -0.411   -0.74    -0.197   not run   -     772,406      place-04-larger-core.rst
+cts-03        b0c6edf    clock     -0.052   -0.05    +0.027   not run   -     850,694      cts-04-divider-early.rst
+cts-04        b0c6edf    clock     +0.013   0        +0.025   not run   -     852,157      cts-04-divider-early.rst
+grt-01        b0c6edf    global    -3.021   -211.8   -0.004   0         -     not read     grt-01-tap-row-detours.rst
+place-05      b0c6edf    placement -0.335   -1.06    -0.205   not run   -     772,336      grt-02-tap-channel-blocked.rst
+cts-05        b0c6edf    clock     -0.252   -0.46    +0.015   not run   -     853,951      grt-02-tap-channel-blocked.rst
+grt-02        b0c6edf    global    -0.000   -0.00    +0.024   0         -     857,074      grt-02-tap-channel-blocked.rst
+route-01      b0c6edf    routed    -1.091   -8.06    -0.025   0         0     not read     route-01-first-routed.rst
+eco-01        b0c6edf    routed    -0.090   -0.13    +0.025   0         0     not read     route-01-first-routed.rst
+eco-02        b0c6edf    routed    -0.100   -0.10    +0.031   0         0     857,689      route-01-first-routed.rst
+cts-06        b0c6edf    clock     -0.252   -0.76    +0.019   not run   -     not read     eco-03-second-route.rst
+grt-03        b0c6edf    global    -0.243   -0.64    +0.017   0         -     not read     eco-03-second-route.rst
+route-02      b0c6edf    routed    -1.190   -4.51    +0.002   0         0     not read     eco-03-second-route.rst
+eco-03        b0c6edf    routed    -0.352   -0.35    +0.040   0         -     not read     eco-03-second-route.rst
+eco-04        b0c6edf    routed    -0.299   -0.35    +0.041   0         0     859,071      signoff-01-first-full-run.rst
+signoff-01    b0c6edf    sign-off  -0.775   -2.43    -3.532   0         0     859,071      signoff-01-first-full-run.rst
+metal-01      0400fac    routed    not run  not run  not run  not read  0     859,071      metal-01-sticky-wiring.rst
+metal-02      0400fac    routed    -0.775   -2.43    -3.532   not read  0     859,071      metal-01-sticky-wiring.rst
+eco-xor-probe 0400fac    XOR       -        -        -        -         -     -            eco-xor-probe.rst
+============= ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
 alone, before the script joined the Makefile. Run cts-02 is ``make cts`` on
@@ -52,3 +55,10 @@ modes and corners (shift), and the kit's DRC deck.
 
 Run sticky-01 is a bench run of the ECO variant with and without its fault,
 not a flow run, and is recorded in sticky-01-overflow-bit.rst.
+
+Runs metal-01 and metal-02 are the metal-only ECO stage on the final database
+of run eco-04, with the ECO patch of 0400fac. Row metal-02 gives the sign-off
+command's figures on the ECO configuration, read as in row signoff-01, and
+they equal that row's. Its DRC column is the router's marker count. Run
+eco-xor-probe is the front-end XOR of the ECO GDS and of a probe with one
+moved cell against the base GDS, not a flow run.

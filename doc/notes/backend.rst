@@ -18,6 +18,8 @@ route       flow/route.tcl              Detailed route, antenna rounds    route.
 eco         flow/eco.tcl, extract.tcl   Repair on the extracted layout    eco.odb
 finish      flow/finish.tcl             Filler, final views, extraction   final.odb, final.def
 gds         flow/gds.py                 Stream, seal ring, fill           final.gds
+eco-layout  flow/eco_metal.tcl,         Sticky overflow bit from spare    eco/final.odb,
+            eco_gds.py                  cells, ECO GDS                    eco/final.gds
 ==========  ==========================  ================================  ===================
 
 ``flow/route.tcl`` runs both routing stages when ``ROUTE_STAGE`` is unset.
@@ -323,3 +325,87 @@ pattern (1.2 um between boxes, 1.0 um from wires) the kit's density deck
 found Metal2 below its 35% global minimum and Metal2 to Metal5 below 25% in
 some 800 um windows (run route-01); the present pattern passes the deck
 (run signoff-01).
+
+8. Metal-only ECO
+=================
+
+The sticky video FIFO overflow bit is added to the final database by
+``flow/eco_metal.tcl`` (``make eco-layout``, results in ``build/eco``). The
+script rewires spare cells that the base already holds, so no cell is added,
+removed or moved, and only Metal1 to Metal5 and their vias change. It reads
+whatever ``final.odb`` the base flow made last and finds its endpoints by
+query, not by the names of one build:
+
+- the drivers of ``u_core.fifo_wr_en`` and ``u_core.video_fifo_full``;
+- the single load of the net of ``u_core.u_reg_ring.u_reserved_tie``, which
+  is ring status bit 103 (``snapshot_q[62]``);
+- rst_dp_n, as every net of the buffer tree above and below the RESET_B pin of
+  the FIFO's full flag. A branch qualifies only while it has fewer than 8
+  loads.
+
+8.1 Group choice and wiring
+---------------------------
+
+Each group whose flop, first and2 and first or2 still have every input on
+their tie nets is scored by the Manhattan distance from its flop to the two
+drivers, to the status load and to the nearest qualifying reset pin. The
+group with the lowest sum is taken. Its cells are wired as given below.
+
+==================  ====================  ==========================================
+Pin                 Net                   Function
+==================  ====================  ==========================================
+and2_0 A, B         fifo_wr_en,           Word offered while the FIFO is full
+                    video_fifo_full
+and2_0 X, or2_0 B   ``eco_sticky_set``
+or2_0 A, flop Q     ``eco_sticky_q``      Hold once set
+or2_0 X, flop D     ``eco_sticky_next``
+flop RESET_B        rst_dp_n branch       Cleared with the FIFO
+flop CLK            clk leaf (unchanged)
+flop SCE, SCD       tie (unchanged)
+==================  ====================  ==========================================
+
+The status register lies across the core from the video FIFO. When it is
+more than 250 um from the flop, the long wire ends on the second or2 of the
+spare group nearest the register, whose other input stays on its tie, and
+that or2 drives the register's D pin over ``eco_sticky_status``. The gate at
+the end of the long wire then has the group's own diodes beside it. Wired
+straight to the register, the wire broke the antenna rule at D, and spare
+diodes 70 um away did not cure it (runs metal-01 and metal-02).
+
+Every net whose pins change loses its wire, and the router connects it again
+inside ``global_route -start_incremental`` and ``-end_incremental`` and one
+``detailed_route``. A gate that then breaks the antenna rule takes the
+nearest free spare diode and its net is routed again, in at most three
+rounds, since ``repair_antennas`` would add cells. Any antenna violation or
+router marker that is left makes the script exit with an error.
+
+8.2 Reports and GDS
+-------------------
+
+The stage leaves the reports below.
+
+==================  ==========================================================
+File                Contents
+==================  ==========================================================
+eco.rpt             Group, reset branch, repeater, net and diode counts,
+                    antenna and router markers
+eco_nets.rpt        Every net whose pins or wires differ from the base DEF,
+                    with its changed wire statements (``flow/eco_nets.py``)
+eco_fill.rpt        Wire shapes added and removed, and fill boxes removed and
+                    added, on each metal layer
+xor.rpt             Front-end XOR against the base GDS (``make xor-frontend``)
+==================  ==========================================================
+
+``flow/eco_gds.py`` streams the ECO DEF with the same libraries and steps as
+``flow/gds.py``, then takes the seal ring and every fill array of the base
+GDS unchanged, so Activ and GatPoly fill are exactly the base's. On each
+metal layer the wires that differ from the base are found by comparing the
+top cell's own shapes and via cells. A fill box within 0.45 um of an added
+wire is removed, and only the area within 5 um of the changed wires is filled
+again, with the base's boxes and spacings on the base's grid.
+
+``scripts/xor_frontend.py BASE ECO [REPORT]`` then compares every layer that
+the kit's layer properties name below Metal1, in every datatype, fill
+included, and any layer that the properties do not name. It works in 250 um
+tiles on four threads and exits with 1 when a layer differs and with 2 when
+a file or the layer properties cannot be read.

@@ -55,7 +55,7 @@ that commit (runs eco-04 and signoff-01), and "layout check" is
 | Routing | Metal1 to Metal5, no open, short or rule marker | clean; the 42 bond-pad ports on TopMetal2 are counted against Metal5 | signoff-01 |
 | DRC, density, LVS | clean with seal ring and fill | DRC clean with the density rules, LVS clean (the kit's SRAMs, pads and bond pad compared as black boxes) | signoff-01 |
 | Four-state reset | no control output unknown after reset | 899 samples, no X | reset check |
-| Metal-only ECO | overflow bit, empty front-end XOR | not done | none |
+| Metal-only ECO | overflow bit, empty front-end XOR | bit 103 wired from two spare groups, no cell added, moved or removed, 12 nets rerouted; front-end XOR empty on 19 layers; lock, design, equiv, frozen, placement, routing and antenna pass; timing as in the base; DRC and LVS not run | metal-02, eco-xor-probe |
 
 ## Status
 
@@ -103,9 +103,10 @@ Open, each in signoff/pending with its figure:
   test yet.
 - Global placement is driven by wire length, because the timing-driven mode
   of the installed OpenROAD stops on an assertion in its rebuffer.
-- The metal-only ECO (sticky video FIFO overflow bit) is not done. The base
-  design keeps its landing points: the reserved ring bit 103 on a tie cell,
-  the video_fifo_full net and 96 spare groups.
+- The metal-only ECO (sticky video FIFO overflow bit) is routed from spare
+  cells and its front-end XOR against the base GDS is empty, but DRC, LVS,
+  the density deck, gate simulation, power and drop have not been run on it.
+  Its timing misses are the base's.
 
 ## Use
 
@@ -128,6 +129,10 @@ check of constraints on the placed database. Other targets:
 | `make vectors` | Bench vectors from the reference model |
 | `make signoff` | The whole sign-off run, then the layout check, the scan flush on the final netlist and the four-state reset simulation |
 | `make picture` | The README's picture from the placed database |
+| `make eco-synth` | The ECO variant's RTL copy through the base's ORFS synthesis, build/eco/synth.v |
+| `make eco-layout` | The metal-only ECO on build/flow/final.odb, with its net list and GDS in build/eco |
+| `make xor-frontend` | Front-end layer XOR of the ECO GDS against the base GDS |
+| `make eco-signoff` | The above, then the sign-off command on signoff/amf_chip-eco.toml |
 
 Each stage reruns only when the content of its inputs changes. `build/` may be
 a link to a cache folder.
