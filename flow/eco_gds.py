@@ -158,8 +158,6 @@ base = None
 # Fill near the changed wires
 # ============================================================================
 
-die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
-                                         open(in_def).read()).groups()]
 seal_index = next(index for name, index in copied.items() if name.startswith("sealring"))
 seal_inner = pya.Region(stream.cell(seal_index).begin_shapes_rec(layer(39, 0))).merged().holes()
 seal_inner.transform(next(inst.trans for inst in top.each_inst() if inst.cell_index == seal_index))
