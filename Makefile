@@ -23,7 +23,7 @@ PICTURE   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/p
 export FLOW_DIR FLOW_HOME
 
 .PHONY: all test ci function synth floorplan pdn global place cts grt route eco finish gds \
-        picture check-floorplan check-layout early vectors model-selftest signoff clean-flow FORCE
+        picture check-floorplan check-layout early vectors model-selftest signoff handoff clean-flow FORCE
 
 all: place
 
@@ -178,6 +178,19 @@ signoff: gds
 	CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_layout.tcl
 	scripts/scan_flush $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.rpt
 	scripts/reset_xcheck
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+ECO_DIR     ?= build/eco
+HANDOFF_DIR ?= build/handoff
+
+# The views are taken from the final layouts as they stand, so the target
+# builds nothing and fails on a missing input.
+handoff:
+	FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	  HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(THREADS) scripts/handoff
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
