@@ -134,6 +134,100 @@ close $csv
 puts "handoff: keep-out [lmap value $keepout_box {um $value}] um, obstructed on [join $layers {, }]"
 
 # ============================================================================
+# Supply wires by the keep-out
+# ============================================================================
+
+# Every supply wire within reach of the keep-out, as drawn, so that assembly
+# can choose where to join the core ring or the straps that stop at the box.
+set reach [expr {round(20.0 * $dbu)}]
+lassign $keepout_box keepout_llx keepout_lly keepout_urx keepout_ury
+set wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} continue
+      if {[$box xMax] < $keepout_llx - $reach || [$box xMin] > $keepout_urx + $reach} continue
+      if {[$box yMax] < $keepout_lly - $reach || [$box yMin] > $keepout_ury + $reach} continue
+      lappend wires [list [$net getName] [[$box getTechLayer] getRoutingLevel] [[$box getTechLayer] getName] \
+                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+set csv [open $out_dir/keepout_supply.csv w]
+puts $csv "net,layer,llx_um,lly_um,urx_um,ury_um"
+foreach wire [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 3 [lsort -integer -index 4 $wires]]]] {
+  lassign $wire net - layer llx lly urx ury
+  puts $csv [join [list $net $layer [um $llx] [um $lly] [um $urx] [um $ury]] ,]
+}
+close $csv
+puts "handoff: [llength $wires] supply wires within 20 um of the keep-out"
+
+# ============================================================================
+# Spare groups
+# ============================================================================
+
+# A spare cell is in use once an output drives a net, or an input leaves the
+# group's tie nets. The spare flops hang on the clk tree from the start, so
+# their clock pins do not count. A tie cell is in use once its net reaches a
+# cell outside the group.
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[0-9]+_[0-9]+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+  }
+}
+
+proc spare_in_use {inst group} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[string match sg13g2_tielo [[$inst getMaster] getName]]} {
+      foreach load [$net getITerms] {
+        if {![string match ${group}_* [[$load getInst] getName]]} {
+          return 1
+        }
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      return 1
+    } elseif {![string match ${group}_tie_* [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set used_groups 0
+set csv [open $out_dir/spares.csv w]
+puts $csv "group,x_um,y_um,cells,cells_in_use"
+foreach group [lsort -dictionary [dict keys $groups]] {
+  set members [dict get $groups $group]
+  set llx {}
+  set lly {}
+  set urx {}
+  set ury {}
+  set in_use 0
+  foreach inst $members {
+    set box [$inst getBBox]
+    lappend llx [$box xMin]
+    lappend lly [$box yMin]
+    lappend urx [$box xMax]
+    lappend ury [$box yMax]
+    incr in_use [spare_in_use $inst $group]
+  }
+  set x [expr {([tcl::mathfunc::min {*}$llx] + [tcl::mathfunc::max {*}$urx]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$lly] + [tcl::mathfunc::max {*}$ury]) / 2}]
+  puts $csv [join [list $group [um $x] [um $y] [llength $members] $in_use] ,]
+  if {$in_use > 0} {
+    incr used_groups
+  }
+}
+close $csv
+puts "handoff: [dict size $groups] spare groups, $used_groups in use"
+
+# ============================================================================
 # Netlist with supplies and physical cells
 # ============================================================================
 
