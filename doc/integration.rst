@@ -350,8 +350,10 @@ two each of and2, or2, nand2, nor2 and inv, one mux2 and two
 centre and the cells of it in use, and in the base layout of run eco-04 no
 group is in use.
 
-The metal-only change uses one group, which is named here once the change
-exists. ``handoff/eco/spares.csv`` then shows the groups that remain free.
+The metal-only change (run metal-02) uses the flop, ``and2_0`` and ``or2_0``
+of ``spare_0_7`` beside the video FIFO, and ``or2_1`` of ``spare_3_10`` as a
+repeater in front of ring status bit 103. ``handoff/eco/spares.csv`` shows
+the groups that remain free.
 
 10. Hand-Off Views
 ==================
@@ -459,6 +461,6 @@ database, or are listed in the README.
   up to about 1 at loading 0), although model and RTL agree bit for bit.
 - Two mutants survive: a clock gate's test enable stuck at 0, which shows
   only in test mode, and the conv_array in_valid reset.
-- The metal-only change (sticky video FIFO overflow bit in ring bit 103) is
-  not done, so no ECO views exist yet.
+- The ECO views have not been made with ``make handoff``, although the ECO
+  results of run metal-02 exist in ``build/eco``.
 - No LEF or Liberty abstract of amf_chip is built.
