@@ -124,8 +124,8 @@ puts "eco_metal: reset tree from [$reset_root getName], [llength $reset_tree] ne
 # Spare group choice
 # ============================================================================
 
-# A group is free when its flop, first and2 and first or2 still have every
-# input on the group's own tie nets and no output net.
+# A spare cell is free while every input but the clock is on a tie net and
+# its output has no net.
 proc spare_free {inst} {
   if {$inst eq "NULL"} {
     return 0

@@ -87,6 +87,10 @@ Endpoint, func                              Slow (slack)   Fast (slack)
 ``spare_0_7_flop_0`` RESET_B, removal       3.318 ns       1.165 ns
 ==========================================  =============  =============
 
+``make eco-layout`` at commit 1207f86, into a separate folder, rebuilt the
+same ECO DEF byte for byte, and a GDS that KLayout's layout comparison finds
+identical to this run's.
+
 Not run on the ECO database: DRC and LVS (about an hour), the bench on the
 final netlist, clocks, power and drop. The density deck was not run on the
 ECO GDS, from which 297 fill boxes were removed and 67 added, most of the
