@@ -87,9 +87,10 @@ Endpoint, func                              Slow (slack)   Fast (slack)
 ``spare_0_7_flop_0`` RESET_B, removal       3.318 ns       1.165 ns
 ==========================================  =============  =============
 
-``make eco-layout`` at commit 1207f86, into a separate folder, rebuilt the
-same ECO DEF byte for byte, and a GDS that KLayout's layout comparison finds
-identical to this run's.
+``make eco-layout``, run into a separate folder with the stage script of
+commit 37e4f35 and the GDS script of 4b955e8, rebuilt the same ECO DEF byte
+for byte, and a GDS that KLayout's layout comparison finds identical to this
+run's.
 
 Not run on the ECO database: DRC and LVS (about an hour), the bench on the
 final netlist, clocks, power and drop. The density deck was not run on the
