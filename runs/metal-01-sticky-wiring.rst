@@ -92,7 +92,18 @@ commit 37e4f35 and the GDS script of 4b955e8, rebuilt the same ECO DEF byte
 for byte, and a GDS that KLayout's layout comparison finds identical to this
 run's.
 
-Not run on the ECO database: DRC and LVS (about an hour), the bench on the
-final netlist, clocks, power and drop. The density deck was not run on the
-ECO GDS, from which 297 fill boxes were removed and 67 added, most of the
-removed ones on Metal3 and Metal4.
+The kit's density deck (``density.drc`` alone, on four threads) ran on the
+ECO GDS in 6.4 minutes and reported no item. It read the global densities
+below, against a minimum of 35% on Activ and Metal1 to Metal5 and a maximum
+of 60% on the metals.
+
+.. code-block:: text
+
+   Activ      Density % = 38.34%  [Min = 35.00%,  Max = 55.00%]
+   Metal2     Density % = 36.29%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 58.22%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 58.50%  [Min = 35.00%,  Max = 60.00%]
+
+Not run on the ECO database: the full DRC deck and LVS (about an hour), the
+bench on the final netlist, clocks, power and drop, and the stricter antenna
+deck.
