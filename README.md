@@ -55,7 +55,7 @@ that commit (runs eco-04 and signoff-01), and "layout check" is
 | Routing | Metal1 to Metal5, no open, short or rule marker | clean; the 42 bond-pad ports on TopMetal2 are counted against Metal5 | signoff-01 |
 | DRC, density, LVS | clean with seal ring and fill | DRC clean with the density rules, LVS clean (the kit's SRAMs, pads and bond pad compared as black boxes) | signoff-01 |
 | Four-state reset | no control output unknown after reset | 899 samples, no X | reset check |
-| Metal-only ECO | overflow bit, empty front-end XOR | bit 103 wired from two spare groups, no cell added, moved or removed, 12 nets rerouted; front-end XOR empty on 19 layers; lock, design, equiv, frozen, placement, routing and antenna pass; timing as in the base; DRC and LVS not run | metal-02, eco-xor-probe |
+| Metal-only ECO | overflow bit, empty front-end XOR | bit 103 wired from two spare groups, no cell added, moved or removed, 12 nets rerouted; front-end XOR empty on 19 layers; lock, design, equiv, frozen, placement, routing and antenna pass; timing as in the base; density deck clean; full DRC and LVS not run | metal-02, eco-xor-probe |
 
 ## Status
 
@@ -104,8 +104,8 @@ Open, each in signoff/pending with its figure:
 - Global placement is driven by wire length, because the timing-driven mode
   of the installed OpenROAD stops on an assertion in its rebuffer.
 - The metal-only ECO (sticky video FIFO overflow bit) is routed from spare
-  cells and its front-end XOR against the base GDS is empty, but DRC, LVS,
-  the density deck, gate simulation, power and drop have not been run on it.
+  cells and its front-end XOR against the base GDS is empty, but the full DRC
+  deck, LVS, gate simulation, power and drop have not been run on it.
   Its timing misses are the base's.
 
 ## Use
