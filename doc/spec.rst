@@ -868,7 +868,8 @@ The kit's scan flop has no SCE condition on its timing checks, so each mode
 times both data pins and the constraints below remove the check of the pin
 that the mode does not select. The functional exceptions rest on the
 equivalence proof, which holds scan_en at 0 and shows that no SCD pin reaches
-a register. The shift exception rests on the cell's function (SCE ? SCD : D)
+a register. The shift exception, which leaves paths from the ports timed,
+rests on the cell's function (SCE ? SCD : D)
 with scan_en at 1, and the scan flush simulation of the final netlist shows
 every chained flop loading SCD.
 
@@ -880,8 +881,8 @@ func, mbist    Register hops bounded to 8.68 ns, ignoring  Timed normally
                bounded to 8.68 ns. adc_data[1] to [3] timed
                against adc_clk with the bus's input delay.
                No hold check.
-shift          Setup and hold timed at 50 ns against the   Setup timed, no hold check
-               tester's 0 to 20 ns
+shift          Setup and hold timed at 50 ns against the   Setup timed. Hold timed from the
+               tester's 0 to 20 ns                         ports only
 ============== =========================================== ==============================================
 
 In test_mode every clock gate passes its clock, and every ``reset_sync`` takes

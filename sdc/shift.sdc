@@ -57,7 +57,9 @@ set_output_delay -clock clk -clock_fall -min 0.0  [get_ports vid_clk]
 # not observed (the cell's function is SCE ? SCD : D). The kit's Liberty puts
 # no SCE condition on the D checks, so without this the functional paths
 # between the in-phase tester clocks would be held to a shift they never
-# make. Setup on D stays timed. The scan flush simulation of the final
-# netlist shows every chained flop loading SCD in this mode.
+# make. Setup on D stays timed, and so does hold from the tester's ports,
+# which keep their hold check as every clocked port must. The scan flush
+# simulation of the final netlist shows every chained flop loading SCD in
+# this mode.
 set functional_d_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"] -filter "name == D"]
-set_false_path -hold -to $functional_d_pins
+set_false_path -hold -from [all_registers] -to $functional_d_pins

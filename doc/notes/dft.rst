@@ -109,8 +109,8 @@ removes the check of the data pin that it does not select. In func and mbist
 every register-to-SCD hop is bounded to one core period without clock
 latency and has no hold check, adc_data[0] into the divider keeps the same
 bound, and adc_data[1] to [3] reach their adc_clk heads under the bus's own
-input delay. In shift the SCD pins are timed in full and the D pins keep
-their setup check only. The flow's repair rounds on the routed database time
+input delay. In shift the SCD pins are timed in full, and the D pins keep
+their setup check and the hold check of paths from the ports. The flow's repair rounds on the routed database time
 shift in a session of their own (``flow/eco.sh``), so that hold on the scan
 paths is repaired there.
 
