@@ -52,9 +52,9 @@ East    VDD, VSS                    IOVDD, IOVSS
 North   2 VDD, 2 VSS                IOVDD, IOVSS
 ======= =========================== =====================
 
-The core ring, 5 um wide on TopMetal1 and TopMetal2, is joined to the pad
-ring by straps at the ten core supply pads alone, so the core is fed only
-there. Every core supply pad must be bonded, because the static IR-drop limit
+The core ring, 14 um wide on TopMetal1 and TopMetal2, is joined to the pad
+ring by one strap at each of the ten core supply pads, so the core is fed
+only there. Every core supply pad must be bonded, because the static IR-drop limit
 of 2% per rail is met with all ten connected. The eighteen 16 mA video outputs
 switch together on the south edge, which holds four of the eight I/O supply
 pads for that reason.

@@ -1050,19 +1050,20 @@ it receives no fill. The east signal pads are placed below it.
 12. Power Grid and Cell Provisions
 ==================================
 
-The grid is fed only at the five VDD and five VSS core pads. The core ring is
-joined to the pad ring by straps at those ten pads alone, and the straps that
-the ring generator draws to the supply bus of the other pads are removed. The
-layers of the grid are listed below.
+The grid is fed only at the five VDD and five VSS core pads. Each of them has
+one strap of up to 28 um from its own supply pin straight to its ring, and the
+pad ring touches the core ring nowhere else. The layers of the grid are listed
+below.
 
 ============== =========== =========== =========== ==========================
 Layer          Direction   Width (um)  Pitch (um)  Purpose
 ============== =========== =========== =========== ==========================
 Metal1         horizontal  0.44        3.78        Standard-cell rails
 Metal5         horizontal  2.0         12.0        SRAM supply pins
-TopMetal1      vertical    2.2         75.6        Core straps
-TopMetal2      horizontal  2.2         75.6        Core straps
-TopMetal1, 2   ring        5.0                     Core ring
+TopMetal1      vertical    10.0        75.6        Core straps
+TopMetal2      horizontal  10.0        75.6        Core straps
+TopMetal1, 2   ring        14.0                    Core ring, VDD outside
+TopMetal1, 2   pad strap   up to 28.0              One per core supply pad
 ============== =========== =========== =========== ==========================
 
 The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4. The

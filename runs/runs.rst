@@ -36,6 +36,7 @@ route-02     b0c6edf    routed    -1.190   -4.51    +0.002   0         0     not
 eco-03       b0c6edf    routed    -0.352   -0.35    +0.040   0         -     not read     eco-03-second-route.rst
 eco-04       b0c6edf    routed    -0.299   -0.35    +0.041   0         0     859,071      signoff-01-first-full-run.rst
 signoff-01   b0c6edf    sign-off  -0.775   -2.43    -3.532   0         0     859,071      signoff-01-first-full-run.rst
+pdn-01       b0c6edf    grid      -        -        -        not run   0     859,071      pdn-01-grid.rst
 ============ ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
@@ -49,3 +50,8 @@ technology LEF's via resistance, the earlier ones with the 2 ohm that the
 placement stages leave in the database. Row signoff-01 gives the sign-off
 command's own figures: setup at the slow corner in func, hold as its worst over
 modes and corners (shift), and the kit's DRC deck.
+
+Row pdn-01 is the power grid of ``flow/pdn.tcl`` redrawn on the database of
+run eco-04 and analysed for static drop only (VDD 0.34%, VSS 0.48%). Its DRC
+figure is the kit's deck limited to the TopMetal1, TopMetal2 and TopVia
+tables, with the density rules.

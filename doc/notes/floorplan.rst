@@ -131,20 +131,42 @@ and decap cannot land in it, and the power grid is not drawn over it.
 5. Power grid
 =============
 
-The grid is fed only at the five VDD and five VSS core pads. The core ring,
-5 um wide on TopMetal1 and TopMetal2, is joined to the pad ring by straps at
-those ten pads alone. The straps that ``add_pdn_ring -connect_to_pads`` draws
-to the supply bus of the other pads are removed.
+The grid is fed only at the five VDD and five VSS core pads. Each of them has
+one strap from its own supply pin straight across the margin to its ring, and
+the pad ring touches the core ring nowhere else. The layers are listed below.
 
 ==================  ================  ===========  ===========  ======================
 Layer               Direction         Width (um)   Pitch (um)   Purpose
 ==================  ================  ===========  ===========  ======================
 Metal1              horizontal        0.44         3.78 (rows)  Standard-cell rails
 Metal5              horizontal        2.0          12.0         SRAM supply pins
-TopMetal1           vertical          2.2          75.6         Core straps
-TopMetal2           horizontal        2.2          75.6         Core straps
-TopMetal1, 2        ring              5.0          -            Core ring
+TopMetal1           vertical          10.0         75.6         Core straps
+TopMetal2           horizontal        10.0         75.6         Core straps
+TopMetal1, 2        ring              14.0         -            Core ring, VDD outside
+TopMetal1, 2        pad strap         up to 28.0   -            One per core supply pad
 ==================  ================  ===========  ===========  ======================
+
+The sizes follow from the 40 um margin between the core edge and the pads.
+The ring starts 4.5 um outside the core, and two 14 um rings with 5 um
+between them end 37.5 um out, 4.5 um short of the pads' TopMetal1 buses. The
+5 um gap is the kit's TopMetal2 spacing for lines wider than 5 um over a run
+of more than 50 um (TM2.bR), and every other shape keeps the same distance
+from a strap. A strap is at most 28 um wide because the kit asks for slits in
+TopMetal1 and TopMetal2 wider than 30 um. The ring lies on TopMetal1 on the
+west and east sides and on TopMetal2 on the south and north sides. A VDD
+strap leaves the pad's TopMetal2 pin and lands on the outer ring. A VSS strap
+leaves the pad's TopMetal1 bus, which is the one nearest the core, and
+crosses the VDD ring on the layer that the ring does not use on that side,
+so it is drawn on TopMetal2 at the west and east pads and on TopMetal1 at the
+south and north pads. Straps are narrowed where a stripe end comes within
+5 um, to 17 um at the narrowest. A strap that changes layer on the way joins
+its ring through a TopVia2 array of 56 to 128 cuts, and the south and north
+VDD straps run into the TopMetal2 ring without one.
+
+The stripes are 10 um wide at a 75.6 um pitch. The vias from TopMetal1 down
+to the Metal1 rails keep two cuts on each layer, so their landing pads on
+Metal2 to Metal5 are at most 1.5 um wide and a stripe blocks no more signal
+tracks than a 2.2 um one.
 
 The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4. The
 Metal5 stripes cross them over each macro and are joined to Metal4 below and
