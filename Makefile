@@ -23,7 +23,8 @@ PICTURE   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/p
 export FLOW_DIR FLOW_HOME
 
 .PHONY: all test ci function synth floorplan pdn global place cts grt route eco finish gds \
-        picture check-floorplan check-layout early vectors model-selftest signoff clean-flow FORCE
+        picture check-floorplan check-layout early vectors model-selftest signoff handoff clean-flow FORCE \
+        eco-rtl eco-bench eco-model-selftest
 
 all: place
 
@@ -55,7 +56,7 @@ $(FLOW_DIR)/grt.sum:       flow/route.tcl flow/decap.tcl flow/setup.tcl $(FLOW_S
 	$(stamp)
 $(FLOW_DIR)/route.sum:     flow/route.tcl flow/setup.tcl FORCE
 	$(stamp)
-$(FLOW_DIR)/eco.sum:       flow/eco.tcl flow/extract.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+$(FLOW_DIR)/eco.sum:       flow/eco.sh flow/eco.tcl flow/setup.tcl $(SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/finish.sum:    flow/finish.tcl flow/setup.tcl FORCE
 	$(stamp)
@@ -122,7 +123,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.sum
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/grt.odb
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.sum
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
+	flow/eco.sh
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/route.odb
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/finish.sum
@@ -166,8 +167,29 @@ model-selftest:
 vectors:
 	python3 tests/cases/generate.py
 
+# ============================================================================
+# Sticky overflow variant
+# ============================================================================
+
+ECO_RTL    := build/eco/rtl
+ECO_CONFIG := signoff/amf_chip-eco.toml
+
+# The variant's RTL is the frozen RTL with the change applied to a copy. Fuzz 0
+# stops the build when the patch no longer fits the frozen files exactly.
+eco-rtl:
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp rtl/*.v $(ECO_RTL)/
+	patch -s -p2 --fuzz=0 -d $(ECO_RTL) < eco/sticky_overflow.patch
+
+eco-bench: eco-rtl
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/eco-bench
+
+eco-model-selftest:
+	python3 -m model.amf_model --selftest --sticky-overflow
+
 # The README's test command
-test ci: model-selftest function global check-floorplan early
+test ci: model-selftest function global check-floorplan early eco-model-selftest eco-bench
 
 # ============================================================================
 # Sign-off
@@ -178,6 +200,19 @@ signoff: gds
 	CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_layout.tcl
 	scripts/scan_flush $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.rpt
 	scripts/reset_xcheck
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+ECO_DIR     ?= build/eco
+HANDOFF_DIR ?= build/handoff
+
+# The views are taken from the final layouts as they stand, so the target
+# builds nothing and fails on a missing input.
+handoff:
+	FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	  HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(THREADS) scripts/handoff
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

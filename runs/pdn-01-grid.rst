@@ -14,13 +14,13 @@ record. It has not yet been through a full flow run and sign-off.
 1. Method
 =========
 
-The drop was recomputed in OpenROAD sessions outside the repository, with
-``analyze_power_grid`` on a copy of the final database of run eco-04. Each
+The drop was recomputed with OpenROAD's ``analyze_power_grid``, run outside
+the repository's flow on a copy of the final database of run eco-04. Each
 instance was given its power from the sign-off run's power/instances.tsv,
 pads left out (76.56 mW), and each rail was fed at its pads' TopMetal2 pin
 shapes. Resistances were the kit's (Metal1 0.135, Metal2 to Metal5 0.103,
 TopMetal1 0.021, TopMetal2 0.0145 ohm per square, Via1 to Via4 20, TopVia1 4,
-TopVia2 2.2 ohm per cut). On the unchanged grid the session gave the sign-off
+TopVia2 2.2 ohm per cut). On the unchanged grid this gave the sign-off
 figures exactly:
 
 .. code-block:: text
@@ -123,7 +123,7 @@ square.
 5. Not checked
 ==============
 
-The figures above are from the analysis sessions, not from the sign-off
+The figures above are from these analysis runs, not from the sign-off
 command, and rest on the placement and power of run eco-04. The grid has not
 been through placement, routing and sign-off, so its effect on routing and
 timing is not measured. The straps are placed by a search that narrows them

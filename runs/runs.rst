@@ -55,3 +55,6 @@ Row pdn-01 is the power grid of ``flow/pdn.tcl`` redrawn on the database of
 run eco-04 and analysed for static drop only (VDD 0.34%, VSS 0.48%). Its DRC
 figure is the kit's deck limited to the TopMetal1, TopMetal2 and TopVia
 tables, with the density rules.
+
+Run sticky-01 is a bench run of the ECO variant with and without its fault,
+not a flow run, and is recorded in sticky-01-overflow-bit.rst.

@@ -1,16 +1,14 @@
 # ----------------------------------------------------------------------------
-# extract.tcl  Parasitics of a routed database, in a session of their own
+# handoff_extract.tcl  Typical parasitics of a final database
 # ----------------------------------------------------------------------------
 
-# Extraction drops the router's patches from the database in memory, so a
-# stage that routes again extracts through this script in a child session.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-source flow/setup.tcl
-read_db $::env(EXTRACT_DB)
+read_db $::env(HANDOFF_DB)
 
-# The earlier stages' set_layer_rc leaves 2 ohm on every via in the
-# database. The technology LEF gives 20 ohm for Via1 to Via4, 22 for Cont,
-# 4 for TopVia1 and 2.2 for TopVia2; extraction takes the LEF's values.
+# The placement and routing stages leave 2 ohm on every cut layer, from
+# set_layer_rc. Extraction takes the technology LEF's via resistances
+# instead, as the flow's own extraction does.
 set lef [open $platform_dir/lef/sg13g2_tech.lef]
 set layer ""
 while {[gets $lef line] >= 0} {
@@ -22,7 +20,7 @@ while {[gets $lef line] >= 0} {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     if {$tech_layer ne "NULL" && [$tech_layer getType] eq "CUT"} {
       $tech_layer setResistance $ohms
-      puts "extract: $layer $ohms ohm per cut"
+      puts "handoff: $layer $ohms ohm per cut"
     }
   }
 }
@@ -30,4 +28,4 @@ close $lef
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(EXTRACT_SPEF)
+write_spef $::env(HANDOFF_SPEF)
