@@ -63,6 +63,7 @@
       "+test=workload",
       "+test=short",
       "+test=taps4_7",
+      "+test=testmode",
       "+test=tapchange",
       "+test=mbist",
       "+test=mbist_fail +fault=taps1",

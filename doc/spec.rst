@@ -537,7 +537,10 @@ group starts no sooner than
 
     P = max(N, 2 LANES)
 
-cycles after the previous one. The lanes then make at most LANES words every
+cycles after the previous one. The LANES words of a group are written into
+the video FIFO on consecutive cycles, and because the FIFO puts no
+back-pressure on the lanes, successive groups are written exactly P cycles
+apart. The lanes then make at most LANES words every
 2 LANES cycles, which is one word per vid_clk period, the rate at which the
 video port drains. The video FIFO therefore cannot overflow at any tap count,
 and no sweep is shorter than 2,048 x 2 = 4,096 cycles.
@@ -854,6 +857,19 @@ bypass is needed because the clear also carries the dp_reset and
 mbist_active flops, which are scan flops themselves, and a 1 shifted through
 them would otherwise clear six flops of the chain.
 
+With test_mode high and scan_en low the chip runs as in func, with every clock
+gate open and every reset synchronizer bypassed, so dp_reset and mbist_active
+do not reset the datapath. Apart from that, the only change seen at the ports
+is in the video FIFO. Each of its 16 entries then loads the FIFO's write word
+on every clk edge, so a load of the output registers returns the newest word
+written on an earlier clk edge instead of the oldest unread one. A word is
+therefore repeated wherever a newer word was already waiting, and the word it
+hides is never sent. Given the edge of a sweep's first write, the words sent
+follow from the model's sweep and the write times of section 5.4. An entry
+whose clock gate ignores test_mode returns its own word instead. At
+LANES = 2 a newer word waits only behind the word of an even bin, so this is
+visible at the ports for the eight even entries and never for the odd ones.
+
 9.3 MBIST
 ---------
 
@@ -1116,6 +1132,8 @@ test=workload                       Four 64-tap events, every bin, FIGURE lines 
                                     sweep, the peak window
 test=short                          24-tap events, FIGURE lines for the 24-tap solve and sweep
 test=taps4_7                        4 and 7 taps and a ring value of 2 clamped to 4, every word received
+test=testmode                       The taps4_7 events with test_mode high from power-up, every word
+                                    compared with the newest word written before its load (section 9.2)
 test=tapchange                      Tap count 24, 64, 40 and 127 (clamped), triggers refused during a
                                     solve, a capture and a held set
 test=mbist                          Abort in mid-march, then MBIST over a sweep in progress and a waiting

@@ -274,7 +274,7 @@ module amf_tb;
     int          count;
     int          sweeps;
 
-    base = {"tests/cases/", test_name};
+    base = {"tests/cases/", (test_name == "testmode") ? "taps4_7" : test_name};
 
     file = $fopen({base, ".events.hex"}, "r");
     if (file == 0) begin
@@ -460,6 +460,73 @@ module amf_tb;
   endfunction
 
   // ==========================================================================
+  // Test-mode video
+  // ==========================================================================
+
+  // With test_mode high every video FIFO entry loads each word written, so a
+  // load returns the newest word written on an earlier clk edge. A group's
+  // words are written on consecutive edges and groups P edges apart, which
+  // leaves one unknown per sweep: the first write is one or two edges before
+  // the first load.
+  longint      clk_count = 0;
+  longint      load_edge  [BINS];
+  logic [15:0] test_words [BINS];
+
+  always @(posedge clk)
+    clk_count++;
+
+  // The output seen at a vid_clk rise was loaded on the clk edge before last.
+  task automatic record_test_word(int k);
+    load_edge[k]  = clk_count - 1;
+    test_words[k] = vid_data;
+  endtask
+
+  task automatic check_test_sweep(int e);
+    int     period;
+    int     newest;
+    int     mismatches;
+    int     best;
+    int     best_bin;
+    int     best_newest;
+    int     bad_bin;
+    int     bad_newest;
+    longint first_write;
+    period = (clamp_taps(event_taps[e]) > 2 * LANES) ? clamp_taps(event_taps[e]) : 2 * LANES;
+    best        = BINS + 1;
+    best_bin    = 0;
+    best_newest = 0;
+    for (int lead = 1; lead <= 2; lead++) begin
+      first_write = load_edge[0] - lead;
+      mismatches  = 0;
+      newest      = 0;
+      bad_bin     = 0;
+      bad_newest  = 0;
+      for (int k = 0; k < BINS; k++) begin
+        while (newest + 1 < BINS &&
+               first_write + ((newest + 1) / LANES) * period + (newest + 1) % LANES < load_edge[k])
+          newest++;
+        if (newest < k || test_words[k] !== video_words[video_offset[e] + newest]) begin
+          if (mismatches == 0) begin
+            bad_bin    = k;
+            bad_newest = newest;
+          end
+          mismatches++;
+        end
+      end
+      if (mismatches < best) begin
+        best        = mismatches;
+        best_bin    = bad_bin;
+        best_newest = bad_newest;
+      end
+    end
+    words_checked += BINS;
+    if (best > 0)
+      fail($sformatf("video: test mode, event %0d bin %0d expected %04h (newest word, bin %0d) seen %04h, %0d bins differ",
+                     e, best_bin, video_words[video_offset[e] + best_newest], best_newest,
+                     test_words[best_bin], best));
+  endtask
+
+  // ==========================================================================
   // Video monitor
   // ==========================================================================
 
@@ -493,7 +560,9 @@ module amf_tb;
             fail($sformatf("video: sweep of event %0d starts before its capture can have ended", sweep_owner));
         end
       end
-      if (sweep_owner >= 0) begin
+      if (sweep_owner >= 0 && test_mode)
+        record_test_word(sweep_words);
+      else if (sweep_owner >= 0) begin
         if (vid_data !== video_words[video_offset[sweep_owner] + sweep_words]) begin
           sweep_mismatches++;
           if (sweep_mismatches <= 8)
@@ -509,6 +578,8 @@ module amf_tb;
           last_word_ns[sweep_owner] = $realtime;
           delivered[sweep_owner]    = 1'b1;
           sweeps_checked++;
+          if (test_mode)
+            check_test_sweep(sweep_owner);
           if (sweep_mismatches > 8)
             fail($sformatf("video: event %0d has %0d mismatching bins", sweep_owner, sweep_mismatches));
         end
@@ -986,6 +1057,16 @@ module amf_tb;
   endtask
 
   // ==========================================================================
+  // Test: testmode
+  // ==========================================================================
+
+  // The taps4_7 events with every clock gate held open by test_mode
+  task automatic test_testmode();
+    test_mode = 1'b1;
+    test_vectors();
+  endtask
+
+  // ==========================================================================
   // Test: mbist
   // ==========================================================================
 
@@ -1447,6 +1528,7 @@ module amf_tb;
 
     case (test_name)
       "workload", "short", "taps4_7", "tapchange": test_vectors();
+      "testmode":                                  test_testmode();
       "mbist":                                     test_mbist();
       "mbist_fail":                                test_mbist_fail();
       "ring":                                      test_ring();
