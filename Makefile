@@ -23,7 +23,8 @@ PICTURE   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/p
 export FLOW_DIR FLOW_HOME
 
 .PHONY: all test ci function synth floorplan pdn global place cts grt route eco finish gds \
-        picture check-floorplan check-layout early vectors model-selftest signoff clean-flow FORCE
+        picture check-floorplan check-layout early vectors model-selftest signoff \
+        unit unit-frontend unit-solver unit-conv2 unit-conv3 unit-conv4 clean-flow FORCE
 
 all: place
 
@@ -165,9 +166,56 @@ model-selftest:
 
 vectors:
 	python3 tests/cases/generate.py
+	python3 tests/cases/units.py
+
+# ============================================================================
+# Unit testbenches
+# ============================================================================
+
+PDK_ROOT   ?= /opt/pdk
+UNIT_DIR   ?= build/units
+UNIT_CASES ?= tests/cases
+UNIT_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+UNIT_SIM   := verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+              --timescale 1ns/1ps
+UNIT_KIT   := $(UNIT_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(UNIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(UNIT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+FRONTEND_SRC := rtl/adc_capture.v rtl/sync_2ff.v rtl/cdc_fifo.v rtl/ddc.v
+SOLVER_SRC   := rtl/solver.v rtl/solver_mac.v rtl/solver_round.v rtl/reciprocal.v rtl/clock_gate.v \
+                rtl/sram_256x64.v $(UNIT_KIT) \
+                $(UNIT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+CONV_SRC     := rtl/conv_array.v rtl/conv_lane.v rtl/magnitude.v rtl/clock_gate.v \
+                rtl/sram_512x32.v rtl/sram_64x64.v $(UNIT_KIT) \
+                $(UNIT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                $(UNIT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+
+# Build and run one bench: run name, top, sources, parameters. A run passes
+# on its UNIT PASS line with no error line before it.
+define unit_bench
+	mkdir -p $(UNIT_DIR)
+	$(UNIT_SIM) --top-module $(2) $(4) --Mdir $(UNIT_DIR)/$(1) -o $(1) tests/units/$(2).sv $(3) \
+	  > $(UNIT_DIR)/$(1).build.log 2>&1 || { tail -20 $(UNIT_DIR)/$(1).build.log; exit 1; }
+	$(UNIT_DIR)/$(1)/$(1) +cases=$(UNIT_CASES) 2>&1 | tee $(UNIT_DIR)/$(1).log
+	! grep -q "ERROR\|%Error" $(UNIT_DIR)/$(1).log
+	grep -q "^UNIT PASS" $(UNIT_DIR)/$(1).log
+endef
+
+# Front end, solver and convolution array, each word against the unit models
+unit: unit-frontend unit-solver unit-conv2 unit-conv3 unit-conv4
+
+unit-frontend:
+	$(call unit_bench,frontend,frontend_tb,$(FRONTEND_SRC),)
+
+unit-solver:
+	$(call unit_bench,solver,solver_tb,$(SOLVER_SRC),)
+
+unit-conv2 unit-conv3 unit-conv4: unit-conv%:
+	$(call unit_bench,conv$*,conv_tb,$(CONV_SRC),-GLANES=$*)
 
 # The README's test command
-test ci: model-selftest function global check-floorplan early
+test ci: model-selftest unit function global check-floorplan early
 
 # ============================================================================
 # Sign-off

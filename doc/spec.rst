@@ -1151,12 +1151,39 @@ test=resets                         Each reset alone in traffic at its minimum l
 test=resets seed=7                  As above with other clock phases and offsets
 =================================== ======================================================================
 
-During design, unit testbenches of the front end, the solver and the
-convolution array (not kept in the repository) compared every word with the
-unit models, the last at two, three and four lanes. The solver model's own
-check (``python3 model/solver.py``) compares it with a double-precision solve over three
-replica kinds, N = 4, 7, 24 and 64, amplitudes of 20, 300 and 2,047 LSB and
-loadings from 0 to 255.
+Unit testbenches of the front end, the solver and the convolution array are
+kept in ``tests/units`` and run by ``make unit``, which ``make test``
+includes. Each is built by Verilator with the kit's cell and SRAM models and
+runs in under a second. Each compares every output word of its units with the
+unit model, through cases that ``tests/cases/units.py`` writes from the model.
+The testbenches are listed below.
+
+================ ============================ ===================================== =================================
+Testbench        Units                        Cases                                 Compared
+================ ============================ ===================================== =================================
+frontend_tb      ``adc_capture``,             3,200 ADC samples with full-scale     Every DDC output from the first
+                 ``cdc_fifo``, ``ddc``        noise and tones, 8 marks (the first   mark on, with ddc_mark (1,594
+                                              5 samples after reset, 3 while        words)
+                                              capture_busy is high)
+solver_tb        ``solver``, ``u_vec0`` and   12 solves of N = 4 to 64 at loadings  Every tap word with its address
+                 ``u_vec1`` wrappers          0 to 255: noise, chirp,               and buffer, E and solve_cycles
+                                              magnetron-like, burst, impulse and
+                                              all-zero replicas
+conv_tb, LANES = ``conv_array``,              5 sweeps at tap counts 2 (clamped to  Every lane result (I and Q),
+2, 3 and 4       ``conv_lane``,               4), 4, 7, 24 and 100 (clamped to      every video word,
+                 ``magnitude``, bank and tap  64) with exponents 13 to 63, in both  sweep_last_written and
+                 wrappers                     sets                                  sweep_cycles
+================ ============================ ===================================== =================================
+
+The DDC outputs before the first mark follow the phase left by the reset,
+which the model does not define, so they are counted but not compared. Each
+testbench fails on a case file with one expected word changed. Resets in
+mid-traffic and the clock ratios other than the nominal one are covered by the
+top-level testbench only.
+
+The solver model's own check (``python3 model/solver.py``) compares it with a
+double-precision solve over three replica kinds, N = 4, 7, 24 and 64,
+amplitudes of 20, 300 and 2,047 LSB and loadings from 0 to 255.
 
 Every bench run also checks that vid_data and vid_valid change only while
 vid_clk is high, and that vid_clk and vid_valid stay low while the datapath is

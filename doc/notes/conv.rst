@@ -274,6 +274,10 @@ Port                       Dir    Width   Function
 10. Verification
 ================
 
+The testbench described here was used during design and is not kept. The kept
+unit testbench of ``conv_array`` and ``magnitude`` is described in the
+specification, section 14.
+
 The unit testbench loads random bins and taps into behavioural memories
 with the two-cycle read of the wrappers, and drives noise on the set that
 is not read. Each run filters four sweeps that alternate between the sets:

@@ -301,6 +301,10 @@ no effect on any record.
 6. Verification
 ===============
 
+The testbench described here was used during design and is not kept. The kept
+unit testbench of ``adc_capture``, ``cdc_fifo`` and ``ddc`` is described in
+the specification, section 14.
+
 The unit testbench drives the four modules with random full-scale samples and
 a trigger sequence that covers acceptance and each drop reason. It compares
 every replica and bank word with ``model/capture.py`` and checks the mark of

@@ -113,10 +113,10 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's self-test, the sign-off command's lock, design, bench,
-coverage and mutant checks on the RTL, the flow through global placement,
-the project's floorplan and scan check, and the sign-off command's early
-check of constraints on the placed database. Other targets:
+It runs the model's self-test, the unit testbenches, the sign-off command's
+lock, design, bench, coverage and mutant checks on the RTL, the flow through
+global placement, the project's floorplan and scan check, and the sign-off
+command's early check of constraints on the placed database. Other targets:
 
 | Target | Result |
 |---|---|
@@ -125,7 +125,8 @@ check of constraints on the placed database. Other targets:
 | `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | Clock tree, global and detailed routing, repair on the extracted layout, final views and the GDS with seal ring and fill |
 | `make check-layout` | Decap, spare cells, keep-out, skew and insertion on the final database |
 | `make check-floorplan CHECK_DB=...` | Floorplan and scan targets on a database |
-| `make vectors` | Bench vectors from the reference model |
+| `make vectors` | Bench and unit testbench vectors from the reference model |
+| `make unit` | Unit testbenches of the front end, the solver and the convolution array at 2, 3 and 4 lanes (build/units) |
 | `make signoff` | The whole sign-off run, then the layout check, the scan flush on the final netlist and the four-state reset simulation |
 | `make picture` | The README's picture from the placed database |
 
@@ -146,7 +147,8 @@ IHP SG13G2 kit under `$PDK_ROOT`.
 | rtl/ | Verilog, one module per file |
 | model/ | Bit-exact reference model (Python) |
 | tb/ | Top-level testbench and the fault model of one SRAM |
-| tests/cases/ | Bench vectors and their generator |
+| tests/cases/ | Bench and unit testbench vectors and their generators |
+| tests/units/ | Unit testbenches |
 | sdc/ | Constraints by mode (func, shift, mbist) |
 | flow/ | ORFS synthesis settings and the project's OpenROAD stages |
 | scripts/ | The project's own checks |
