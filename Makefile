@@ -23,7 +23,7 @@ PICTURE   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/p
 export FLOW_DIR FLOW_HOME
 
 .PHONY: all test ci function synth floorplan pdn global place cts grt route eco finish gds \
-        picture check-floorplan check-layout early vectors model-selftest signoff \
+        picture check-floorplan check-layout early vectors model-selftest accuracy signoff \
         unit unit-frontend unit-solver unit-conv2 unit-conv3 unit-conv4 clean-flow FORCE
 
 all: place
@@ -163,6 +163,10 @@ function:
 
 model-selftest:
 	python3 -m model.amf_model --selftest
+
+# Solver taps against a double-precision solve, by loading and replica
+accuracy:
+	python3 -m model.accuracy
 
 vectors:
 	python3 tests/cases/generate.py

@@ -241,7 +241,7 @@ and the exponent E is returned to the set's sweep record, so that
 t_true[k] = t_mant[k] 2^-E. An all-zero replica or solution gives zero taps
 and E = 0. The count of a solve does not depend on the data or the loading.
 A loading of 0 is accepted, but a long replica of nearly constant amplitude
-then gives a badly conditioned system whose solution saturates. The solver's
+then gives a badly conditioned system whose solution saturates (section 15.1). The solver's
 clock is gated by its activity, and a datapath reset abandons a solve without
 writing further taps.
 
@@ -1183,10 +1183,69 @@ top-level testbench only.
 
 The solver model's own check (``python3 model/solver.py``) compares it with a
 double-precision solve over three replica kinds, N = 4, 7, 24 and 64,
-amplitudes of 20, 300 and 2,047 LSB and loadings from 0 to 255.
+amplitudes of 20, 300 and 2,047 LSB and loadings from 0 to 255. The measured
+accuracy and its limit are given in section 15.1.
 
 Every bench run also checks that vid_data and vid_valid change only while
 vid_clk is high, and that vid_clk and vid_valid stay low while the datapath is
 in reset. The peak window is the longest overlap, over pairs of accepted
 64-tap events, of the capture and solve of the later event with the sweep of
 the earlier one, shortened by 1 us at each end.
+
+15. Known Limits
+================
+
+15.1 Solver Accuracy at Low Loading
+-----------------------------------
+
+The solver's taps t, scaled by 2^-E, are compared with a double-precision
+solve t_exact of the same loaded system, and the relative error is the norm
+of t - t_exact over the norm of t_exact. The table below gives the worst error over 120
+replicas for each replica kind, tap count N and loading factor L, 40 at each
+peak of 20, 300 and 2,047 LSB. It was made by ``make accuracy``
+(``python3 -m model.accuracy``, seed 2026), which uses the solver model and
+the double-precision solve of its own check. The replica kinds are the noise,
+chirp and magnetron-like pulses of that check and the model's transmit burst
+as the DDC delivers it (burst). The magnetron-like pulse and the burst have a
+nearly constant amplitude and a wandering phase.
+
+========= == ======= ======= ======= ======= ======= ======= ======= =======
+Replica   N  L = 0   L = 1   L = 2   L = 4   L = 8   L = 16  L = 32  L = 64
+========= == ======= ======= ======= ======= ======= ======= ======= =======
+noise     4  3.7e-04 3.3e-04 3.1e-04 2.9e-04 3.3e-04 2.8e-04 2.6e-04 2.2e-04
+noise     7  5.0e-04 3.9e-04 4.4e-04 3.8e-04 4.3e-04 4.1e-04 3.2e-04 3.4e-04
+noise     24 5.3e-04 7.6e-04 5.9e-04 6.9e-04 6.4e-04 6.4e-04 5.3e-04 4.6e-04
+noise     64 1.4e-03 1.2e-03 8.8e-04 8.7e-04 9.3e-04 8.8e-04 9.5e-04 8.6e-04
+chirp     4  6.9e-05 9.4e-05 8.8e-05 7.9e-05 1.2e-04 7.2e-05 1.1e-04 1.4e-04
+chirp     7  1.1e-04 1.2e-04 1.0e-04 1.0e-04 1.3e-04 8.4e-05 9.6e-05 8.8e-05
+chirp     24 1.4e-04 1.3e-04 1.6e-04 1.2e-04 1.4e-04 1.2e-04 1.4e-04 1.3e-04
+chirp     64 2.5e-04 2.8e-04 2.5e-04 2.8e-04 2.7e-04 2.4e-04 2.6e-04 3.0e-04
+magnetron 4  5.0e-04 4.2e-04 4.5e-04 4.2e-04 4.1e-04 3.9e-04 3.6e-04 3.3e-04
+magnetron 7  5.9e-04 5.5e-04 4.3e-04 4.4e-04 3.7e-04 3.9e-04 3.3e-04 3.4e-04
+magnetron 24 1.7e+00 1.7e+00 2.8e-01 1.6e-03 1.3e-03 8.0e-04 5.7e-04 5.8e-04
+magnetron 64 2.8e+00 1.9e+00 1.9e+00 1.9e+00 1.6e+00 1.2e-01 1.5e-03 1.3e-03
+burst     4  4.7e-04 4.3e-04 3.2e-04 4.5e-04 3.9e-04 3.0e-04 2.8e-04 2.1e-04
+burst     7  7.7e-04 9.5e-04 5.4e-04 7.1e-04 4.8e-04 3.8e-04 3.5e-04 3.3e-04
+burst     24 2.9e+00 4.1e+00 2.3e+00 2.3e+00 1.3e-01 1.3e-03 1.0e-03 8.0e-04
+burst     64 1.8e+00 4.5e+00 3.7e+00 2.8e+00 2.9e-02 5.2e-03 3.0e-03 2.0e-03
+========= == ======= ======= ======= ======= ======= ======= ======= =======
+
+The solver is accurate to a relative tap error below 1% in the following
+range, which ``make accuracy`` checks:
+
+- noise and chirp replicas of every length, at every loading including 0,
+- every replica of at most 7 taps, at every loading,
+- every replica measured, at a loading of 32 or more.
+
+Outside that range, long replicas of nearly constant amplitude (N = 24 and
+64) depart from the double-precision solve. The error reaches 4.5 at L = 1,
+and a few 64-tap magnetron-like replicas still give 0.12 at the reset value
+L = 16. These errors come with saturation of the solver's 18-bit operands,
+because a weakly loaded system of such a replica is nearly singular and its
+solution runs into the plus or minus 4 of the Q3.15 format (section 3). The
+RTL follows the model bit for bit here too, as the solver unit testbench
+shows with two bursts of 24 and 64 taps at L = 2 and 1, whose errors are
+about 2. This is a known
+limit of the fixed-point solver, and long replicas of nearly constant
+amplitude need a loading factor of 32 or more.
+

@@ -122,6 +122,12 @@ Magnetron-like      4              2.4e-3
 Magnetron-like      0, N >= 24     saturated
 ==================  =============  ======================
 
+The check draws three replicas a cell. With 120 replicas a cell,
+``make accuracy`` finds errors up to 0.12 for 64-tap magnetron-like replicas
+at L = 16, so the loaded range above is narrower than this table shows. The
+specification, section 15.1, gives that measurement and the limit that follows
+from it.
+
 6. Vec memory map
 =================
 

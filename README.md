@@ -95,9 +95,11 @@ Open, each in signoff/pending with its figure:
 - The cell count is 45,133 against a planned 31,000, mainly because the
   solver (about 18,700 cells) and the DDC (about 4,300) exceed their
   estimates. LANES = 2 is the value nearest the plan.
-- At loading factors below 16 the solver's fixed-point taps for long,
-  magnetron-like replicas depart from a floating-point solve (relative error
-  up to about 1 at loading 0), although model and RTL agree bit for bit.
+- Below a loading factor of 32 the solver's fixed-point taps for long
+  replicas of nearly constant amplitude depart from a double-precision solve,
+  with a relative error of up to 4.5 at loading 1 and 0.12 for a few 64-tap
+  replicas at the reset value of 16 (`make accuracy`, specification section
+  15.1). Model and RTL agree bit for bit on these solves.
 - Two mutants survive: a clock gate's test enable stuck at 0, which shows
   only in test mode, and the conv_array in_valid reset; neither has a better
   test yet.
@@ -127,6 +129,7 @@ command's early check of constraints on the placed database. Other targets:
 | `make check-floorplan CHECK_DB=...` | Floorplan and scan targets on a database |
 | `make vectors` | Bench and unit testbench vectors from the reference model |
 | `make unit` | Unit testbenches of the front end, the solver and the convolution array at 2, 3 and 4 lanes (build/units) |
+| `make accuracy` | Solver taps against a double-precision solve, by loading and replica kind |
 | `make signoff` | The whole sign-off run, then the layout check, the scan flush on the final netlist and the four-state reset simulation |
 | `make picture` | The README's picture from the placed database |
 
