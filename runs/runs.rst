@@ -49,3 +49,7 @@ technology LEF's via resistance, the earlier ones with the 2 ohm that the
 placement stages leave in the database. Row signoff-01 gives the sign-off
 command's own figures: setup at the slow corner in func, hold as its worst over
 modes and corners (shift), and the kit's DRC deck.
+
+Run function-01 is the sign-off command's bench, coverage and mutant checks
+on the RTL alone, after the bench gained its test-mode run. It has no flow
+figures and is recorded in function-01-mutant-tests.rst.

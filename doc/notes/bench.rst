@@ -141,6 +141,12 @@ Plusargs                            Checks                                      
                                     4. Replica peaks in [128, 255], [256, 511],
                                     [512, 1023] and [1024, 2047]. Every word
                                     arrives and matches.
+``+test=testmode``                  The taps4_7 events with test_mode high from      Clock gate test
+                                    power-up. Every word is compared with the        enables of the video
+                                    newest word written before its load, at the      FIFO (even entries)
+                                    write times that the pacing gives, with the
+                                    first write one or two edges before the first
+                                    load.
 ``+test=tapchange``                 Tap count changed between intervals (24, 64,     R4, drop counter
                                     40, 127 clamped to 64), with the 40-tap replica
                                     peak in [256, 511]. Triggers during a busy

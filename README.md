@@ -100,9 +100,12 @@ Open, each in signoff/pending with its figure:
   with a relative error of up to 4.5 at loading 1 and 0.12 for a few 64-tap
   replicas at the reset value of 16 (`make accuracy`, specification section
   15.1). Model and RTL agree bit for bit on these solves.
-- Two mutants survive: a clock gate's test enable stuck at 0, which shows
-  only in test mode, and the conv_array in_valid reset; neither has a better
-  test yet.
+- One mutant of the sign-off draw survives, the conv_array in_valid register
+  without its reset. Its stale value reaches the lanes only while their
+  samples and taps are still cleared, so no output changes, but the command's
+  proof does not finish. The other survivor, a video FIFO entry's clock gate
+  with its test enable stuck at 0, is caught by the bench run test=testmode
+  (run function-01).
 - Global placement is driven by wire length, because the timing-driven mode
   of the installed OpenROAD stops on an assertion in its rebuffer.
 - The metal-only ECO (sticky video FIFO overflow bit) is not done. The base
