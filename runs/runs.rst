@@ -58,3 +58,7 @@ tables, with the density rules.
 
 Run sticky-01 is a bench run of the ECO variant with and without its fault,
 not a flow run, and is recorded in sticky-01-overflow-bit.rst.
+
+Run function-01 is the sign-off command's bench, coverage and mutant checks
+on the RTL alone, after the bench gained its test-mode run. It has no flow
+figures and is recorded in function-01-mutant-tests.rst.
