@@ -66,6 +66,7 @@
       "+test=workload",
       "+test=short",
       "+test=taps4_7 +verilator+error+limit+100000",
+      "+test=testmode",
       "+test=tapchange",
       "+test=mbist",
       "+test=mbist_fail +fault=taps1",
