@@ -263,7 +263,7 @@ set_false_path -to [get_ports {vid_data[*] vid_valid}]
 
 estimate_parasitics -placement
 
-repair_design -max_wire_length 400 -slew_margin 15 -cap_margin 15
+repair_design -max_wire_length 1000 -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50
 
 # Setup repair strings dozens of rebuffer cells along side paths and then

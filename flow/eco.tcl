@@ -37,7 +37,7 @@ set route_args [list \
 
 set setup_margin    0.10
 set hold_margin     0.05
-set max_wire_length 400
+set max_wire_length 1000
 
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
   read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef

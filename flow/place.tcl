@@ -22,10 +22,11 @@ estimate_parasitics -placement
 # Repair
 # ============================================================================
 
-# Nets over 400 um are buffered from here on. Wire-length-driven placement
-# left a nand3_1 driving 560 um (0.15 pF, 2.0 ns of slew) into the MAC's
-# product register, which no later repair split (run signoff-01: -0.775 ns).
-repair_design -max_wire_length 400 -slew_margin 15 -cap_margin 15
+# Nets over 1,000 um are buffered from here on, and the ECO rounds rebuffer
+# shorter ones on the sign-off parasitics. At 400 um the repeaters alone made
+# a 1.5 mm tap-memory enable 0.94 ns late (run eco-06), and the resizer's own
+# optimum for a strong driver is 1,471 um.
+repair_design -max_wire_length 1000 -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 
 # Repair can leave long strings of rebuffer cells on a side path. Those that

@@ -62,7 +62,7 @@ if {$route_stage ne "detailed"} {
   # rerouted. Nets that the router takes round a macro row are longer than
   # their placement estimate, so setup is repaired here too.
   global_route -start_incremental
-  repair_design -max_wire_length 400 -slew_margin 15 -cap_margin 15
+  repair_design -max_wire_length 1000 -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
   detailed_placement
