@@ -47,6 +47,14 @@ the root. Straight out of the tree builder these arrive up to 1.9 ns apart at
 the slow corner. The builder balances a gated branch only by its count of
 levels, so the branches are levelled afterwards.
 
+The builder hangs every gate at a leaf, level with the registers, so a gated
+branch starts a full tree deep. Each gate with more than 256 registers below
+it on a pad's own tree (the solver, the lanes and one inferred gate at LANES
+= 2) is therefore moved to the first branching net of that tree before the
+levelling. Gates nested behind another gate stay where they are. Levelling
+then has less depth to match, and the latest clk register arrived at 3.97 ns
+on the routed layout of run eco-06 against 4.67 ns in run signoff-01.
+
 1.2 Branch balancing
 --------------------
 
@@ -174,27 +182,34 @@ are packed solid.
 4.1 Repair on the routed layout
 -------------------------------
 
-``flow/eco.tcl`` is the last change to the routed database before filler.
-Extraction runs in a child session (``flow/extract.tcl``) on a database
-written to disk, because OpenRCX rewrites the router's patches in the
-database that it reads, and the router then stops on non-orthogonal wires
-(DRT-1010, run eco-01). The child session sets every cut layer's resistance
-to the technology LEF's (20 ohm for Via1 to Via4), since the earlier stages'
-``set_layer_rc`` leaves 2 ohm in the database; the sign-off command extracts
-with the LEF's values.
+``flow/eco.sh`` is the last change to the routed database before filler. It
+runs ``flow/eco.tcl`` once a step, each in a session of its own, and before
+each step that times the layout it has the sign-off command extract the
+database on disk (``signoff run --only parasitics``). The repair then reads
+the same slow and fast parasitics that sign-off will read, with capacitance
+at 1.12 and 0.88 times nominal. The flow's own extraction at nominal read
+-0.299 ns on the layout where sign-off read -0.775 ns, and a session with
+sign-off's files read -0.78 ns (run corr-01).
 
-The stage then works in this order:
+The steps are run in this order:
 
-1. Clock buffers that drive more than eight loads get a twin of the same size
-   on the same input, which takes the western half of the loads.
-2. Up to three rounds of repair, each on a fresh extraction and stopped as
-   soon as setup and hold are met: ``repair_design``, setup repair with a
-   margin of 0.15, 0.35 and 0.45 ns in turn, hold repair with 0.03 ns,
-   legalization, and new routes for every net whose pins changed or moved
-   (their wires are removed, the global route is updated incrementally and
-   the detailed router connects them).
+1. Clock. Clock buffers that drive more than eight loads get a twin of the
+   same size on the same input, which takes the western half of the loads.
+   Each leaf buffer (one that drives only registers and macros) whose
+   registers arrive more than 0.05 ns before a target 0.22 ns ahead of the
+   latest leaf of its clock gets up to ten ``sg13g2_buf_2`` in front of it
+   (``clkdly_eco_<n>``). Delay can only be added, so later leaves stay.
+2. Up to three rounds, each on fresh sign-off parasitics and stopped once
+   neither session changes anything. The functional session runs
+   ``repair_design`` with a maximum wire length of 1,000 um, setup repair
+   with a margin of 0.10 ns and hold repair with 0.05 ns, on
+   ``sdc/func.sdc``. The shift session then repairs hold only, on
+   ``sdc/shift.sdc``, because the scan paths are timed only there. Each
+   session legalizes and routes again every net whose pins changed or moved.
 3. Antenna repair: two rounds of diodes, then a buffer beside every gate that
    is still over the ratio, with a detailed route after each round.
+4. Reports of func, shift and mbist on the sign-off parasitics of the result
+   (``eco_final_<mode>_*.rpt`` and ``eco.rpt``).
 
 5. Filler, final views and extraction
 =====================================
