@@ -36,6 +36,7 @@ route-02      b0c6edf    routed    -1.190   -4.51    +0.002   0         0     no
 eco-03        b0c6edf    routed    -0.352   -0.35    +0.040   0         -     not read     eco-03-second-route.rst
 eco-04        b0c6edf    routed    -0.299   -0.35    +0.041   0         0     859,071      signoff-01-first-full-run.rst
 signoff-01    b0c6edf    sign-off  -0.775   -2.43    -3.532   0         0     859,071      signoff-01-first-full-run.rst
+pdn-01        b0c6edf    grid      -        -        -        not run   0     859,071      pdn-01-grid.rst
 metal-01      0400fac    routed    not run  not run  not run  not read  0     859,071      metal-01-sticky-wiring.rst
 metal-02      0400fac    routed    -0.775   -2.43    -3.532   not read  0     859,071      metal-01-sticky-wiring.rst
 eco-xor-probe 0400fac    XOR       -        -        -        -         -     -            eco-xor-probe.rst
@@ -53,8 +54,17 @@ placement stages leave in the database. Row signoff-01 gives the sign-off
 command's own figures: setup at the slow corner in func, hold as its worst over
 modes and corners (shift), and the kit's DRC deck.
 
+Row pdn-01 is the power grid of ``flow/pdn.tcl`` redrawn on the database of
+run eco-04 and analysed for static drop only (VDD 0.34%, VSS 0.48%). Its DRC
+figure is the kit's deck limited to the TopMetal1, TopMetal2 and TopVia
+tables, with the density rules.
+
 Run sticky-01 is a bench run of the ECO variant with and without its fault,
 not a flow run, and is recorded in sticky-01-overflow-bit.rst.
+
+Run function-01 is the sign-off command's bench, coverage and mutant checks
+on the RTL alone, after the bench gained its test-mode run. It has no flow
+figures and is recorded in function-01-mutant-tests.rst.
 
 Runs metal-01 and metal-02 are the metal-only ECO stage on the final database
 of run eco-04, with the ECO patch of 0400fac. Row metal-02 gives the sign-off

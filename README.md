@@ -95,12 +95,17 @@ Open, each in signoff/pending with its figure:
 - The cell count is 45,133 against a planned 31,000, mainly because the
   solver (about 18,700 cells) and the DDC (about 4,300) exceed their
   estimates. LANES = 2 is the value nearest the plan.
-- At loading factors below 16 the solver's fixed-point taps for long,
-  magnetron-like replicas depart from a floating-point solve (relative error
-  up to about 1 at loading 0), although model and RTL agree bit for bit.
-- Two mutants survive: a clock gate's test enable stuck at 0, which shows
-  only in test mode, and the conv_array in_valid reset; neither has a better
-  test yet.
+- Below a loading factor of 32 the solver's fixed-point taps for long
+  replicas of nearly constant amplitude depart from a double-precision solve,
+  with a relative error of up to 4.5 at loading 1 and 0.12 for a few 64-tap
+  replicas at the reset value of 16 (`make accuracy`, specification section
+  15.1). Model and RTL agree bit for bit on these solves.
+- One mutant of the sign-off draw survives, the conv_array in_valid register
+  without its reset. Its stale value reaches the lanes only while their
+  samples and taps are still cleared, so no output changes, but the command's
+  proof does not finish. The other survivor, a video FIFO entry's clock gate
+  with its test enable stuck at 0, is caught by the bench run test=testmode
+  (run function-01).
 - Global placement is driven by wire length, because the timing-driven mode
   of the installed OpenROAD stops on an assertion in its rebuffer.
 - The metal-only ECO (sticky video FIFO overflow bit) is routed from spare
@@ -114,10 +119,10 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's self-test, the sign-off command's lock, design, bench,
-coverage and mutant checks on the RTL, the flow through global placement,
-the project's floorplan and scan check, and the sign-off command's early
-check of constraints on the placed database. Other targets:
+It runs the model's self-test, the unit testbenches, the sign-off command's
+lock, design, bench, coverage and mutant checks on the RTL, the flow through
+global placement, the project's floorplan and scan check, and the sign-off
+command's early check of constraints on the placed database. Other targets:
 
 | Target | Result |
 |---|---|
@@ -126,7 +131,9 @@ check of constraints on the placed database. Other targets:
 | `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | Clock tree, global and detailed routing, repair on the extracted layout, final views and the GDS with seal ring and fill |
 | `make check-layout` | Decap, spare cells, keep-out, skew and insertion on the final database |
 | `make check-floorplan CHECK_DB=...` | Floorplan and scan targets on a database |
-| `make vectors` | Bench vectors from the reference model |
+| `make vectors` | Bench and unit testbench vectors from the reference model |
+| `make unit` | Unit testbenches of the front end, the solver and the convolution array at 2, 3 and 4 lanes (build/units) |
+| `make accuracy` | Solver taps against a double-precision solve, by loading and replica kind |
 | `make signoff` | The whole sign-off run, then the layout check, the scan flush on the final netlist and the four-state reset simulation |
 | `make picture` | The README's picture from the placed database |
 | `make eco-synth` | The ECO variant's RTL copy through the base's ORFS synthesis, build/eco/synth.v |
@@ -151,7 +158,8 @@ IHP SG13G2 kit under `$PDK_ROOT`.
 | rtl/ | Verilog, one module per file |
 | model/ | Bit-exact reference model (Python) |
 | tb/ | Top-level testbench and the fault model of one SRAM |
-| tests/cases/ | Bench vectors and their generator |
+| tests/cases/ | Bench and unit testbench vectors and their generators |
+| tests/units/ | Unit testbenches |
 | sdc/ | Constraints by mode (func, shift, mbist) |
 | flow/ | ORFS synthesis settings and the project's OpenROAD stages |
 | scripts/ | The project's own checks |
