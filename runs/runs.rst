@@ -40,6 +40,14 @@ pdn-01        b0c6edf    grid      -        -        -        not run   0     85
 metal-01      0400fac    routed    not run  not run  not run  not read  0     859,071      metal-01-sticky-wiring.rst
 metal-02      0400fac    routed    -0.775   -2.43    -3.532   not read  0     859,071      metal-01-sticky-wiring.rst
 eco-xor-probe 0400fac    XOR       -        -        -        -         -     -            eco-xor-probe.rst
+corr-01       b0c6edf    routed    -0.78    not read not read 0         0     859,071      eco-05-correlation.rst
+tdp-01        b0c6edf    global    failed   -        -        not run   -     -            eco-05-correlation.rst
+place-06      b0c6edf    placement -0.168   -0.22    -0.220   not run   -     792,174      eco-06-correlated-rounds.rst
+cts-07        b0c6edf    clock     +0.020   0        +0.031   not run   -     not read     eco-06-correlated-rounds.rst
+grt-04        b0c6edf    global    -0.228   -0.83    +0.001   0         -     not read     eco-06-correlated-rounds.rst
+route-03      b0c6edf    routed    not read not read not read 0         0     not read     eco-06-correlated-rounds.rst
+eco-06        b0c6edf    routed    -0.208   -0.30    +0.048   0         0     899,661      eco-06-correlated-rounds.rst
+signoff-03    b0c6edf    sign-off  -0.208   -0.30    +0.008   0         not run 899,661    eco-06-correlated-rounds.rst
 ============= ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
@@ -61,6 +69,12 @@ tables, with the density rules.
 
 Run sticky-01 is a bench run of the ECO variant with and without its fault,
 not a flow run, and is recorded in sticky-01-overflow-bit.rst.
+
+Row corr-01 is a timing session on the layout of run eco-04 with the
+sign-off command's parasitics. Row tdp-01 is timing-driven global placement,
+which stopped on an assertion. From run eco-06 on, the routed rows read the
+sign-off command's parasitics, and row signoff-03 is a sign-off run of the
+timing, electrical, clock and corner checks alone.
 
 Run function-01 is the sign-off command's bench, coverage and mutant checks
 on the RTL alone, after the bench gained its test-mode run. It has no flow
