@@ -47,7 +47,7 @@ cts-07        b0c6edf    clock     +0.020   0        +0.031   not run   -     no
 grt-04        b0c6edf    global    -0.228   -0.83    +0.001   0         -     not read     eco-06-correlated-rounds.rst
 route-03      b0c6edf    routed    not read not read not read 0         0     not read     eco-06-correlated-rounds.rst
 eco-06        b0c6edf    routed    -0.208   -0.30    +0.048   0         0     899,661      eco-06-correlated-rounds.rst
-signoff-03    b0c6edf    sign-off  -0.208   -0.30    +0.008   0         not run 899,661    eco-06-correlated-rounds.rst
+signoff-03    b0c6edf    sign-off  -0.208   -0.30    +0.008   0         -     899,661      eco-06-correlated-rounds.rst
 ============= ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
