@@ -1,6 +1,6 @@
-======================================================================
+==============================================================================
 Runs corr-01 and tdp-01: flow timing against sign-off, timing-driven placement
-======================================================================
+==============================================================================
 
 Run corr-01 times the ECO stage's output of commit 268a889 (the layout that
 run signoff-01 signed) in a flow session, once with the stage's own OpenRCX

@@ -1,6 +1,6 @@
-===========================================================================
+================================================================================
 Runs place-06 to eco-06 and signoff-03: adc_clk chain heads, sign-off parasitics
-===========================================================================
+================================================================================
 
 Commit 109fc30 (RTL as in b0c6edf), ``make gds`` from global placement on,
 at the frozen 2,892 x 2,313 um outline. The changes against run signoff-01:
