@@ -22,7 +22,7 @@ PICTURE   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/p
 
 export FLOW_DIR FLOW_HOME
 
-.PHONY: all test ci function synth floorplan pdn global place cts grt route eco finish gds \
+.PHONY: all test ci function synth floorplan pdn global place cts grt route eco touchup finish gds \
         picture check-floorplan check-layout early vectors model-selftest accuracy signoff handoff drop-maps \
         unit unit-frontend unit-solver unit-conv2 unit-conv3 unit-conv4 clean-flow FORCE \
         eco-rtl eco-bench eco-model-selftest
@@ -59,6 +59,8 @@ $(FLOW_DIR)/route.sum:     flow/route.tcl flow/setup.tcl FORCE
 	$(stamp)
 $(FLOW_DIR)/eco.sum:       flow/eco.sh flow/eco.tcl flow/setup.tcl $(SDC) FORCE
 	$(stamp)
+$(FLOW_DIR)/touchup.sum:   flow/touchup.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+	$(stamp)
 $(FLOW_DIR)/finish.sum:    flow/finish.tcl flow/setup.tcl FORCE
 	$(stamp)
 $(FLOW_DIR)/gds.sum:       flow/gds.py FORCE
@@ -90,6 +92,7 @@ cts:       $(FLOW_DIR)/cts.odb
 grt:       $(FLOW_DIR)/grt.odb
 route:     $(FLOW_DIR)/route.odb
 eco:       $(FLOW_DIR)/eco.odb
+touchup:   $(FLOW_DIR)/touchup.odb
 finish:    $(FLOW_DIR)/final.odb
 gds:       $(FLOW_DIR)/final.gds
 
@@ -127,9 +130,13 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.sum
 	flow/eco.sh
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/route.odb
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/finish.sum
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
+$(FLOW_DIR)/touchup.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/touchup.sum
+	TOUCHUP_PARASITICS=$(FLOW_DIR)/eco_final/signoff/parasitics $(OPENROAD) flow/touchup.tcl 2>&1 | tee $(FLOW_DIR)/touchup.log
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/eco.odb
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/touchup.odb $(FLOW_DIR)/finish.sum
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
+	@test -s $@ -a $@ -nt $(FLOW_DIR)/touchup.odb
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.sum
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 \
