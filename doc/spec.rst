@@ -846,24 +846,26 @@ synchronizers are scanned like any other flop.
 In shift, test_mode and scan_en are 1, rst_n is held high, and clk, adc_clk
 and ring_clk are driven in phase at 20 MHz, rising edge first. Scan-in data
 changes after the falling edge and scan-out is strobed before the next rising
-edge, because the vid_clk divider at the head of chain 0 takes its bit on the
-falling edge. A chain of L flops returns bit k at the strobe before pulse
-k + L.
+edge. A chain returns bit k at the strobe before pulse k + C, where C is its
+count of shift cycles. C equals the flop count, less one in the chain where a
+rising-edge flop hands its bit to the falling-edge vid_clk divider within the
+same pulse. The stitch report gives C for each chain.
 
 The chains follow the rules below.
 
-- Chain 0 starts with the falling-edge divider, which is placed by the
-  vid_clk and adc_data[0] pads. Chains 1 to 3 start with a segment of the
-  adc_clk flops, cut by height into three. The tester drives scan-in with no
-  minimum delay against the in-phase clocks, so a head must have a short
-  clock tree for the hold delay on its scan branch to fit. The adc_clk tree
-  is about 1.4 ns deep at the slow corner, against about 4 ns for clk.
-- The clk flops are split into four bands of the core, one a chain. The
-  ring_clk flops lie whole in one chain, after its clk band.
+- Every chain starts with a segment of the adc_clk flops, cut by height into
+  four. The tester drives scan-in with no minimum delay against the in-phase
+  clocks, so a head must have a short clock tree for the hold delay on its
+  scan branch to fit. The adc_clk tree is about 1.4 ns deep at the slow
+  corner, against about 4 ns for clk.
+- The falling-edge divider and the ring_clk flops each lie whole in one
+  chain, the divider before the chain's clk band and ring_clk after it. The
+  clk flops are split into four bands of the core, one a chain.
 - Where a chain passes from one domain to another, a lockup latch
   (``sg13g2_dllrq_1``, named ``scan_lockup_<chain>_<n>``) is clocked by the
-  launching domain and is transparent while that clock is low. No latch follows
-  the falling-edge divider, which already launches half a period early.
+  launching domain and is transparent while that clock is low. No latch is
+  placed before or after the falling-edge divider, since those hops already
+  have half a period.
 - A synchronizer's first stage is stitched straight into its own second stage,
   so its output feeds exactly one flop and no chain ends on a first stage.
 
@@ -880,8 +882,7 @@ every chained flop loading SCD.
 Mode           SCD pins                                    D pins
 ============== =========================================== ==============================================
 func, mbist    Register hops bounded to 8.68 ns, ignoring  Timed normally
-               clock latency. adc_data[0] to the divider
-               bounded to 8.68 ns. adc_data[1] to [3] timed
+               clock latency. adc_data[0] to [3] timed
                against adc_clk with the bus's input delay.
                No hold check.
 shift          Setup and hold timed at 50 ns against the   Setup timed. Hold timed from the

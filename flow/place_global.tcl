@@ -76,16 +76,15 @@ global_placement -density 0.62
 
 source flow/scan_stitch.tcl
 
-# The falling-edge vid_clk divider heads chain 0. It goes to the core's
-# southwest corner, between the vid_clk pad that it drives and the
-# adc_data[0] pad that feeds its scan input.
+# The falling-edge vid_clk divider goes to the core's southwest corner,
+# beside the vid_clk pad that it drives.
 set core [$block getCoreArea]
 foreach {flop domain} $domain_of {
   if {![string match *_fall $domain]} continue
   lassign [scan_center [$block findInst u_pad_vid_clk]] pad_x pad_y
   $flop setLocation [expr {max([$core xMin] + 20 * $dbu, $pad_x - 40 * $dbu)}] [expr {[$core yMin] + 8 * $dbu}]
   $flop setPlacementStatus PLACED
-  puts "scan head [$flop getName] placed by the vid_clk pad"
+  puts "divider [$flop getName] placed by the vid_clk pad"
 }
 
 # ============================================================================

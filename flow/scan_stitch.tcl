@@ -186,14 +186,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   dict set loads $chain 0
 }
 
-# Chains 1 to 3 start on adc_clk flops. Their scan inputs come from the ADC
-# bus pads, and in shift the tester drives them against the in-phase clocks
-# with no minimum delay, so the head must have a short clock tree for the
-# hold delay on its scan branch to fit (run signoff-01: -3.53 ns against clk
-# heads behind 4 ns of tree). The adc_clk domain is cut by height into one
-# segment a chain.
+# Every chain starts on adc_clk flops. The scan inputs come from the ADC bus
+# pads, and in shift the tester drives them against the in-phase clocks with
+# no minimum delay, so the head must have a short clock tree for the hold
+# delay on its scan branch to fit (run signoff-01: -3.53 ns against clk heads
+# behind 4 ns of tree). A falling-edge head shared its pad with an ADC bus
+# flop whose shift hold delay then also delayed the head's scan input past
+# the functional bound (run eco-06: -0.56 ns). The adc_clk domain is cut by
+# height into one segment a chain.
 set head_domain adc_clk
-set head_chains {1 2 3}
+set head_chains {0 1 2 3}
 if {![dict exists $units_of $head_domain]} {
   error "scan_stitch: no $head_domain flops to head chains $head_chains"
 }
@@ -295,16 +297,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in [[$block findITerm u_pad_adc_data_$chain/p2c] getNet]
   set mux_pin [$block findITerm u_scan_out_mux_$chain/A1]
 
-  # Segment order: falling-edge or adc_clk heads, then the main domain, then
-  # the rest.
+  # Segment order: the adc_clk head, falling-edge segments, the main domain,
+  # then the rest.
   set chain_domains {}
+  if {[dict exists $head_segment $chain]} {
+    lappend chain_domains $head_domain
+  }
   foreach domain [dict get $segments $chain] {
     if {[string match *_fall $domain]} {
       lappend chain_domains $domain
     }
-  }
-  if {[dict exists $head_segment $chain]} {
-    lappend chain_domains $head_domain
   }
   lappend chain_domains $main_domain
   foreach domain [dict get $segments $chain] {
@@ -318,6 +320,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous   NULL
   set length     0
   set latches    0
+  set same_pulse 0
   set wire       0
   set crossed    {}
   foreach domain $chain_domains {
@@ -342,12 +345,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     # Lockup latch on the launching clock, transparent while it is low, so
     # the next domain captures half a cycle late and skew between the trees
-    # cannot cause a hold race. A falling-edge segment already launches
-    # half a cycle early into its own rising edge and needs none.
+    # cannot cause a hold race. A hop into or out of a falling-edge segment
+    # already has half a period and needs none. A latch there would open on
+    # the capture edge and race it. A rising flop followed by a falling one
+    # passes its bit on in the same pulse, so the chain shifts one cycle less
+    # than its flop count.
     if {$previous ne "NULL"} {
       set previous_domain [dict get $domain_of $previous]
       lappend crossed "$previous_domain>$domain"
-      if {$previous_domain ne "${domain}_fall"} {
+      if {![string match *_fall $previous_domain] && [string match *_fall $domain]} {
+        incr same_pulse
+      }
+      if {![string match *_fall $previous_domain] && ![string match *_fall $domain]} {
         set first [lindex $units 0 2 0]
         set name  scan_lockup_${chain}_$latches
         set latch [odb::dbInst_create $block $latch_master $name]
@@ -418,7 +427,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set wire [expr {$wire + abs([lindex $xy 0] - [lindex $source_xy 0]) + abs([lindex $xy 1] - [lindex $source_xy 1])}]
 
   incr latch_total $latches
-  lappend rows [list $chain $length $latches [expr {$wire / double($dbu)}] adc_data\[$chain\] vid_data\[$chain\] \
+  lappend rows [list $chain $length [expr {$length - $same_pulse}] $latches [expr {$wire / double($dbu)}] adc_data\[$chain\] vid_data\[$chain\] \
     [expr {[llength $crossed] ? [join $crossed ,] : "-"}]]
 }
 
@@ -427,9 +436,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # ============================================================================
 
 set report [open $report_dir/scan_chains.rpt w]
-puts $report [format "%-6s %8s %8s %10s  %-12s %-12s %s" chain flops latches wire_um scan_in scan_out crossings]
+puts $report [format "%-6s %8s %8s %8s %10s  %-12s %-12s %s" chain flops cycles latches wire_um scan_in scan_out crossings]
 foreach row $rows {
-  puts $report [format "%-6d %8d %8d %10.0f  %-12s %-12s %s" {*}$row]
+  puts $report [format "%-6d %8d %8d %8d %10.0f  %-12s %-12s %s" {*}$row]
 }
 puts $report ""
 foreach {domain count} $domains {

@@ -168,8 +168,6 @@ set_false_path -hold -from [get_clocks clk] \
 set_max_delay 8.68 -ignore_clock_latency -from [all_registers] -to [get_pins -hierarchical */SCD]
 set_false_path -hold -to [get_pins -hierarchical */SCD]
 
-# Chain 0 starts at the falling-edge vid_clk divider on clk, so its scan
-# input crosses from the ADC bus and keeps the one-period bound. Chains 1 to
-# 3 start on adc_clk flops, where adc_data reaches SCD under the bus's own
-# input delay, with room for the hold delay that shift needs on that branch.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports {adc_data[0]}] -to [get_pins -hierarchical */SCD]
+# Every chain starts on an adc_clk flop, so adc_data reaches its SCD pin
+# under the bus's own input delay, with room for the hold delay that shift
+# needs on that branch.

@@ -54,20 +54,26 @@ inverter), adc_clk and ring_clk.
 3.2 Order and balance
 ---------------------
 
-Chain 0 starts with the clk_fall segment, the vid_clk divider placed by the
-vid_clk and adc_data[0] pads. Chains 1 to 3 start with the adc_clk flops, cut
-by height into three segments, each entered from whichever end lies nearer
-its scan-in pad. The tester drives the scan inputs against the in-phase
+Every chain starts with the adc_clk flops, cut by height into four
+segments, each entered from whichever end lies nearer its scan-in pad. The tester drives the scan inputs against the in-phase
 clocks with no minimum delay, so the head's clock insertion must be covered by
 delay on the scan branch. Behind the clk tree (about 4 ns at the slow corner)
 that needed more than the functional one-period bound left, and chain heads
 on clk missed shift hold by up to 3.53 ns (run signoff-01). The adc_clk tree
 is about 1.4 ns deep, and shift-mode hold repair adds the delay on the scan
-branch only.
+branch only. The falling-edge divider headed chain 0 at first, on the pad
+that also feeds an ADC bus flop. Shift hold repair for that flop put its delay
+ahead of both loads and pushed the divider's scan input past the functional
+bound from adc_data[0] (run eco-06: -0.56 ns), so the divider now follows the
+adc_clk segment of its chain.
 
 The clk flops are split into four horizontal bands of the core, sized so that
 every chain has the same number of flops to within the size of one unit. The
-ring_clk domain is kept whole in the lightest chain, after its clk band.
+divider (clk_fall) and the ring_clk domain are each kept whole in the
+lightest chain, the divider ahead of the clk band and ring_clk after it. A
+rising-edge flop hands its bit to a falling-edge one within the same pulse, so
+that chain shifts one cycle less than its flop count. The stitch report gives
+each chain's cycles, and the scan flush uses them.
 Within a segment, flops are ordered in horizontal strips of alternate
 direction, about two flop pitches high, with an even strip count so that the
 chain returns to the west side where the scan pads and the scan-out
@@ -107,9 +113,8 @@ inverted clock would open on the capture edge and race it.
 The kit's scan flop has no SCE condition on its timing checks, so each mode
 removes the check of the data pin that it does not select. In func and mbist
 every register-to-SCD hop is bounded to one core period without clock
-latency and has no hold check, adc_data[0] into the divider keeps the same
-bound, and adc_data[1] to [3] reach their adc_clk heads under the bus's own
-input delay. In shift the SCD pins are timed in full, and the D pins keep
+latency and has no hold check, adc_data[0] to [3] reach their adc_clk heads under the bus's own input
+delay. In shift the SCD pins are timed in full, and the D pins keep
 their setup check and the hold check of paths from the ports. The flow's repair rounds on the routed database time
 shift in a session of their own (``flow/eco.sh``), so that hold on the scan
 paths is repaired there.
