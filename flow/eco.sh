@@ -62,8 +62,9 @@ database=$flow_dir/eco_clock.odb
 
 # A round repairs the functional mode, then shift hold on the scan paths,
 # each on the round's sign-off parasitics. The rounds stop once neither
-# session finds anything to repair.
-for round in 1 2 3; do
+# session finds anything to repair, after five at most (run eco-06: -0.94,
+# -0.20, -0.56 and -0.21 ns after three).
+for round in 1 2 3 4 5; do
   spef=$(parasitics "$database" round$round)
   session func  "$database" "$flow_dir/eco_round${round}_func.odb" "$spef"
   session shift "$flow_dir/eco_round${round}_func.odb" "$flow_dir/eco_round$round.odb" "$spef"

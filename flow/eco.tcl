@@ -337,6 +337,17 @@ if {$step eq "clock"} {
   # Antennas
   # ============================================================================
 
+  # Repair buffers can join a clock net after the clock step, so the fanout
+  # split is repeated before the last routing (run eco-06: a root branch
+  # with 10 loads).
+  set before [net_signatures]
+  global_route -start_incremental
+  if {[split_clock_fanout 8] > 0} {
+    global_connect
+    detailed_placement
+  }
+  reroute_changed $before
+
   # Diodes first. A gate that two rounds of diodes leave over the ratio gets a
   # buffer beside it, so that only a short wire reaches its gate (run eco-01:
   # two nets kept ratios of 324 and 417 through three rounds of diodes; run

@@ -91,30 +91,52 @@ foreach {flop domain} $domain_of {
 # Decap seeds
 # ============================================================================
 
-# A decap cell every 75 um along rows 75 um apart, placed ahead of
-# legalization, so that no 150 um window is packed solid with logic and left
-# without room for the decap that follows global routing (run signoff-01:
-# one window at the foot of u_bank_a1).
+# A decap cell in every 50 um square of the core that holds rows, placed
+# ahead of legalization, so that no 150 um window is packed solid with logic
+# and left without room for the decap that follows global routing (run
+# signoff-01: one window at the foot of u_bank_a1; run eco-06, with a seed
+# every 75 um along rows 75 um apart: four windows where those rows fell
+# inside a macro).
 set seed_master [[ord::get_db] findMaster sg13g2_decap_4]
-set seed_pitch  [expr {round(75.0 * $dbu)}]
+set seed_pitch  [expr {round(50.0 * $dbu)}]
 set seed_count  0
-set seed_y      -1
-set seed_next_y [[$block getCoreArea] yMin]
-foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
+set core        [$block getCoreArea]
+set rows_by_square [dict create]
+foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] != $seed_y} {
-    if {[$box yMin] < $seed_next_y} continue
-    set seed_y      [$box yMin]
-    set seed_next_y [expr {$seed_y + $seed_pitch}]
+  set square_y [expr {([$box yMin] - [$core yMin]) / $seed_pitch}]
+  for {set square_x [expr {([$box xMin] - [$core xMin]) / $seed_pitch}]} \
+      {[$core xMin] + $square_x * $seed_pitch < [$box xMax]} {incr square_x} {
+    dict lappend rows_by_square [list $square_x $square_y] $row
   }
+}
+dict for {square rows} $rows_by_square {
+  lassign $square square_x square_y
+  set center_x [expr {[$core xMin] + $square_x * $seed_pitch + $seed_pitch / 2}]
+  set center_y [expr {[$core yMin] + $square_y * $seed_pitch + $seed_pitch / 2}]
+  set best ""
+  set best_distance 0
+  foreach row $rows {
+    set box [$row getBBox]
+    set left  [expr {max([$box xMin], [$core xMin] + $square_x * $seed_pitch)}]
+    set right [expr {min([$box xMax], [$core xMin] + ($square_x + 1) * $seed_pitch) - [$seed_master getWidth]}]
+    if {$right < $left} continue
+    set x [expr {min(max($center_x, $left), $right)}]
+    set distance [expr {abs($x - $center_x) + abs([$box yMin] - $center_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $row $x]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} continue
+  lassign $best row x
+  set box  [$row getBBox]
   set site [[$row getSite] getWidth]
-  for {set x [expr {[$box xMin] + $seed_pitch / 4}]} {$x + [$seed_master getWidth] < [$box xMax]} {incr x $seed_pitch} {
-    set seed [odb::dbInst_create $block $seed_master decap_seed_$seed_count]
-    $seed setOrient [$row getOrient]
-    $seed setLocation [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}] [$box yMin]
-    $seed setPlacementStatus PLACED
-    incr seed_count
-  }
+  set seed [odb::dbInst_create $block $seed_master decap_seed_$seed_count]
+  $seed setOrient [$row getOrient]
+  $seed setLocation [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}] [$box yMin]
+  $seed setPlacementStatus PLACED
+  incr seed_count
 }
 puts "decap seeds: $seed_count"
 
