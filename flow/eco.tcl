@@ -248,6 +248,49 @@ proc level_leaves {stage_delay spread margin max_stages} {
   return $added
 }
 
+# ============================================================================
+# Macro outputs
+# ============================================================================
+
+# The resizer leaves nets driven by an SRAM output alone, and a read register
+# placed 300 um along the macro's edge put 74 fF on a pin limited to 64 fF
+# (run eco-06, sign-off electrical). A macro output whose load lies farther
+# than the reach gets a buffer beside the pin.
+proc buffer_macro_outputs {reach} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin_box [$iterm getBBox]
+      set far {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set load_box [[$load getInst] getBBox]
+        set distance [expr {abs([$load_box xMin] - [$pin_box xMin]) + abs([$load_box yMin] - [$pin_box yMin])}]
+        if {$distance > $reach * $dbu} {
+          lappend far [$load getName]
+        }
+      }
+      if {[llength $far] == 0} continue
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend loads [get_pins [$load getName]]
+        }
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]] \
+        -buffer_name macro_out_$count -net_name macro_out_net_$count
+      incr count
+    }
+  }
+  puts "eco: $count macro outputs buffered"
+  return $count
+}
+
 # Gate pins named under a violation in a check_antennas report.
 proc antenna_pins {report} {
   set pins {}
@@ -296,6 +339,7 @@ if {$step eq "clock"} {
   set before [net_signatures]
   global_route -start_incremental
   if {[catch {
+    buffer_macro_outputs 150
     repair_design -max_wire_length $max_wire_length -slew_margin 15 -cap_margin 15
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
