@@ -291,6 +291,75 @@ proc buffer_macro_outputs {reach} {
   return $count
 }
 
+# ============================================================================
+# Useful skew
+# ============================================================================
+
+# Deep logic into a register whose clock leaf arrives early, such as the MAC's
+# product registers (run eco-06: launch at 3.76 ns, capture at 3.37 ns), is
+# helped more by a later capture clock than by sizing. A leaf that holds a
+# failing endpoint gets delay in front of it, as much as the setup of the
+# paths launched from its registers and the hold of the paths into them
+# allow, less a margin.
+proc skew_failing_leaves {stage_delay margin max_stages} {
+  global block
+  set done {}
+  set added 0
+  # The paths are read first, since the netlist changes below.
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    set endpoint [get_property $path endpoint]
+    if {[llength [get_cells -quiet -of_objects $endpoint]] == 0} continue
+    lappend failing [list [sta::sta_to_db_inst [get_cells -of_objects $endpoint]] [get_full_name $endpoint] [expr {-[get_property $path slack]}]]
+  }
+  foreach entry $failing {
+    lassign $entry inst endpoint missing
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set leaf NULL
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "NULL" || [$leaf getName] in $done} continue
+    if {![string match {sg13g2_buf_*} [[$leaf getMaster] getName]]} continue
+    lappend done [$leaf getName]
+    set room_setup 1e9
+    set room_hold  1e9
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set register [$iterm getInst]
+      if {![string match {sg13g2_*df*} [[$register getMaster] getName]]} {
+        set room_setup -1
+        break
+      }
+      set name [$register getName]
+      foreach pin [get_pins -quiet $name/Q] {
+        set room_setup [expr {min($room_setup, [get_property $pin slack_max])}]
+      }
+      foreach pin [get_pins -quiet [list $name/D $name/SCD]] {
+        set room_hold [expr {min($room_hold, [get_property $pin slack_min])}]
+      }
+    }
+    set delay [expr {min($missing + $margin, $room_setup - $margin, $room_hold - $margin)}]
+    set stages [expr {min($max_stages, int(floor($delay / $stage_delay)))}]
+    if {$stages <= 0} continue
+    set input [$leaf findITerm A]
+    lassign [$leaf getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$input getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkskew_[$leaf getName]_$stage -net_name clkskew_net_[$leaf getName]_$stage
+      incr added
+    }
+    puts [format "eco: %s late by %.3f ns for %s (%.3f ns short)" [$leaf getName] [expr {$stages * $stage_delay}] $endpoint $missing]
+  }
+  puts "eco: $added skew buffers"
+  return $added
+}
+
 # Gate pins named under a violation in a check_antennas report.
 proc antenna_pins {report} {
   set pins {}
@@ -340,6 +409,7 @@ if {$step eq "clock"} {
   global_route -start_incremental
   if {[catch {
     buffer_macro_outputs 150
+    skew_failing_leaves 0.11 0.08 6
     repair_design -max_wire_length $max_wire_length -slew_margin 15 -cap_margin 15
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
