@@ -305,6 +305,8 @@ proc skew_failing_leaves {stage_delay margin max_stages} {
   global block
   set done {}
   set added 0
+  set session [file rootname [file tail $::env(ECO_OUT)]]
+
   # The paths are read first, since the netlist changes below.
   set failing {}
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
@@ -351,7 +353,7 @@ proc skew_failing_leaves {stage_delay margin max_stages} {
     for {set stage 0} {$stage < $stages} {incr stage} {
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$input getName]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clkskew_[$leaf getName]_$stage -net_name clkskew_net_[$leaf getName]_$stage
+        -buffer_name clkskew_${session}_$added -net_name clkskew_net_${session}_$added
       incr added
     }
     puts [format "eco: %s late by %.3f ns for %s (%.3f ns short)" [$leaf getName] [expr {$stages * $stage_delay}] $endpoint $missing]
