@@ -283,7 +283,7 @@ proc buffer_macro_outputs {reach} {
       }
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
         -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]] \
-        -buffer_name macro_out_$count -net_name macro_out_net_$count
+        -buffer_name macro_out_[file rootname [file tail $::env(ECO_OUT)]]_$count -net_name macro_out_net_[file rootname [file tail $::env(ECO_OUT)]]_$count
       incr count
     }
   }
