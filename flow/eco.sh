@@ -15,9 +15,28 @@ rm -f "$flow_dir/eco.rpt"
 
 # The sign-off command extracts the database as its timing check will, slow
 # with maximum and fast with minimum RC, and the repair reads those files.
+# A session or extraction whose inputs' content is unchanged since it last
+# ran is not run again, so that a stopped stage resumes where it stopped.
+inputs_key() {
+  local file
+  { for file in flow/eco.tcl flow/setup.tcl sdc/*.sdc "$@"; do
+      if [ -f "$file" ]; then
+        sha256sum "$file" | awk '{print $1}'
+      fi
+    done
+    echo "${ECO_MODE:-} $*"; } | sha256sum | awk '{print $1}'
+}
+
 parasitics() {
   local database=$1 name=$2
   local work=$flow_dir/eco_$name
+  local key
+  key=$(inputs_key "$database")
+  if [ -f "$work/inputs.key" ] && [ "$(cat "$work/inputs.key")" = "$key" ] && \
+     [ -s "$work/signoff/parasitics/slow_1p08V_125C.spef" ]; then
+    echo "$work/signoff/parasitics"
+    return 0
+  fi
   rm -rf "$work"
   mkdir -p "$work/in"
   ln -s "$(realpath "$database")" "$work/in/final.odb"
@@ -33,16 +52,29 @@ parasitics() {
       return 1
     fi
   done
+  echo "$key" > "$work/inputs.key"
   echo "$work/signoff/parasitics"
 }
 
 session() {
   local step=$1 input=$2 output=$3 spef=${4:-}
+  local key lines
+  key=$(inputs_key "$input" ${spef:+"$spef"/slow_1p08V_125C.spef "$spef"/fast_1p32V_m40C.spef} "$step")
+  if [ "$step" != report ] && [ -s "$output" ] && [ -f "$output.key" ] && [ "$(cat "$output.key")" = "$key" ]; then
+    echo "eco: $step session on $input is current"
+    cat "$output.summary" >> "$flow_dir/eco.rpt"
+    return 0
+  fi
+  lines=$(cat "$flow_dir/eco.rpt" 2>/dev/null | wc -l)
   ECO_STEP=$step ECO_IN=$input ECO_OUT=$output ECO_PARASITICS=$spef \
     $openroad flow/eco.tcl 2>&1 | tee -a "$flow_dir/eco.log"
   if [ "$step" != report ] && [ ! -s "$output" ]; then
     echo "eco: $step session wrote no $output" >&2
     exit 1
+  fi
+  if [ "$step" != report ]; then
+    tail -n +$((lines + 1)) "$flow_dir/eco.rpt" > "$output.summary"
+    echo "$key" > "$output.key"
   fi
 }
 
@@ -65,7 +97,17 @@ database=$flow_dir/eco_clock.odb
 # session finds anything to repair, after five at most (run eco-06: -0.94,
 # -0.20, -0.56 and -0.21 ns after three).
 for round in 1 2 3 4 5; do
-  spef=$(parasitics "$database" round$round)
+  # A round whose routing left an open net fails its successor's extraction,
+  # and its result is dropped (run eco-07: two solver nets open after round 4).
+  if ! spef=$(parasitics "$database" round$round); then
+    if [ "$round" = 1 ]; then
+      exit 1
+    fi
+    echo "eco: the result of round $((round - 1)) is dropped"
+    database=$previous
+    break
+  fi
+  previous=$database
   session func  "$database" "$flow_dir/eco_round${round}_func.odb" "$spef"
   session shift "$flow_dir/eco_round${round}_func.odb" "$flow_dir/eco_round$round.odb" "$spef"
   database=$flow_dir/eco_round$round.odb
