@@ -248,6 +248,120 @@ proc level_leaves {stage_delay spread margin max_stages} {
   return $added
 }
 
+# ============================================================================
+# Macro outputs
+# ============================================================================
+
+# The resizer leaves nets driven by an SRAM output alone, and a read register
+# placed 300 um along the macro's edge put 74 fF on a pin limited to 64 fF
+# (run eco-06, sign-off electrical). A macro output whose load lies farther
+# than the reach gets a buffer beside the pin.
+proc buffer_macro_outputs {reach} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin_box [$iterm getBBox]
+      set far {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set load_box [[$load getInst] getBBox]
+        set distance [expr {abs([$load_box xMin] - [$pin_box xMin]) + abs([$load_box yMin] - [$pin_box yMin])}]
+        if {$distance > $reach * $dbu} {
+          lappend far [$load getName]
+        }
+      }
+      if {[llength $far] == 0} continue
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend loads [get_pins [$load getName]]
+        }
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]] \
+        -buffer_name macro_out_[file rootname [file tail $::env(ECO_OUT)]]_$count -net_name macro_out_net_[file rootname [file tail $::env(ECO_OUT)]]_$count
+      incr count
+    }
+  }
+  puts "eco: $count macro outputs buffered"
+  return $count
+}
+
+# ============================================================================
+# Useful skew
+# ============================================================================
+
+# Deep logic into a register whose clock leaf arrives early, such as the MAC's
+# product registers (run eco-06: launch at 3.76 ns, capture at 3.37 ns), is
+# helped more by a later capture clock than by sizing. A leaf that holds a
+# failing endpoint gets delay in front of it, as much as the setup of the
+# paths launched from its registers and the hold of the paths into them
+# allow, less a margin.
+proc skew_failing_leaves {stage_delay margin max_stages} {
+  global block
+  set done {}
+  set added 0
+  set session [file rootname [file tail $::env(ECO_OUT)]]
+
+  # The paths are read first, since the netlist changes below.
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    set endpoint [get_property $path endpoint]
+    if {[llength [get_cells -quiet -of_objects $endpoint]] == 0} continue
+    lappend failing [list [sta::sta_to_db_inst [get_cells -of_objects $endpoint]] [get_full_name $endpoint] [expr {-[get_property $path slack]}]]
+  }
+  foreach entry $failing {
+    lassign $entry inst endpoint missing
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set leaf NULL
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "NULL" || [$leaf getName] in $done} continue
+    if {![string match {sg13g2_buf_*} [[$leaf getMaster] getName]]} continue
+    lappend done [$leaf getName]
+    set room_setup 1e9
+    set room_hold  1e9
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set register [$iterm getInst]
+      if {![string match {sg13g2_*df*} [[$register getMaster] getName]]} {
+        set room_setup -1
+        break
+      }
+      set name [$register getName]
+      foreach pin [get_pins -quiet $name/Q] {
+        set room_setup [expr {min($room_setup, [get_property $pin slack_max])}]
+      }
+      foreach pin [get_pins -quiet [list $name/D $name/SCD]] {
+        set room_hold [expr {min($room_hold, [get_property $pin slack_min])}]
+      }
+    }
+    set delay [expr {min($missing + $margin, $room_setup - $margin, $room_hold - $margin)}]
+    set stages [expr {min($max_stages, int(floor($delay / $stage_delay)))}]
+    if {$stages <= 0} continue
+    set input [$leaf findITerm A]
+    lassign [$leaf getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$input getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkskew_${session}_$added -net_name clkskew_net_${session}_$added
+      incr added
+    }
+    puts [format "eco: %s late by %.3f ns for %s (%.3f ns short)" [$leaf getName] [expr {$stages * $stage_delay}] $endpoint $missing]
+  }
+  puts "eco: $added skew buffers"
+  return $added
+}
+
 # Gate pins named under a violation in a check_antennas report.
 proc antenna_pins {report} {
   set pins {}
@@ -296,6 +410,8 @@ if {$step eq "clock"} {
   set before [net_signatures]
   global_route -start_incremental
   if {[catch {
+    buffer_macro_outputs 150
+    skew_failing_leaves 0.11 0.08 6
     repair_design -max_wire_length $max_wire_length -slew_margin 15 -cap_margin 15
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
@@ -336,6 +452,17 @@ if {$step eq "clock"} {
   # ============================================================================
   # Antennas
   # ============================================================================
+
+  # Repair buffers can join a clock net after the clock step, so the fanout
+  # split is repeated before the last routing (run eco-06: a root branch
+  # with 10 loads).
+  set before [net_signatures]
+  global_route -start_incremental
+  if {[split_clock_fanout 8] > 0} {
+    global_connect
+    detailed_placement
+  }
+  reroute_changed $before
 
   # Diodes first. A gate that two rounds of diodes leave over the ratio gets a
   # buffer beside it, so that only a short wire reaches its gate (run eco-01:
