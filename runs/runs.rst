@@ -48,6 +48,12 @@ grt-04        b0c6edf    global    -0.228   -0.83    +0.001   0         -     no
 route-03      b0c6edf    routed    not read not read not read 0         0     not read     eco-06-correlated-rounds.rst
 eco-06        b0c6edf    routed    -0.208   -0.30    +0.048   0         0     899,661      eco-06-correlated-rounds.rst
 signoff-03    b0c6edf    sign-off  -0.208   -0.30    +0.008   0         -     899,661      eco-06-correlated-rounds.rst
+place-07      b0c6edf    placement -0.354   -0.39    -0.171   not run   -     775,553      signoff-04-new-grid.rst
+cts-08        b0c6edf    clock     -0.032   -0.04    +0.031   not run   -     not read     signoff-04-new-grid.rst
+grt-05        b0c6edf    global    -0.126   -0.27    +0.031   0         -     not read     signoff-04-new-grid.rst
+eco-07b       b0c6edf    routed    -0.288   -0.78    +0.044   0         0     883,616      signoff-04-new-grid.rst
+signoff-04    b0c6edf    sign-off  -0.288   -0.78    +0.021   0         0     883,616      signoff-04-new-grid.rst
+touch-01      b0c6edf    routed    not read not read not read 0         0     not read     signoff-04-new-grid.rst
 ============= ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
