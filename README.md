@@ -14,104 +14,70 @@ macros and a 60-pad ring and is placed and routed flat.
 The placed chip is shown above (run place-05): set B banks at the bottom, the
 lane channel, set A banks, the tap channel kept clear for routing, the tap
 memories, the solver band and the vector memories at the top, with the
-keep-out at the northeast core corner.
+keep-out at the northeast core corner. `make picture` also writes the routed
+picture, flow/amf_chip_routed.png.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure of the
-first full pass. Figures come from commit 268a889 (RTL frozen at b0c6edf):
-"signoff" is the sign-off command's whole run on the routed, filled layout of
-that commit (runs eco-04 and signoff-01), and "layout check" is
-`scripts/check_layout.tcl` on the same final database. runs/ has the records.
+The table gives each target against the latest figures. "signoff-04" is the
+sign-off command's whole run on the layout of commit 500118a (RTL frozen at
+b0c6edf), with the new power grid. "eco-08" is the flow's own figure on the
+sign-off command's parasitics for the final layout of this commit's flow
+(chains headed by adc_clk flops, useful skew, touch-up stage), whose whole
+sign-off run had not been read when this README was written. runs/ has the
+records.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, func and mbist, slow corner, 5% OCV, extracted | 115.2 MHz (8.68 ns), WNS >= 0 | -0.775 ns on 9 solver MAC endpoints (TNS -2.43 ns); -0.299 ns in the flow's own extraction | signoff-01 |
-| Hold, every mode and corner | >= 0 | met in func and mbist; -3.53 ns in shift on up to 188 scan inputs | signoff-01 |
-| Port budgets | limits of signoff/amf_chip.limits.toml | video, ADC and ring ports met in func and mbist, shift outputs met; the shift scan inputs miss hold (row above) | signoff-01 |
-| Constraints of func, shift and mbist | sdc, constrained, exceptions | pass | signoff-01 |
-| Clocks (tree, edges, port registers) | signoff clocks | pass | signoff-01 |
-| clk skew, insertion | own limits 0.30 ns, 4.34 ns | 0.771 ns, 3.90 to 4.67 ns | layout check |
-| Slew, capacitance, fanout | Liberty and SDC limits | 37 slew and 25 capacitance misses on long nets; fanout met | signoff-01 |
-| Cell count | about 31,000, ceiling 62,000 | 45,133 without buffers and ties at LANES = 2 | synthesis |
-| Utilization | 53% within two points | 52.8% routed | layout check |
-| Die | 1.25 times as wide as tall | 2,895 x 2,316 um, core 2,174.9 x 1,595.2 um | place-05 |
-| Outline for 53% from the routed cell area | goal at RTL freeze | 2,892 x 2,313 um, 6,689,196 um2 | layout check |
-| Keep-out | 300 x 300 um at the NE core corner, empty | empty on every layer, in the database and the GDS | layout check, gds |
-| Pads | 60, five VDD and five VSS, one of each per side | 60 pads on their planned sides | check-floorplan |
-| Scan | four chains, full scan | 1,383 / 1,383 / 1,383 / 1,382 flops, 2 lockup latches; flush passes on the final netlist | scan flush |
-| solve64_cycles | <= 40,000 | 14,400 | signoff-01 bench |
-| solve24_cycles | <= 12,000 | 2,643 | signoff-01 bench |
-| sweep64_cycles | <= 115,200 | 65,550 | signoff-01 bench |
-| sweep24_cycles | <= 38,400 | 24,590 | signoff-01 bench |
-| Bench on RTL and netlists | every run passes | 10 of 10 runs on RTL; synthesized and final netlists from random starts and all ones, MBIST passing on all twelve macros | signoff-01 |
-| Equivalence, netlist against RTL, structure, crossings | pass | pass | signoff-01, signoff-02 |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.0% of branches | signoff-01 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | signoff-01 |
-| IR drop | 1.6% per rail | 3.80% VDD, 2.39% VSS at 81 mW | signoff-01 |
-| Antenna | zero | zero | signoff-01 |
-| Decap | 8% of core rows, none missing in 150 um | 12.87%, 1 of 4,320 windows uncovered | layout check |
-| Spare cells | about 2% of cell area, within 150 um of every flop | 2.21%, farthest flop 138 um | layout check |
-| Routing | Metal1 to Metal5, no open, short or rule marker | clean; the 42 bond-pad ports on TopMetal2 are counted against Metal5 | signoff-01 |
-| DRC, density, LVS | clean with seal ring and fill | DRC clean with the density rules, LVS clean (the kit's SRAMs, pads and bond pad compared as black boxes) | signoff-01 |
-| Four-state reset | no control output unknown after reset | 899 samples, no X | reset check |
-| Metal-only ECO | overflow bit, empty front-end XOR | bit 103 wired from two spare groups, no cell added, moved or removed, 12 nets rerouted; front-end XOR empty on 19 layers; lock, design, equiv, frozen, placement, routing and antenna pass; timing as in the base; density deck clean; full DRC and LVS not run | metal-02, eco-xor-probe |
+| Setup, func and mbist, slow corner, 5% OCV, extracted | 8.68 ns, WNS >= 0 | -0.288 ns on 8 MAC endpoints; -0.024 ns on one endpoint in the final ECO rounds | signoff-04, eco-08 |
+| Flow slack against sign-off slack | within 50 ps | 0 ps (the ECO reads the sign-off command's parasitics) | signoff-03 |
+| Hold, func, shift and mbist, all three corners | >= 0 | +0.021 ns worst (shift, fast) | signoff-04 |
+| Port budgets, constraints, clocks, corners | signoff checks | pass | signoff-04 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 18 slew and 5 SRAM output misses, left after the ECO's last diodes; the touch-up stage repairs them | signoff-04 |
+| clk insertion, SRAM clock balance | own limits 4.34 ns, 0.15 ns | 3.56 to 4.07 ns, +0.132 ns | layout check, eco-07b |
+| clk skew | own limit 0.30 ns | 0.508 ns | layout check, eco-07b |
+| Cell count | planned 45,133 at LANES = 2, ceiling 62,000 | 45,130 logic cells; 87,766 synthesized cells with ABC's buffers (bar 93,000) | signoff-04 |
+| Utilization | 53% within two points | 52.3% | signoff-04 |
+| Die | at most 6,690,000 um2, aspect 1.245 to 1.255 | 2,892 x 2,313 um, 6,689,196 um2, 1.2503 | signoff-04 goals |
+| Signal wire above Metal5 | at most 1 um | 0 | signoff-04 goals |
+| IR drop at the peak workload | 1.6% per rail | 0.47% (5.7 mV) at 83.2 mW | signoff-04 |
+| Routing, antenna, DRC with density, LVS | clean | clean | signoff-04 |
+| Bench, coverage, mutants | every run, 90%, bars | 11 of 11 runs; 99.09% lines, 98.59% branches; 30 of 30 and 19 of 20 mutants | signoff-04, function-01 |
+| Gate simulation | every run on both netlists | test=testmode fails on the final netlist of signoff-04; the touch-up stage moves the inferred gates' test enables to scan_en | signoff-04 |
+| Crossings | pass | adc_data[0] unlisted in signoff-04; the bound that caused it is gone with the adc_clk chain heads | signoff-04 |
+| Equivalence, structure, size, macros, grid, placement | pass | pass | signoff-04 |
+| solve64, solve24, sweep64, sweep24 cycles | 40,000, 12,000, 115,200, 38,400 | 14,400, 2,643, 65,550, 24,590 | signoff-04 bench |
+| Decap | 8% of rows, every 150 um window | 12.97%; one window in eco-07b, seeds now in every 50 um square | layout check |
+| Spare cells | about 2%, every flop within 150 um | 2.15%, 138 um | layout check |
+| Metal-only ECO | sticky overflow bit, empty front-end XOR | built on the layout of eco-04: frozen, equivalence, routing and antenna pass, XOR empty and its moved-cell probe fails as it should; not yet applied to the final layout | metal-02, eco-xor-probe |
 
 ## Status
 
-The design is not signed off. Run signoff-01 ended in SIGNOFF FAIL: on the
-misses listed below, which signoff/pending now holds with their figures, and on
-pending rows and one crossing entry left from before the run, which are
-removed (run signoff-02 reran crossings and structure, and both pass). RTL freeze is declared at commit b0c6edf (see the
-specification, section 1); a later RTL change needs a reason from a report, a
-review finding or a failing test.
+The design is not signed off. The last whole sign-off run (signoff-04)
+ended in SIGNOFF FAIL. Since then the layout flow has changed: every scan
+chain starts on adc_clk flops, the ECO rounds apply useful skew and drop a
+round that leaves an open net, and a touch-up stage moves the inferred clock
+gates' test enables to scan_en and repairs the last slew and capacitance
+misses. The final layout of this flow had not been signed off when this
+README was written.
 
-Closed: the full-size RTL with the review's fixes, the bit-exact model and its
-vectors, the self-checking bench on RTL and on both netlists, coverage and
-mutants, equivalence, crossings, the constraints of the three modes, and the
-scripted flow from ORFS synthesis through floorplan, grid, placement with scan,
-clock trees with spare groups, global and detailed routing, the ECO stage on
-the extracted layout, filler, and the GDS with seal ring and fill. The scan
-flush on the final netlist and the four-state reset simulation pass.
+Closed since the first full pass: static IR drop (0.47%), the port layer and
+outline goals, shift hold in every corner, the flow's correlation with
+sign-off, clk insertion and SRAM clock balance, the two surviving mutants
+(one now caught, the other shown to change no output), the unit testbenches
+of the front end, solver and convolution array (`make unit`), the solver's
+accuracy table (`make accuracy`, specification section 15.1), the cell count
+by class (`scripts/cell_classes.tcl`), the hand-off views (`make handoff`)
+and the integration notes.
 
-Open, each in signoff/pending with its figure:
-
-- Setup at the slow corner misses by 0.775 ns on nine solver MAC endpoints,
-  where one long net was not rebuffered by the ECO stage.
-- Shift-mode hold misses by up to 3.53 ns on the scan inputs: the chain heads
-  are clk flops behind 4 ns of tree, and the functional crossing bound leaves
-  no room to delay their scan input. Heads in the adc_clk domain are the next
-  change.
-- IR drop is 3.80% on VDD and 2.39% on VSS against 1.6%; the top stripes are
-  2.2 um wide.
-- 37 slew and 25 capacitance misses remain on long nets.
-- clk skew is 0.771 ns with extracted parasitics (0.30 ns own limit), since
-  the tree was levelled with placement estimates; insertion 4.67 ns and the
-  macro clock balance (+0.497 ns) miss the project's own limits too.
-- One 150 um window along u_bank_a1 holds logic but no decap.
-- The routing check counts the bond-pad ports on TopMetal2 against the signal
-  layer limit of Metal5; this is listed as a limit that does not fit a padded
-  chip.
-- The cell count is 45,133 against a planned 31,000, mainly because the
-  solver (about 18,700 cells) and the DDC (about 4,300) exceed their
-  estimates. LANES = 2 is the value nearest the plan.
-- Below a loading factor of 32 the solver's fixed-point taps for long
-  replicas of nearly constant amplitude depart from a double-precision solve,
-  with a relative error of up to 4.5 at loading 1 and 0.12 for a few 64-tap
-  replicas at the reset value of 16 (`make accuracy`, specification section
-  15.1). Model and RTL agree bit for bit on these solves.
-- One mutant of the sign-off draw survives, the conv_array in_valid register
-  without its reset. Its stale value reaches the lanes only while their
-  samples and taps are still cleared, so no output changes, but the command's
-  proof does not finish. The other survivor, a video FIFO entry's clock gate
-  with its test enable stuck at 0, is caught by the bench run test=testmode
-  (run function-01).
-- Global placement is driven by wire length, because the timing-driven mode
-  of the installed OpenROAD stops on an assertion in its rebuffer.
-- The metal-only ECO (sticky video FIFO overflow bit) is routed from spare
-  cells and its front-end XOR against the base GDS is empty, but the full DRC
-  deck, LVS, gate simulation, power and drop have not been run on it.
-  Its timing misses are the base's.
+Open, each in signoff/pending with its figure and attempts: setup at the slow
+corner, the last slew and capacitance misses, clk skew against the project's
+0.30 ns, and the metal-only ECO on the final layout. The conv_array in_valid
+mutant survives because it changes no output; a formal proof of that was
+undecided. Global placement is driven by wire length, because the
+timing-driven mode of the installed OpenROAD stops on an assertion (run
+tdp-01). One `make signoff` from a clean checkout has not been run end to
+end; the stages were rebuilt stage by stage in their build folders.
 
 ## Use
 
@@ -128,7 +94,10 @@ command's early check of constraints on the placed database. Other targets:
 |---|---|
 | `make synth` | ORFS synthesis, build/flow/synth.v |
 | `make floorplan`, `pdn`, `global`, `place` | The project's OpenROAD stages, each saving build/flow/STAGE.odb |
-| `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | Clock tree, global and detailed routing, repair on the extracted layout, final views and the GDS with seal ring and fill |
+| `make cts`, `grt`, `route`, `eco`, `touchup`, `finish`, `gds` | Clock tree, global and detailed routing, repair rounds on the sign-off parasitics, the touch-up stage, final views and the GDS with seal ring and fill |
+| `make eco-layout`, `xor-frontend`, `eco-signoff` | The metal-only change on the final layout, its front-end layer XOR and its sign-off run |
+| `make handoff` | Hand-off views in build/handoff |
+| `make unit`, `accuracy` | Unit testbenches and the solver's accuracy table |
 | `make check-layout` | Decap, spare cells, keep-out, skew and insertion on the final database |
 | `make check-floorplan CHECK_DB=...` | Floorplan and scan targets on a database |
 | `make vectors` | Bench and unit testbench vectors from the reference model |
