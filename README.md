@@ -95,16 +95,16 @@ command's early check of constraints on the placed database. Other targets:
 | `make synth` | ORFS synthesis, build/flow/synth.v |
 | `make floorplan`, `pdn`, `global`, `place` | The project's OpenROAD stages, each saving build/flow/STAGE.odb |
 | `make cts`, `grt`, `route`, `eco`, `touchup`, `finish`, `gds` | Clock tree, global and detailed routing, repair rounds on the sign-off parasitics, the touch-up stage, final views and the GDS with seal ring and fill |
-| `make eco-layout`, `xor-frontend`, `eco-signoff` | The metal-only change on the final layout, its front-end layer XOR and its sign-off run |
-| `make handoff` | Hand-off views in build/handoff |
-| `make unit`, `accuracy` | Unit testbenches and the solver's accuracy table |
 | `make check-layout` | Decap, spare cells, keep-out, skew and insertion on the final database |
 | `make check-floorplan CHECK_DB=...` | Floorplan and scan targets on a database |
 | `make vectors` | Bench and unit testbench vectors from the reference model |
 | `make unit` | Unit testbenches of the front end, the solver and the convolution array at 2, 3 and 4 lanes (build/units) |
 | `make accuracy` | Solver taps against a double-precision solve, by loading and replica kind |
 | `make signoff` | The whole sign-off run, then the layout check, the scan flush on the final netlist and the four-state reset simulation |
-| `make picture` | The README's picture from the placed database |
+| `make handoff` | Hand-off views of the base and the ECO in build/handoff |
+| `make picture` | The README's placement and routed pictures |
+| `make drop-maps` | Static drop maps of the last sign-off run |
+| `make touchup` | Inferred clock gates' test enables on scan_en, and the last slew and capacitance repair |
 | `make eco-synth` | The ECO variant's RTL copy through the base's ORFS synthesis, build/eco/synth.v |
 | `make eco-layout` | The metal-only ECO on build/flow/final.odb, with its net list and GDS in build/eco |
 | `make xor-frontend` | Front-end layer XOR of the ECO GDS against the base GDS |
