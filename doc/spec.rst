@@ -1101,6 +1101,34 @@ layer from Metal1 to TopMetal2. The rows are cut back to its west edge, so
 that no filler or decap lands in it, the power grid is not drawn over it, and
 it receives no fill. The east signal pads are placed below it.
 
+11.4 Cells of the Final Netlist
+-------------------------------
+
+The final database holds the instances below, as counted by
+``scripts/cell_classes.tcl`` on the final database of run touch-02. Logic, flops and clock gates are
+the synthesized netlist's without ABC's buffers. Clock buffers are the tree
+builder's, the levelling and useful-skew chains and the fanout twins. Repair
+buffers are those of placement, global-route and ECO repair, including the
+SRAM output buffers.
+
+========================== ========= ==============
+Class                      Cells     Area (um2)
+========================== ========= ==============
+Logic                      39,495    367,579
+Flops and lockup latches   5,535     351,398
+Clock gates                106       3,270
+Clock buffers              2,979     64,442
+Repair buffers             5,486     48,992
+Hold and delay cells       970       15,840
+Ties                       1,178     8,549
+Spares                     1,728     18,986
+Antenna diodes             167       909
+Decap                      25,982    302,509
+Fill                       117,101   1,116,974
+Macros                     12        925,099
+Pad ring                   336       1,836,600
+========================== ========= ==============
+
 12. Power Grid and Cell Provisions
 ==================================
 

@@ -82,14 +82,17 @@ multiplexers are placed.
 The chains of the current layout are listed below (``scan_chains.rpt`` of
 the flow's global placement stage).
 
-=====  =====  ==============  ==========================  =======  ========
-Chain  Flops  Scan in         Domains in order            Latches  Wire
-=====  =====  ==============  ==========================  =======  ========
-0      1383   adc_data[0]     clk_fall, clk, ring_clk     1        33.3 mm
-1      1383   adc_data[1]     adc_clk, clk                1        29.9 mm
-2      1383   adc_data[2]     adc_clk, clk                1        30.7 mm
-3      1382   adc_data[3]     adc_clk, clk                1        31.6 mm
-=====  =====  ==============  ==========================  =======  ========
+=====  =====  ======  ==============  ============================  =======  ========
+Chain  Flops  Cycles  Scan in         Domains in order              Latches  Wire
+=====  =====  ======  ==============  ============================  =======  ========
+0      1383   1383    adc_data[0]     adc_clk, clk, ring_clk        2        35.5 mm
+1      1383   1383    adc_data[1]     adc_clk, clk                  1        28.8 mm
+2      1383   1383    adc_data[2]     adc_clk, clk                  1        31.1 mm
+3      1382   1381    adc_data[3]     adc_clk, clk_fall, clk        0        34.8 mm
+=====  =====  ======  ==============  ============================  =======  ========
+
+The scan flush of the final netlist of run touch-02 shifts all four chains
+with these cycle counts (``SCAN FLUSH PASS``).
 
 3.3 Lockup latches
 ------------------
