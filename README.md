@@ -53,6 +53,19 @@ records.
 
 ## Status
 
+Run signoff-05, the sign-off command's whole run on the final layout of this
+flow (commit ced17f8, RTL frozen at b0c6edf), ended in SIGNOFF OPEN: 27
+checks pass, DRC with density, LVS, IR (0.47%), routing, antenna, gate
+simulation, crossings and goals among them, and only setup (-0.117 ns on 2
+endpoints) and slew (15 pins up to 3.213 ns) stay open in signoff/pending.
+The layout check there reads insertion 3.61 to 4.29 ns, SRAM clocks within
+0.126 ns, skew 0.679 ns and one window without decap; the scan flush and the
+four-state reset check pass on that netlist. The metal-only change applied
+to that layout has an empty front-end XOR; its partial sign-off run failed on
+design, bench and equivalence and is not yet mended. Drop maps are
+scripts/VDD_drop.png and scripts/VSS_drop.png (made by `make drop-maps` from
+run signoff-05).
+
 The design is not signed off. The last whole sign-off run (signoff-04)
 ended in SIGNOFF FAIL. Since then the layout flow has changed: every scan
 chain starts on adc_clk flops, the ECO rounds apply useful skew and drop a
