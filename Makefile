@@ -9,6 +9,8 @@ FLOW_HOME   ?= /opt/orfs/flow
 FLOW_DIR    ?= build/flow
 SIGNOFF_DIR ?= build/signoff
 THREADS     ?= 4
+# --record or --release for the sign-off targets
+SIGNOFF_ARGS ?=
 
 RTL       := $(sort $(wildcard rtl/*.v))
 SDC       := sdc/func.sdc sdc/shift.sdc sdc/mbist.sdc sdc/common.sdc
@@ -22,7 +24,7 @@ PICTURE   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/p
 
 export FLOW_DIR FLOW_HOME
 
-.PHONY: all test ci function synth floorplan pdn global place cts grt route eco touchup finish gds \
+.PHONY: all test ci function synth floorplan pdn global place cts grt route eco touchup closure finish gds \
         picture check-floorplan check-layout early vectors model-selftest accuracy signoff handoff drop-maps \
         unit unit-frontend unit-solver unit-conv2 unit-conv3 unit-conv4 clean-flow FORCE \
         eco-rtl eco-bench eco-model-selftest
@@ -61,6 +63,8 @@ $(FLOW_DIR)/eco.sum:       flow/eco.sh flow/eco.tcl flow/setup.tcl $(SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/touchup.sum:   flow/touchup.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
+$(FLOW_DIR)/closure.sum:   flow/closure.sh flow/closure.tcl flow/eco.tcl flow/setup.tcl $(SDC) FORCE
+	$(stamp)
 $(FLOW_DIR)/finish.sum:    flow/finish.tcl flow/setup.tcl FORCE
 	$(stamp)
 $(FLOW_DIR)/gds.sum:       flow/gds.py FORCE
@@ -93,6 +97,7 @@ grt:       $(FLOW_DIR)/grt.odb
 route:     $(FLOW_DIR)/route.odb
 eco:       $(FLOW_DIR)/eco.odb
 touchup:   $(FLOW_DIR)/touchup.odb
+closure:   $(FLOW_DIR)/closure.odb
 finish:    $(FLOW_DIR)/final.odb
 gds:       $(FLOW_DIR)/final.gds
 
@@ -134,9 +139,13 @@ $(FLOW_DIR)/touchup.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/touchup.sum
 	TOUCHUP_PARASITICS=$(FLOW_DIR)/eco_final/signoff/parasitics $(OPENROAD) flow/touchup.tcl 2>&1 | tee $(FLOW_DIR)/touchup.log
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/eco.odb
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/touchup.odb $(FLOW_DIR)/finish.sum
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
+$(FLOW_DIR)/closure.odb: $(FLOW_DIR)/touchup.odb $(FLOW_DIR)/closure.sum
+	flow/closure.sh
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/touchup.odb
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/closure.odb $(FLOW_DIR)/finish.sum
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
+	@test -s $@ -a $@ -nt $(FLOW_DIR)/closure.odb
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.sum
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 \
@@ -312,14 +321,14 @@ $(ECO_DIR)/xor.rpt: $(ECO_DIR)/final.gds $(FLOW_DIR)/final.gds scripts/xor_front
 	mv -f $@.new $@
 
 eco-signoff: eco-synth eco-layout xor-frontend
-	signoff run $(ECO_CONFIG) -j $(THREADS)
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 signoff: gds
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_layout.tcl
 	scripts/scan_flush $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.rpt
 	scripts/reset_xcheck

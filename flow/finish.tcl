@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
-read_db $flow_dir/touchup.odb
+read_db $flow_dir/closure.odb
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]
