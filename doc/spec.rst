@@ -1094,8 +1094,8 @@ after the 512 x 32 macro's clock-to-output.
 -------------
 
 A 300 by 300 um keep-out is placed at the northeast core corner, from
-x = 1,809.60 to 2,109.60 um and y = 1,242.24 to 1,542.24 um in core
-coordinates, for the process monitor and fuse bank that are added at chip
+x = 1,872.00 to 2,172.00 um and y = 1,291.38 to 1,591.38 um in core
+coordinates (2,232.00 to 2,532.00 and 1,654.26 to 1,954.26 in die coordinates), for the process monitor and fuse bank that are added at chip
 assembly. It has a hard placement blockage and a routing obstruction on every
 layer from Metal1 to TopMetal2. The rows are cut back to its west edge, so
 that no filler or decap lands in it, the power grid is not drawn over it, and

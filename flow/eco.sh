@@ -7,7 +7,11 @@ set -euo pipefail
 
 flow_dir=${FLOW_DIR:-build/flow}
 openroad="openroad -no_init -exit"
-rm -f "$flow_dir/eco.rpt"
+
+# The report is started empty, not removed: a session's summary is the tail
+# that it added, and with pipefail a missing file stopped a clean build after
+# its first extraction (run rel-01).
+: > "$flow_dir/eco.rpt"
 
 # ============================================================================
 # Sign-off parasitics of a database

@@ -34,9 +34,10 @@ scan_en is low.
 In shift, test_mode and scan_en are held at 1 and clk, adc_clk and ring_clk
 are driven in phase at 20 MHz (50 ns period, rising edge first). rst_n must be
 held high. Scan-in data changes after the falling edge and scan-out is
-strobed before the next rising edge, because the vid_clk divider at the head
-of chain 0 takes its bit on the falling edge of the same pulse. A chain of N
-flops therefore returns bit k on the strobe before pulse k + N.
+strobed before the next rising edge. Every chain starts on adc_clk flops
+(section 3.2). A chain of N flops returns bit k on the strobe before pulse
+k + N, except the chain that holds the falling-edge vid_clk divider, which
+shifts one cycle less (section 3.2).
 
 3. Chains
 =========
