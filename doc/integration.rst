@@ -8,19 +8,38 @@ dassie-amf Integration Notes
 ``amf_chip`` is a complete pad-limited chip in IHP SG13G2 with its own pad
 ring, seal ring and fill, placed and routed flat. Chip assembly adds a process
 monitor and a fuse bank in a 300 x 300 um keep-out at the northeast corner of
-the core, and nothing else. The outline of the final database of run eco-04
-is given below (``handoff/base/keepout.csv`` and the DEF of ``make handoff``).
+the core, and nothing else. The outline is given below, from the DEF and
+``keepout.csv`` of ``make handoff`` on the layout of run signoff-05.
 
 ============ ====================== ==========================
 Box          Lower left (um)        Upper right (um)
 ============ ====================== ==========================
-Die          0.00, 0.00             2,895.00, 2,316.00
-Core         360.00, 362.88         2,534.88, 1,958.04
-Keep-out     2,234.88, 1,658.04     2,534.88, 1,958.04
+Die          0.00, 0.00             2,892.00, 2,313.00
+Core         360.00, 362.88         2,532.00, 1,954.26
+Keep-out     2,232.00, 1,654.26     2,532.00, 1,954.26
 ============ ====================== ==========================
 
 All coordinates in these notes are die coordinates in micrometres. The
 floorplan and pad order follow from the specification, sections 10 and 11.
+
+Two layouts are handed off. The base layout is that of run signoff-05. Run
+metal-03 applies the metal-only change of the specification, section 13, to
+it. Both share the outline, pads, keep-out and power grid, and their GDS files
+are identified by the checksums below (``inputs.sha256`` of ``make
+handoff``).
+
+=========== ============== ================================================================
+Layout      Sign-off run   SHA-256 of the GDS
+=========== ============== ================================================================
+Base        signoff-05     77f9a82807a6b888fada45c0207658c939bed54cc46acd90c23bedb45aae4b6f
+ECO         signoff-eco-02 013f4180b3f896e1a0cdf1400f45554a751501816479e1f2d1ec6480bca790a6
+=========== ============== ================================================================
+
+The flow now ends with a closure stage after the touch-up stage, aimed at the
+setup and slew misses of section 11. The release layout will come from that
+stage and has not been signed off. Its timing figures will replace those of
+sections 10.2 and 11, and its views must be compared with the ones described
+here before assembly.
 
 2. Bond List and Supplies
 =========================
@@ -29,10 +48,10 @@ floorplan and pad order follow from the specification, sections 10 and 11.
 -------------
 
 Each of the 60 pad cells has its own 70 x 70 um bond pad
-(``bondpad_70x70``, named ``IO_BOND_<pad>``) on TopMetal2, outside the pad
-cell. The bond pads of one side stand on one line at an even pitch. The
-lines and pitches below come from ``handoff/base/pads.csv`` of ``make
-handoff`` on run eco-04, which lists every pad with its bond pad centre.
+(``bondpad_70x70``, named ``IO_BOND_<pad instance>``) on TopMetal2, outside
+the pad cell. The bond pads of one side stand on one line at an even pitch.
+The lines and pitches below come from ``pads.csv`` of ``make handoff``, which
+lists every pad with its bond pad centre and is the same for both layouts.
 
 ====== ===== ============================ ================= ======= =====================================================
 Side   Pads  Centre line                  First centre      Pitch   Order (west and east upward, south and north eastward)
@@ -40,9 +59,9 @@ Side   Pads  Centre line                  First centre      Pitch   Order (west 
 West   17    x = 105.0                    y = 377.0         97.0    adc_data[0:6], VSS, adc_clk, VDD, adc_data[7:13]
 South  24    y = 105.0                    x = 373.0         93.0    vid_clk, IOVSS, IOVDD, vid_data[0:7], VSS, VDD,
                                                                     vid_valid, vid_data[8:15], IOVDD, IOVSS
-East   13    x = 2,790.0                  y = 380.0         103.0   VSS, clk, VDD, rst_n, trig, ring_clk, ring_sel,
+East   13    x = 2,787.0                  y = 380.0         102.0   VSS, clk, VDD, rst_n, trig, ring_clk, ring_sel,
                                                                     ring_di, IOVDD, ring_do, IOVSS, scan_en, test_mode
-North  6     y = 2,211.0                  x = 613.0         333.0   VDD, VSS, IOVDD, IOVSS, VDD, VSS
+North  6     y = 2,208.0                  x = 613.0         333.0   VDD, VSS, IOVDD, IOVSS, VDD, VSS
 ====== ===== ============================ ================= ======= =====================================================
 
 The pad cells are ``sg13g2_IOPadIn`` for every input, ``sg13g2_IOPadOut16mA``
@@ -54,7 +73,7 @@ test_mode and scan_en must be held low on the board in operation.
 ---------------
 
 The supply pads are listed below by side, with their position in the side's
-order (``handoff/base/pads.csv``).
+order.
 
 ====== =============== =============== ================== ==================
 Side   VDD             VSS             IOVDD              IOVSS
@@ -68,9 +87,15 @@ North  1, 5            2, 6            3                  4
 VDD and VSS supply the core at 1.2 V nominal, and the design is timed from
 1.08 V to 1.32 V. IOVDD and IOVSS supply the pad ring at 3.3 V nominal, timed
 from 3.0 V to 3.6 V. The core ring is joined to the pad ring only at the ten
-VDD and VSS pads, so every one of them must be bonded. The I/O supply pads
-are grouped on the south side, where the eighteen 16 mA outputs switch
-together.
+VDD and VSS pads, each through one strap of up to 28 um, so every one of them
+must be bonded. The I/O supply pads are grouped on the south side, where the
+eighteen 16 mA outputs switch together.
+
+The static IR drop at the peak workload's 82.8 mW is 4.74 mV (0.39%) on VDD
+and 5.62 mV (0.47%) on VSS, against the sign-off limit of 1.6% (run
+signoff-05, and the same in run signoff-eco-02). The analysis feeds each rail
+at its five pad pins as ideal sources, and leaves out the pads' own current
+and the I/O supplies.
 
 3. Clocks
 =========
@@ -115,29 +140,41 @@ below.
 A trig that is high when reset is released counts as a trigger. dp_reset
 (ring bit 27) restarts the datapath without losing the configuration. It is
 written to 1 in one frame and to 0 in a later one, which holds it for at least
-113 ring_clk periods. The resets of each domain
-and their outcomes are given in the specification, section 8.
+113 ring_clk periods. The resets of each domain and their outcomes are given
+in the specification, section 8.
 
 5. Register Ring
 ================
 
-The ring is a 104-bit serial register on ring_clk, written and read in frames
-of exactly 105 ring_clk edges with ring_sel high, at least eight edges apart.
-A frame returns the status taken at the update of the frame before it, so
-current status needs two frames. The frame protocol and the register map are
-given in the interface, section 4. The fields that test uses are listed
-below.
+The ring is a 104-bit serial register on ring_clk, shifted LSB first. A frame
+holds ring_sel high for exactly 105 rising ring_clk edges, and frames are at
+least eight edges apart. A frame returns the status taken at the update of
+the frame before it, so current status needs two frames. The frame protocol is
+given in the interface, section 4. The fields of the ring are listed below.
 
 ======== ============== ==== ============= ============================================
-Bits     Field          Acc  Reset         Use in test
+Bits     Field          Acc  Reset         Use
 ======== ============== ==== ============= ============================================
+6:0      tap_count      rw   64            Filter length, clamped to 4 to 64
+14:7     loading        rw   16            Loading factor
+26:15    range_start    rw   0             First sweep bin
 27       dp_reset       rw   0             Datapath restart
 28       mbist_run      rw   0             A rise starts MBIST, a fall during a run
                                            aborts it
-40:29    mbist_select   rw   all ones      Macros to test, one bit each
+40:29    mbist_select   rw   0xFFF         Macros to test, one bit each
 41       mbist_done     ro   0             1 after a completed run
-53:42    mbist_fail     ro   0             1 for each macro that failed
+53:42    mbist_fail     ro   0x000         1 for each macro that failed
+69:54    drop_count     ro   0             Dropped triggers
+85:70    solve_cycles   ro   0             Cycles of the last solve
+102:86   sweep_cycles   ro   0             Cycles of the last sweep
+103      video_overflow ro   0             ECO layout only, sticky video FIFO
+                                           overflow. Reads 0 in the base layout.
 ======== ============== ==== ============= ============================================
+
+The bits of mbist_select and mbist_fail follow the macro order of the
+interface, section 4.3, from u_bank_a0 in bit 0 to u_vec1 in bit 11. Bit 103
+is cleared by rst_n, dp_reset and MBIST, and a ring write does not clear it
+(interface, section 4.4).
 
 6. Memory BIST
 ==============
@@ -176,14 +213,16 @@ Field           Value          Meaning
 =============== ============== =============================================
 mbist_done      1              The run completed
 mbist_fail      0x000          No selected macro failed
+video_overflow  0              Cleared by the run (ECO layout)
 =============== ============== =============================================
 
-A 1 in bit n of mbist_fail names the macro of bit n in the interface,
-section 4.3. An unselected macro reads 0. mbist_done reads 0 after an abort,
-and the fail flags then hold what was found up to the abort. In run
-signoff-01 the bench passed MBIST on all twelve macros on the RTL and on the
-final netlist, and on the RTL a stuck bit in ``u_taps1`` set bit 9 alone and
-one in ``u_taps0`` set bit 8 alone.
+A 1 in bit n of mbist_fail names the macro of bit n. An unselected macro
+reads 0. mbist_done reads 0 after an abort, and the fail flags then hold what
+was found up to the abort. In run signoff-05 the testbench passed MBIST on
+all twelve macros on the RTL, on the synthesized netlist and on the netlist
+of the final layout, the netlists from four initial states each. On each of
+them a stuck bit in ``u_taps1`` set bit 9 alone and one in ``u_taps0`` set
+bit 8 alone. Run signoff-eco-02 gave the same results on the ECO variant.
 
 7. Scan
 =======
@@ -205,37 +244,48 @@ rst_n           1                Held high for the whole shift, because in
                                  test_mode it clears every flop directly
 clk, adc_clk,   20 MHz           Driven in phase, rising edge first
 ring_clk
-adc_data[i]     scan_in[i]       Head of chain i
+adc_data[i]     scan_in[i]       Head of chain i, on an adc_clk flop
 vid_data[i]     scan_out[i]      Tail of chain i, through ``u_scan_out_mux_<i>``
 =============== ================ ==============================================
 
 Scan-in data changes after the falling edge of the shift clock, and scan-out
-is strobed before the next rising edge, because the vid_clk divider at the
-head of chain 0 takes its bit on the falling edge. A chain of L flops returns
-bit k at the strobe before pulse k + L. The shift constraints time every
-other port at 0 to 20 ns against the shift clock. Only shift is constrained,
-and no capture mode or ATPG pattern set comes with the design.
+is strobed before the next rising edge. A chain of C shift cycles returns bit
+k at the strobe before pulse k + C. C equals the flop count, except in
+chain 3, where an adc_clk flop hands its bit to the falling-edge flops of the
+vid_clk divider within one pulse. The shift constraints time every other port
+at 0 to 20 ns against the shift clock, and shift setup and hold are met at all
+three corners (section 10.2). Only shift is constrained, and no capture mode
+or ATPG pattern set comes with the design.
 
 7.2 Chains
 ----------
 
-The chains of the final netlist are listed below, from the stitch report
-``scan_chains.rpt`` of the flow of run eco-04. The lockup latches are
-``sg13g2_dllrq_1`` cells, clocked by the launching domain and transparent
-while its clock is low, so they add no shift cycle.
+The chains of the final layout are listed below, from the stitch report
+``scan_chains.rpt`` of the flow of run signoff-05. Every chain is headed by a
+segment of the adc_clk flops, because the adc_clk tree (1.34 ns at the slow
+corner in run signoff-05) is short enough for the hold delay on the scan
+inputs to fit.
+The lockup latches are ``sg13g2_dllrq_1`` cells, clocked by the launching
+domain and transparent while its clock is low, so they add no shift cycle.
+The three falling-edge flops of the vid_clk divider follow the adc_clk
+segment of chain 3 without a latch, since that hop already has half a period.
 
-====== ============ ============= ====== =================== =================
-Chain  Scan in      Scan out      Flops  Domains in order    Lockup latch
-====== ============ ============= ====== =================== =================
-0      adc_data[0]  vid_data[0]   1,383  clk_fall, clk       none
-1      adc_data[1]  vid_data[1]   1,383  clk, ring_clk       scan_lockup_1_0
-2      adc_data[2]  vid_data[2]   1,383  clk, adc_clk        scan_lockup_2_0
-3      adc_data[3]  vid_data[3]   1,382  clk                 none
-====== ============ ============= ====== =================== =================
+====== ============ ============= ====== ====== =========================== =====================================
+Chain  Scan in      Scan out      Flops  Cycles Domains in order            Lockup latches
+====== ============ ============= ====== ====== =========================== =====================================
+0      adc_data[0]  vid_data[0]   1,383  1,383  adc_clk, clk, ring_clk      scan_lockup_0_0 (adc_clk to clk),
+                                                                            scan_lockup_0_1 (clk to ring_clk)
+1      adc_data[1]  vid_data[1]   1,383  1,383  adc_clk, clk                scan_lockup_1_0
+2      adc_data[2]  vid_data[2]   1,383  1,383  adc_clk, clk                scan_lockup_2_0
+3      adc_data[3]  vid_data[3]   1,382  1,381  adc_clk, clk_fall, clk      none
+====== ============ ============= ====== ====== =========================== =====================================
 
-The scan flush (``scripts/scan_flush``) passes on all four chains of the
-final netlist of run eco-04. The shift mode misses hold at the scan inputs
-(section 11).
+The chains hold 5,142 clk flops, 215 ring_clk flops, 171 adc_clk flops and
+the three clk_fall flops. The scan flush (``scripts/scan_flush``) of
+``make signoff`` passes on all four chains of the netlist of the layout of run
+signoff-05 (``SCAN FLUSH PASS``, 512 bits through each of chains 0 to 2 and
+514 through chain 3). The metal-only change restitches nothing, so the chains
+of the ECO layout are the same, and its sticky flop is on no chain.
 
 8. Keep-Out for Assembly
 ========================
@@ -247,90 +297,117 @@ The keep-out holds no cell, row, wire, via or fill of the design, on any
 layer. In the database a hard placement blockage and a routing obstruction
 on each layer from Metal1 to TopMetal2 cover it. In the GDS only the die and
 seal ring boundaries (189/4 and 39/4) cross it. Assembly may draw on every
-layer inside the box, front-end layers included. No pad and no signal of
-amf_chip are reserved for the monitor or the fuse bank. The north side
-carries supply pads only, and the east signal pads all lie below the box.
+layer inside the box, front-end layers included, and may join the core
+supplies as in section 8.3. No pad and no signal of amf_chip are reserved for
+the monitor or the fuse bank. The north side carries supply pads only, and the
+east signal pads all lie below the box. The ECO moved no shape or supply wire
+that these notes give near the box, and ``keepout_gds.csv`` and
+``keepout_supply.csv`` are the same for both layouts.
 
 8.2 Margins at the Edge
 -----------------------
 
 The design's shapes stop close to the box. The nearest drawn shape and the
 nearest fill shape of each metal layer are given below, from
-``handoff/base/keepout_gds.csv`` of ``make handoff`` on the final database
-of run eco-04, with the rules of the kit's layout rules that bind a new shape
-against them. The margin is the distance that a new drawn shape must keep
-inside the box edge.
+``keepout_gds.csv`` of ``make handoff`` on the layout of run signoff-05, with
+the rules of the SG13G2 layout rules that bind a new drawn shape against them.
+The margin is the distance that a new drawn shape must keep inside the box
+edge. Distances are taken between bounding boxes, which errs short for shapes
+that are not rectangles.
 
 =========== ============ ============ ============ ============= ========
 Layer       Drawn (um)   Fill (um)    Rule, drawn  Rule, fill    Margin
 =========== ============ ============ ============ ============= ========
-Metal1      2.18         0.87         M1.b 0.18    MFil.c 0.42   0
-Metal2      0.575        0.37         Mn.b 0.21    MFil.c 0.42   0.05
-Metal3      0.62         0.79         Mn.b 0.21    MFil.c 0.42   0
-Metal4      2.255        0.37         Mn.b 0.21    MFil.c 0.42   0.05
-Metal5      2.09         0.79         Mn.b 0.21    MFil.c 0.42   0
-TopMetal1   1.77         3.46         TM1.b 1.64   TM1Fil.c 3.0  0
-TopMetal2   4.50         2.62         TM2.b 2.00   TM2Fil.c 3.0  0.38
+Metal1      2.18         0.75         M1.b 0.18    M1Fil.c 0.42  0
+Metal2      0.575        0.75         M2.b 0.21    M2Fil.c 0.42  0
+Metal3      0.62         0.75         M3.b 0.21    M3Fil.c 0.42  0
+Metal4      2.255        0.75         M4.b 0.21    M4Fil.c 0.42  0
+Metal5      2.09         0.75         M5.b 0.21    M5Fil.c 0.42  0
+TopMetal1   1.77         7.24         TM1.b 1.64   TM1Fil.c 3.0  0
+TopMetal2   4.50         1.50         TM2.bR 5.0   TM2Fil.c 3.0  1.50
 =========== ============ ============ ============ ============= ========
 
-Fill that assembly adds must also keep its rule from the design's drawn
-shapes, which asks 1.23 um inside the edge for TopMetal1 fill against the
-strap ends at 1.77 um. On the front-end layers the nearest shape is Activ
-fill at 1.96 um, and drawn Activ, pSD, Cont and GatPoly lie 2.22 um or more
-away, so the fill rules AFil.c (1.10 um) and AFil.d (1.00 um) hold for new
-GatPoly, Cont and NWell at the edge. A margin of 1 um on every layer, and of
-2 um for TopMetal1 fill, meets all of these. The rules are those of the
-kit's layout rules, sections 5.6, 5.16 to 5.18, 5.22, 5.23, 5.25 and 5.26.
-Spacing rules for wide metal are not covered here, and the assembled GDS must
-pass the kit's DRC deck.
+The nearest TopMetal2 shape is the 14 um VSS ring, so TM2.bR applies to a
+line beside it over more than 50 um and asks 0.5 um. The design's TopMetal2
+fill at 1.50 um asks 1.50 um. Fill that assembly adds must also keep its rule
+from the design's drawn shapes, which asks 1.23 um inside the edge for
+TopMetal1 fill against the strap ends at 1.77 um.
+
+The nearest front-end shapes are listed below, with the rules that bind new
+shapes and new fill against them.
+
+=============== ============ ==================================================
+Layer           Nearest (um) Binding rules
+=============== ============ ==================================================
+Activ           2.25         AFil.c1 0.42, GFil.d 1.1
+Activ fill      2.80         AFil.c 1.1, AFil.d 1.0
+GatPoly         2.805        AFil.c 1.1, GFil.d 1.1
+GatPoly fill    2.00         GFil.d 1.1, GFil.e 1.1
+Cont            2.32         AFil.c 1.1, GFil.d 1.1
+pSD             2.58         GFil.d 1.1
+NWell           2.01         NW.b1 1.8, AFil.d 1.0, GFil.e 1.1
+=============== ============ ==================================================
+
+None of these asks for a margin. A margin of 2 um inside the box on every
+layer meets all of the rules above. They are those of the SG13G2 layout
+rules, sections 5.1, 5.6, 5.9, 5.16 to 5.18, 5.22, 5.23, 5.25 and 5.26. Other
+wide-metal rules are not covered here, and the assembled GDS must pass the
+kit's DRC deck.
 
 8.3 Supply Access
 -----------------
 
-The grid does not enter the box. The core ring, 5 um wide on TopMetal1 and
-TopMetal2, runs along its north and east sides, and eight TopMetal1 straps
-stop just below it. The wires that assembly can join are listed below, from
-``handoff/base/keepout_supply.csv`` of ``make handoff`` on run eco-04, which
-gives every supply wire within 20 um of the box.
+The grid does not enter the box. The core ring, 14 um wide on TopMetal1 and
+TopMetal2 with 5 um between its rails, runs along the north and east sides of
+the box, and the TopMetal1 stripes stop just below it. The wires that
+assembly can join are listed below, from ``keepout_supply.csv`` of ``make
+handoff``, which gives every supply wire within 20 um of the box, and from the
+DEF for the outer ring and the stripes farther west.
 
 ==================== ======= =========== ============================================================
 Wire                 Net     Layer       Position
 ==================== ======= =========== ============================================================
-Inner ring, north    VSS     TopMetal2   y = 1,962.54 to 1,967.54, 4.5 um above the box
-Inner ring, east     VSS     TopMetal1   x = 2,539.38 to 2,544.38, 4.5 um east of the box
-Outer ring, north    VDD     TopMetal2   y = 1,969.54 to 1,974.54, 11.5 um above the box
-Outer ring, east     VDD     TopMetal1   x = 2,546.38 to 2,551.38, 11.5 um east of the box
-Straps below         VSS     TopMetal1   2.2 um wide at x = 2,262.5, 2,338.1, 2,413.7, 2,489.3,
-                                         ending at y = 1,656.27, 1.77 um below the box
-Straps below         VDD     TopMetal1   2.2 um wide at x = 2,300.3, 2,375.9, 2,451.5, 2,527.1,
-                                         ending at y = 1,652.49, 5.55 um below the box
-Straps west          VDD     TopMetal2   2.2 um wide at y = 1,698.38, 1,773.98, 1,849.58, 1,925.18,
-                                         ending at x = 2,226.90, 7.98 um west of the box
+Inner ring, north    VSS     TopMetal2   y = 1,958.76 to 1,972.76, 4.5 um above the box
+Inner ring, east     VSS     TopMetal1   x = 2,536.50 to 2,550.50, 4.5 um east of the box
+Outer ring, north    VDD     TopMetal2   y = 1,977.76 to 1,991.76, 23.5 um above the box
+Outer ring, east     VDD     TopMetal1   x = 2,555.50 to 2,569.50, 23.5 um east of the box
+Stripes below        VDD     TopMetal1   10 um wide, centred at x = 2,225.8, 2,301.4, 2,377.0,
+                                         2,452.6, 2,528.2, ending at y = 1,652.49, 1.77 um below
+                                         the box
+Stripes below        VSS     TopMetal1   10 um wide, centred at x = 2,263.6, 2,339.2, 2,414.8,
+                                         2,490.4, ending at y = 1,648.71, 5.55 um below the box
+Pad strap, north     VSS     TopMetal1   x = 2,264.0 to 2,292.0, from the inner ring up to
+                                         y = 2,013.0 (``u_pad_vss_n1``)
+Stripes west         VSS     TopMetal2   10 um wide, centred at y = 1,661.68, 1,737.28, 1,812.88,
+                                         1,888.48, ending at x = 2,193.0, 39.0 um west of the box
+Stripes west         VDD     TopMetal2   10 um wide, centred at y = 1,699.48, 1,775.08, 1,850.68,
+                                         1,926.28, ending at x = 2,155.2, 76.8 um west of the box
 ==================== ======= =========== ============================================================
 
 The VDD ring lies outside the VSS ring. A VDD connection from the box
-therefore crosses the VSS ring on the other top layer and drops onto the VDD
-ring through TopVia2. The straps below can be continued into the box on
-TopMetal1. The static IR drop of the design already exceeds its limit
-(section 11), and the monitor and fuse bank add their own current to the
-ring at this corner.
+therefore either continues a VDD stripe from below on TopMetal1, or crosses
+the VSS ring on the other top layer and drops onto the VDD ring through
+TopVia2. A VSS connection can reach the inner ring directly. The monitor and
+fuse bank current is not in the IR figures of section 2.2, which leave
+1.1 points of the 1.6% limit at the design's peak.
 
 8.4 Fill
 --------
 
 The box carries no fill, and the design alone passes the kit's density rules
-with it empty (run signoff-01). Assembly must fill every part of the box that
-the monitor and fuse bank leave free, on Activ, GatPoly, Metal1 to Metal5,
-TopMetal1 and TopMetal2, after its blocks are placed, with the margins of
-section 8.2. The design's own fill patterns are given in the backend notes
-(Clock tree, routing and chip finishing, section 6). The density rules that
-the assembled chip must meet are listed below.
+with it empty (DRC with density, runs signoff-05 and signoff-eco-02). Assembly
+must fill every part of the box that the monitor and fuse bank leave free, on
+Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, after its blocks
+are placed, with the margins of section 8.2. The design's own fill patterns
+are given in the backend notes (Clock tree, routing and chip finishing,
+section 6). The density rules that the assembled chip must meet are listed
+below.
 
 =================== =============== ====================================
 Layer               Whole chip      Any 800 x 800 um window
 =================== =============== ====================================
 Activ               35% to 55%      25% to 65%
-GatPoly             at least 15%    no rule
+GatPoly             at least 15%    no unfilled area of 400 x 400 um
 Metal1 to Metal5    35% to 60%      25% to 75%, fill included
 TopMetal1, 2        25% to 70%      no rule
 =================== =============== ====================================
@@ -343,17 +420,31 @@ the density deck must be run again on the assembled GDS.
 ===============
 
 96 spare groups stand on a grid of 8 rows and 12 columns over the core, named
-``spare_<row>_<column>``. Each holds one ``sg13g2_sdfrbpq_1`` on the clk tree,
-two each of and2, or2, nand2, nor2 and inv, one mux2 and two
+``spare_<row>_<column>``. Each holds 18 cells: one ``sg13g2_sdfrbpq_1`` on the
+clk tree, two each of and2, or2, nand2, nor2 and inv, one mux2 and two
 ``sg13g2_antennanp`` diodes, with every input tied low through four
-``sg13g2_tielo`` cells. ``handoff/base/spares.csv`` lists each group's
-centre and the cells of it in use, and in the base layout of run eco-04 no
-group is in use.
+``sg13g2_tielo`` cells. ``spares.csv`` of ``make handoff`` lists each group's
+centre and the count of its cells in use. In the base layout no group is in
+use.
 
-The metal-only change (run metal-02) uses the flop, ``and2_0`` and ``or2_0``
-of ``spare_0_7`` beside the video FIFO, and ``or2_1`` of ``spare_3_10`` as a
-repeater in front of ring status bit 103. ``handoff/eco/spares.csv`` shows
-the groups that remain free.
+The metal-only change of run metal-03 uses the spare cells below. It rewires
+seven nets and adds four (eco_sticky_q, eco_sticky_set, eco_sticky_next and
+eco_sticky_status), with no antenna or routing violation left.
+
+============ ====================== ==================== ====================================================
+Group        Centre (um)            Cells used           Purpose
+============ ====================== ==================== ====================================================
+spare_0_7    1,730.88, 466.83       flop_0, and2_0,      Sticky bit, set by fifo_wr_en and video_fifo_full,
+                                    or2_0                reset from the rst_dp_n branch net3548
+spare_3_9    2,095.44, 1,060.29     or2_1, diode_0       Repeater 55.5 um from the snapshot register input
+                                                         of bit 103, and a diode on eco_sticky_q for the
+                                                         antenna rule
+============ ====================== ==================== ====================================================
+
+In ``spares.csv`` of the ECO layout, spare_0_7 has 3 of its 18 cells in use
+and spare_3_9 has 2, and the other 94 groups are untouched. A later change can
+still use the remaining 15 cells of spare_0_7 and 16 of spare_3_9, the flop of
+spare_3_9 among them.
 
 10. Hand-Off Views
 ==================
@@ -366,10 +457,10 @@ final layout in ``build/flow`` (``FLOW_DIR``), and the same set into
 ``build/handoff/eco`` from ``build/eco`` (``ECO_DIR``) when the ECO results
 exist. It builds nothing and fails on a missing base input. The ECO part is
 skipped with a message when none of its five inputs exists, and fails when
-only some do. The small text
-views are copied to ``handoff/`` and committed, with a README that gives the
-commit they were made at, and ``SHA256SUMS`` lists every file of
-``build/handoff``.
+only some do. The small text views are copied to ``handoff/`` and committed,
+with a README that gives the commit they were made at, and ``SHA256SUMS``
+lists every file of ``build/handoff``. The figures of these notes come from a
+run of ``make handoff`` on the layouts of runs signoff-05 and metal-03.
 
 ====================== =====================================================================
 File                   Content
@@ -399,10 +490,9 @@ The SPEF of each corner is copied from the sign-off run when that run read
 the same ``final.odb`` (checked byte for byte). Otherwise it is extracted
 with OpenRCX and the flow's rules, and the slow and fast files scale every
 capacitance by 1.12 and 0.88, as the sign-off command does with the kit's
-single typical model. For run eco-04 the SPEF comes from run signoff-01.
-An extraction of the same database (``make handoff HANDOFF_EXTRACT=1``) gave
-the same files but for the date line, which the extraction leaves empty.
-No LEF or Liberty abstract of amf_chip is built.
+single typical model. The base SPEF comes from run signoff-05 and the ECO
+SPEF from run signoff-eco-02, both copied. No LEF or Liberty abstract of
+amf_chip is built.
 
 10.2 Timing
 -----------
@@ -410,57 +500,68 @@ No LEF or Liberty abstract of amf_chip is built.
 Each mode and corner is timed in its own OpenROAD session with the corner's
 Liberty, the SPEF of section 10.1, the handed-off SDC and propagated clocks.
 Setup includes recovery and clock gating checks, hold includes removal. The
-results of ``make handoff`` on run eco-04 are listed below
-(``handoff/base/timing.txt``). They agree with run signoff-01. Figures that
-rest on the kit's SRAM models are estimates, because those models are
-abstract.
+results for the layout of run signoff-05 are listed below (``timing.txt``).
+They agree with run signoff-05, and the views of run metal-03 give the same
+figures in every row. Figures that rest on the kit's SRAM models are
+estimates, because those models are abstract.
 
 ====== ================ ============ ========= ======= =========== ========== =======
 Mode   Corner           Setup worst  Setup TNS Failing Hold worst  Hold TNS   Failing
                         (ns)         (ns)              (ns)        (ns)
 ====== ================ ============ ========= ======= =========== ========== =======
-func   slow_1p08V_125C  -0.775       -2.434    9       0.106       0          0
-func   typ_1p20V_25C    0.710        0         0       0.065       0          0
-func   fast_1p32V_m40C  1.059        0         0       0.005       0          0
-shift  slow_1p08V_125C  7.663        0         0       -3.532      -157.720   109
-shift  typ_1p20V_25C    6.608        0         0       -2.241      -101.060   116
-shift  fast_1p32V_m40C  5.997        0         0       -1.515      -72.505    188
-mbist  slow_1p08V_125C  -0.775       -2.434    8       0.106       0          0
-mbist  typ_1p20V_25C    0.710        0         0       0.065       0          0
-mbist  fast_1p32V_m40C  1.059        0         0       0.005       0          0
+func   slow_1p08V_125C  -0.117       -0.156    2       0.141       0          0
+func   typ_1p20V_25C    1.681        0         0       0.074       0          0
+func   fast_1p32V_m40C  2.515        0         0       0.039       0          0
+shift  slow_1p08V_125C  20.031       0         0       0.144       0          0
+shift  typ_1p20V_25C    21.799       0         0       0.073       0          0
+shift  fast_1p32V_m40C  22.833       0         0       0.020       0          0
+mbist  slow_1p08V_125C  -0.117       -0.156    2       0.141       0          0
+mbist  typ_1p20V_25C    1.681        0         0       0.074       0          0
+mbist  fast_1p32V_m40C  2.515        0         0       0.039       0          0
 ====== ================ ============ ========= ======= =========== ========== =======
 
 11. Known Limits
 ================
 
-The design is not signed off. The misses below stand in the sign-off pending
-list with their figures from run signoff-01 and the layout check on the same
-database, or are listed in the README.
+The design is not signed off. The sign-off runs of the two layouts ended as
+listed below.
 
-- Setup at the slow corner misses by 0.775 ns on nine solver MAC endpoints
-  in func and mbist, so the chip is not guaranteed at 115.2 MHz at 1.08 V and
-  125 C.
-- Shift hold misses by up to 3.53 ns on up to 188 scan inputs, from the
-  adc_data pads to clk chain heads behind about 4 ns of clock tree, with the
-  tester's data taken to change at the clock edge (0 ns). A tester that
-  changes scan-in later has not been timed.
-- The static IR drop is 3.80% on VDD and 2.39% on VSS against 1.6% at the
-  peak workload's 81 mW, and the keep-out interrupts the grid at the
-  northeast.
-- 37 pins miss the slew limit and 25 the capacitance limit on long nets at
-  the slow corner.
-- clk skew is 0.771 ns and its latest insertion 4.672 ns, over the
-  project's limits of 0.30 ns and 4.34 ns, and six SRAM clocks arrive more
-  than 0.15 ns from their read registers' mean.
-- One 150 um window beside ``u_bank_a1`` holds logic but no decap.
-- The sign-off routing check counts the 42 bond-pad ports on TopMetal2
-  against the signal layer limit of Metal5. Every signal wire is on Metal2 to
-  Metal5.
-- At loading factors below 16 the solver's fixed-point taps for long,
-  magnetron-like replicas depart from a floating-point solve (relative error
-  up to about 1 at loading 0), although model and RTL agree bit for bit.
-- Two mutants survive: a clock gate's test enable stuck at 0, which shows
-  only in test mode, and the conv_array in_valid reset.
-- The ECO views have not been made with ``make handoff``, although the ECO
-  results of run metal-02 exist in ``build/eco``.
+=============== ========== ============== ==========================================================
+Run             Layout     Verdict        Checks not passed
+=============== ========== ============== ==========================================================
+signoff-05      Base       SIGNOFF OPEN   slack and electrical open, 27 checks pass
+signoff-eco-02  metal-03   SIGNOFF FAIL   slack and electrical open as in the base. record fails
+                                          because the run table has no row for the ECO
+                                          configuration yet.
+=============== ========== ============== ==========================================================
+
+Every other check passes in both runs, among them DRC with density, LVS, IR
+drop, routing, antenna, gate simulation and equivalence, and in run
+signoff-eco-02 the frozen-layout check and the ECO's fault. The misses and
+gaps below stand in the sign-off pending list with their figures, or are
+stated here.
+
+- Setup at the slow corner misses by 0.117 ns on 2 endpoints in func and
+  mbist (TNS -0.156 ns), from ``tap_q[12]`` into the multiplier register of
+  lane 1 (run signoff-05, the same in run signoff-eco-02). The chip is
+  therefore not guaranteed at 115.2 MHz at 1.08 V and 125 C.
+- 15 pins miss the slew limit at the slow corner, by up to 3.213 ns against
+  2.507 ns at ``u_conv_array.tap_i[15]`` (run signoff-05).
+- clk skew is 0.679 ns against the project's limit of 0.30 ns (layout check on
+  the final database of run touch-02). Hold is met in every mode and corner.
+- One 150 um window at 2,185 x 1,813 um, beside the west edge of the keep-out,
+  holds logic but no decap (same layout check).
+- The sticky overflow bit is not on a scan chain, so scan does not test it.
+  Its paths meet setup and hold in run signoff-eco-02, whose only failing
+  endpoints are the base's two, but their own slack has not been read on this
+  layout.
+- The sign-off DRC treats the SRAMs, pad cells and bond pads as black boxes,
+  and did not count 759 markers where a bond pad meets its pad cell (rules
+  Pad.fR_M2 to Pad.fR_TM2). The antenna check skips the inputs of the bond pad
+  and output pad cells, whose LEF has no gate area.
+- At loading factors below 32, long replicas of nearly constant amplitude
+  (24 and 64 taps) depart from a double-precision solve, as given in the
+  specification, section 15.1, although model and RTL agree bit for bit.
+- One control mutant survives, the missing reset of ``u_conv_array.in_valid``
+  (run signoff-05).
 - No LEF or Liberty abstract of amf_chip is built.
