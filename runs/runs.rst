@@ -12,49 +12,63 @@ by OpenRCX. The stages leave the video outputs to the sign-off command. Area
 is the standard-cell area without fill and decap. A record of each run is in
 the file named.
 
-============= ========== ========= ======== ======== ======== ========= ===== ============ ====================================
-Run           RTL        Stage     WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (um2)   Record
-============= ========== ========= ======== ======== ======== ========= ===== ============ ====================================
-place-01      b9e1bcc    placement -1.585   -96.7    -0.214   not run   -     745,865      place-01-solver-paths.rst
-place-02      88e1560    placement -0.410   -0.88    -0.232   not run   -     764,521      place-02-solver-fix.rst
-place-03      b0c6edf    placement -0.248   -0.47    -0.200   not run   -     772,379      place-03-scan-and-sdc.rst
-cts-01        88e1560    clock     +0.056   0        +0.018   not run   -     849,845      cts-01-first-tree.rst
-cts-02        b0c6edf    clock     -0.237   -0.43    +0.028   not run   -     854,764      cts-02-committed-tree.rst
-place-04      b0c6edf    placement -0.411   -0.74    -0.197   not run   -     772,406      place-04-larger-core.rst
-cts-03        b0c6edf    clock     -0.052   -0.05    +0.027   not run   -     850,694      cts-04-divider-early.rst
-cts-04        b0c6edf    clock     +0.013   0        +0.025   not run   -     852,157      cts-04-divider-early.rst
-grt-01        b0c6edf    global    -3.021   -211.8   -0.004   0         -     not read     grt-01-tap-row-detours.rst
-place-05      b0c6edf    placement -0.335   -1.06    -0.205   not run   -     772,336      grt-02-tap-channel-blocked.rst
-cts-05        b0c6edf    clock     -0.252   -0.46    +0.015   not run   -     853,951      grt-02-tap-channel-blocked.rst
-grt-02        b0c6edf    global    -0.000   -0.00    +0.024   0         -     857,074      grt-02-tap-channel-blocked.rst
-route-01      b0c6edf    routed    -1.091   -8.06    -0.025   0         0     not read     route-01-first-routed.rst
-eco-01        b0c6edf    routed    -0.090   -0.13    +0.025   0         0     not read     route-01-first-routed.rst
-eco-02        b0c6edf    routed    -0.100   -0.10    +0.031   0         0     857,689      route-01-first-routed.rst
-cts-06        b0c6edf    clock     -0.252   -0.76    +0.019   not run   -     not read     eco-03-second-route.rst
-grt-03        b0c6edf    global    -0.243   -0.64    +0.017   0         -     not read     eco-03-second-route.rst
-route-02      b0c6edf    routed    -1.190   -4.51    +0.002   0         0     not read     eco-03-second-route.rst
-eco-03        b0c6edf    routed    -0.352   -0.35    +0.040   0         -     not read     eco-03-second-route.rst
-eco-04        b0c6edf    routed    -0.299   -0.35    +0.041   0         0     859,071      signoff-01-first-full-run.rst
-signoff-01    b0c6edf    sign-off  -0.775   -2.43    -3.532   0         0     859,071      signoff-01-first-full-run.rst
-pdn-01        b0c6edf    grid      -        -        -        not run   0     859,071      pdn-01-grid.rst
-metal-01      0400fac    routed    not run  not run  not run  not read  0     859,071      metal-01-sticky-wiring.rst
-metal-02      0400fac    routed    -0.775   -2.43    -3.532   not read  0     859,071      metal-01-sticky-wiring.rst
-eco-xor-probe 0400fac    XOR       -        -        -        -         -     -            eco-xor-probe.rst
-corr-01       b0c6edf    routed    -0.78    not read not read 0         0     859,071      eco-05-correlation.rst
-tdp-01        b0c6edf    global    failed   -        -        not run   -     -            eco-05-correlation.rst
-place-06      b0c6edf    placement -0.168   -0.22    -0.220   not run   -     792,174      eco-06-correlated-rounds.rst
-cts-07        b0c6edf    clock     +0.020   0        +0.031   not run   -     not read     eco-06-correlated-rounds.rst
-grt-04        b0c6edf    global    -0.228   -0.83    +0.001   0         -     not read     eco-06-correlated-rounds.rst
-route-03      b0c6edf    routed    not read not read not read 0         0     not read     eco-06-correlated-rounds.rst
-eco-06        b0c6edf    routed    -0.208   -0.30    +0.048   0         0     899,661      eco-06-correlated-rounds.rst
-signoff-03    b0c6edf    sign-off  -0.208   -0.30    +0.008   0         -     899,661      eco-06-correlated-rounds.rst
-place-07      b0c6edf    placement -0.354   -0.39    -0.171   not run   -     775,553      signoff-04-new-grid.rst
-cts-08        b0c6edf    clock     -0.032   -0.04    +0.031   not run   -     not read     signoff-04-new-grid.rst
-grt-05        b0c6edf    global    -0.126   -0.27    +0.031   0         -     not read     signoff-04-new-grid.rst
-eco-07b       b0c6edf    routed    -0.288   -0.78    +0.044   0         0     883,616      signoff-04-new-grid.rst
-signoff-04    b0c6edf    sign-off  -0.288   -0.78    +0.021   0         0     883,616      signoff-04-new-grid.rst
-touch-01      b0c6edf    routed    not read not read not read 0         0     not read     signoff-04-new-grid.rst
-============= ========== ========= ======== ======== ======== ========= ===== ============ ====================================
+============== ========== ========= ======== ======== ======== ========= ===== ============ ====================================
+Run            RTL        Stage     WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (um2)   Record
+============== ========== ========= ======== ======== ======== ========= ===== ============ ====================================
+place-01       b9e1bcc    placement -1.585   -96.7    -0.214   not run   -     745,865      place-01-solver-paths.rst
+place-02       88e1560    placement -0.410   -0.88    -0.232   not run   -     764,521      place-02-solver-fix.rst
+place-03       b0c6edf    placement -0.248   -0.47    -0.200   not run   -     772,379      place-03-scan-and-sdc.rst
+cts-01         88e1560    clock     +0.056   0        +0.018   not run   -     849,845      cts-01-first-tree.rst
+cts-02         b0c6edf    clock     -0.237   -0.43    +0.028   not run   -     854,764      cts-02-committed-tree.rst
+place-04       b0c6edf    placement -0.411   -0.74    -0.197   not run   -     772,406      place-04-larger-core.rst
+cts-03         b0c6edf    clock     -0.052   -0.05    +0.027   not run   -     850,694      cts-04-divider-early.rst
+cts-04         b0c6edf    clock     +0.013   0        +0.025   not run   -     852,157      cts-04-divider-early.rst
+grt-01         b0c6edf    global    -3.021   -211.8   -0.004   0         -     not read     grt-01-tap-row-detours.rst
+place-05       b0c6edf    placement -0.335   -1.06    -0.205   not run   -     772,336      grt-02-tap-channel-blocked.rst
+cts-05         b0c6edf    clock     -0.252   -0.46    +0.015   not run   -     853,951      grt-02-tap-channel-blocked.rst
+grt-02         b0c6edf    global    -0.000   -0.00    +0.024   0         -     857,074      grt-02-tap-channel-blocked.rst
+route-01       b0c6edf    routed    -1.091   -8.06    -0.025   0         0     not read     route-01-first-routed.rst
+eco-01         b0c6edf    routed    -0.090   -0.13    +0.025   0         0     not read     route-01-first-routed.rst
+eco-02         b0c6edf    routed    -0.100   -0.10    +0.031   0         0     857,689      route-01-first-routed.rst
+cts-06         b0c6edf    clock     -0.252   -0.76    +0.019   not run   -     not read     eco-03-second-route.rst
+grt-03         b0c6edf    global    -0.243   -0.64    +0.017   0         -     not read     eco-03-second-route.rst
+route-02       b0c6edf    routed    -1.190   -4.51    +0.002   0         0     not read     eco-03-second-route.rst
+eco-03         b0c6edf    routed    -0.352   -0.35    +0.040   0         -     not read     eco-03-second-route.rst
+eco-04         b0c6edf    routed    -0.299   -0.35    +0.041   0         0     859,071      signoff-01-first-full-run.rst
+signoff-01     b0c6edf    sign-off  -0.775   -2.43    -3.532   0         0     859,071      signoff-01-first-full-run.rst
+pdn-01         b0c6edf    grid      -        -        -        not run   0     859,071      pdn-01-grid.rst
+metal-01       0400fac    routed    not run  not run  not run  not read  0     859,071      metal-01-sticky-wiring.rst
+metal-02       0400fac    routed    -0.775   -2.43    -3.532   not read  0     859,071      metal-01-sticky-wiring.rst
+eco-xor-probe  0400fac    XOR       -        -        -        -         -     -            eco-xor-probe.rst
+corr-01        b0c6edf    routed    -0.78    not read not read 0         0     859,071      eco-05-correlation.rst
+tdp-01         b0c6edf    global    failed   -        -        not run   -     -            eco-05-correlation.rst
+place-06       b0c6edf    placement -0.168   -0.22    -0.220   not run   -     792,174      eco-06-correlated-rounds.rst
+cts-07         b0c6edf    clock     +0.020   0        +0.031   not run   -     not read     eco-06-correlated-rounds.rst
+grt-04         b0c6edf    global    -0.228   -0.83    +0.001   0         -     not read     eco-06-correlated-rounds.rst
+route-03       b0c6edf    routed    not read not read not read 0         0     not read     eco-06-correlated-rounds.rst
+eco-06         b0c6edf    routed    -0.208   -0.30    +0.048   0         0     899,661      eco-06-correlated-rounds.rst
+signoff-03     b0c6edf    sign-off  -0.208   -0.30    +0.008   0         -     899,661      eco-06-correlated-rounds.rst
+place-07       b0c6edf    placement -0.354   -0.39    -0.171   not run   -     775,553      signoff-04-new-grid.rst
+cts-08         b0c6edf    clock     -0.032   -0.04    +0.031   not run   -     not read     signoff-04-new-grid.rst
+grt-05         b0c6edf    global    -0.126   -0.27    +0.031   0         -     not read     signoff-04-new-grid.rst
+eco-07b        b0c6edf    routed    -0.288   -0.78    +0.044   0         0     883,616      signoff-04-new-grid.rst
+signoff-04     b0c6edf    sign-off  -0.288   -0.78    +0.021   0         0     883,616      signoff-04-new-grid.rst
+touch-01       b0c6edf    routed    not read not read not read 0         0     not read     signoff-04-new-grid.rst
+place-08       b0c6edf    placement -0.354   -0.39    -0.171   not run   -     775,654      signoff-05-final-flow.rst
+cts-09         b0c6edf    clock     +0.020   0        +0.031   not run   -     not read     signoff-05-final-flow.rst
+grt-06         b0c6edf    global    -0.153   -0.65    +0.032   0         -     not read     signoff-05-final-flow.rst
+route-04       b0c6edf    routed    not read not read not read 0         0     not read     signoff-05-final-flow.rst
+eco-08         b0c6edf    routed    -0.024   -0.02    +0.047   0         0     not read     signoff-05-final-flow.rst
+touch-02       b0c6edf    routed    not read not read not read 0         0     not read     signoff-05-final-flow.rst
+signoff-05     b0c6edf    sign-off  -0.117   -0.16    +0.020   0         0     879,970      signoff-05-final-flow.rst
+metal-03       0400fac    routed    not read not read not read not read  0     879,970      signoff-05-final-flow.rst
+signoff-eco-01 0400fac    sign-off  not run  not run  not run  -         -     -            signoff-05-final-flow.rst
+signoff-eco-02 0400fac    sign-off  -0.117   -0.16    +0.020   0         0     879,970      signoff-05-final-flow.rst
+closure-01     b0c6edf    routed    -0.039   -0.04    +0.051   -         -     not read     closure-01-last-repair.rst
+closure-02     b0c6edf    routed    -0.088   -0.09    +0.037   -         -     not read     closure-01-last-repair.rst
+closure-03     b0c6edf    routed    +0.041   0        +0.020   0         0     not read     closure-01-last-repair.rst
+rel-01         b0c6edf    routed    -        -        -        0         0     -            closure-01-last-repair.rst
+============== ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
 alone, before the script joined the Makefile. Run cts-02 is ``make cts`` on
@@ -81,6 +95,14 @@ sign-off command's parasitics. Row tdp-01 is timing-driven global placement,
 which stopped on an assertion. From run eco-06 on, the routed rows read the
 sign-off command's parasitics, and row signoff-03 is a sign-off run of the
 timing, electrical, clock and corner checks alone.
+
+Rows signoff-05 and signoff-eco-02 give the sign-off command's figures as
+row signoff-01 does, the second on the ECO configuration after the metal-only
+change of run metal-03, whose figures equal the base's. Rows closure-01 and
+closure-02 are the closure stage's own figures on the sign-off parasitics of
+its input, closure-01 stopped during routing. Row closure-03 gives the sign-off
+command's slack check on its finished database. Run rel-01 is the release
+build from a clean checkout, which stopped in the ECO stage.
 
 Run function-01 is the sign-off command's bench, coverage and mutant checks
 on the RTL alone, after the bench gained its test-mode run. It has no flow
