@@ -5,19 +5,19 @@ amf_chip,bench_solve24_cycles,2643
 amf_chip,bench_solve64_cycles,14400
 amf_chip,bench_sweep24_cycles,24590
 amf_chip,bench_sweep64_cycles,65550
-amf_chip,cell_area_um2,879966
+amf_chip,cell_area_um2,880372
 amf_chip,core_area_um2,3.45648e+06
 amf_chip,die_area_um2,6.6892e+06
 amf_chip,die_aspect,1.25032
 amf_chip,excepted_endpoints,28325
 amf_chip,exceptions,35
-amf_chip,hold_slack_ns,0.020162
+amf_chip,hold_slack_ns,0.020218
 amf_chip,max_delays_ns,8.68
 amf_chip,multicycles,3
 amf_chip,period_ns,8.68
-amf_chip,power_mw,82.8004
-amf_chip,setup_slack_ns,-0.117031
-amf_chip,signal_wire_above_metal5_um,4.65661e-10
+amf_chip,power_mw,82.8068
+amf_chip,setup_slack_ns,0.040538
+amf_chip,signal_wire_above_metal5_um,1.16415e-10
 amf_chip,synth_cells,87766
 amf_chip,timed_endpoints,48100
-amf_chip,wire_length_um,2.87356e+06
+amf_chip,wire_length_um,2.8731e+06
