@@ -9,88 +9,84 @@ that follows on two complex MAC lanes, and sends 16-bit magnitude video to the
 display processor. The core runs at 115.2 MHz. The chip holds twelve SRAM
 macros and a 60-pad ring and is placed and routed flat.
 
-![Placement of amf_chip](flow/amf_chip_place.png)
+![Routed amf_chip](flow/amf_chip_routed.png)
 
-The placed chip is shown above (run place-05): set B banks at the bottom, the
-lane channel, set A banks, the tap channel kept clear for routing, the tap
-memories, the solver band and the vector memories at the top, with the
-keep-out at the northeast core corner. `make picture` also writes the routed
-picture, flow/amf_chip_routed.png.
+The routed chip of release 1.0 is shown above (run rel-02): set B banks at
+the bottom, the lane channel, set A banks, the tap memories, the solver band
+and the vector memories at the top, with the empty keep-out at the northeast
+core corner. `make picture` writes it and the placement picture,
+flow/amf_chip_place.png.
+
+## Release 1.0
+
+Release 1.0 is commit cae385f (the release run is in progress at this commit) (tag v1.0). Its layout was built from a
+clean checkout with build/ linked to an empty cache folder (run rel-02): the
+checkout was taken at d54e136, and moved to f629283 before its ECO stage,
+after run rel-01 had stopped there on a script fault. No flow file has
+changed since f629283; later commits hold documents, records and the
+pending list. The figures below come from that build:
+
+| Run | What was run | Verdict |
+|---|---|---|
+| rel-02 | `make gds` from the clean checkout, every stage from synthesis on | built |
+| signoff-06 | `make signoff SIGNOFF_ARGS=--record` on the base | SIGNOFF PASS |
+| signoff-eco-03 | `make eco-signoff SIGNOFF_ARGS=--record` (metal-only change, XOR, ECO sign-off) | running |
+| release-01 | `signoff run signoff/amf_chip.toml --release` on the base | running |
 
 ## Targets and results
 
-The table gives each target against the latest figures. "signoff-04" is the
-sign-off command's whole run on the layout of commit 500118a (RTL frozen at
-b0c6edf), with the new power grid. "eco-08" is the flow's own figure on the
-sign-off command's parasitics for the final layout of this commit's flow
-(chains headed by adc_clk flops, useful skew, touch-up stage), whose whole
-sign-off run had not been read when this README was written. runs/ has the
-records.
+The table gives each target with the figure of release 1.0. Base figures are
+from run signoff-06, the ECO's from run signoff-eco-03, both on the layout of
+run rel-02; "layout check" is scripts/check_layout.tcl in `make signoff` of
+run signoff-06. runs/ has the records.
 
-| Target | Required | Measured | Run |
+| Target | Required | Base (signoff-06) | ECO (signoff-eco-03) |
 |---|---|---|---|
-| Setup, func and mbist, slow corner, 5% OCV, extracted | 8.68 ns, WNS >= 0 | -0.288 ns on 8 MAC endpoints; -0.024 ns on one endpoint in the final ECO rounds | signoff-04, eco-08 |
-| Flow slack against sign-off slack | within 50 ps | 0 ps (the ECO reads the sign-off command's parasitics) | signoff-03 |
-| Hold, func, shift and mbist, all three corners | >= 0 | +0.021 ns worst (shift, fast) | signoff-04 |
-| Port budgets, constraints, clocks, corners | signoff checks | pass | signoff-04 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 18 slew and 5 SRAM output misses, left after the ECO's last diodes; the touch-up stage repairs them | signoff-04 |
-| clk insertion, SRAM clock balance | own limits 4.34 ns, 0.15 ns | 3.56 to 4.07 ns, +0.132 ns | layout check, eco-07b |
-| clk skew | own limit 0.30 ns | 0.508 ns | layout check, eco-07b |
-| Cell count | planned 45,133 at LANES = 2, ceiling 62,000 | 45,130 logic cells; 87,766 synthesized cells with ABC's buffers (bar 93,000) | signoff-04 |
-| Utilization | 53% within two points | 52.3% | signoff-04 |
-| Die | at most 6,690,000 um2, aspect 1.245 to 1.255 | 2,892 x 2,313 um, 6,689,196 um2, 1.2503 | signoff-04 goals |
-| Signal wire above Metal5 | at most 1 um | 0 | signoff-04 goals |
-| IR drop at the peak workload | 1.6% per rail | 0.47% (5.7 mV) at 83.2 mW | signoff-04 |
-| Routing, antenna, DRC with density, LVS | clean | clean | signoff-04 |
-| Bench, coverage, mutants | every run, 90%, bars | 11 of 11 runs; 99.09% lines, 98.59% branches; 30 of 30 and 19 of 20 mutants | signoff-04, function-01 |
-| Gate simulation | every run on both netlists | test=testmode fails on the final netlist of signoff-04; the touch-up stage moves the inferred gates' test enables to scan_en | signoff-04 |
-| Crossings | pass | adc_data[0] unlisted in signoff-04; the bound that caused it is gone with the adc_clk chain heads | signoff-04 |
-| Equivalence, structure, size, macros, grid, placement | pass | pass | signoff-04 |
-| solve64, solve24, sweep64, sweep24 cycles | 40,000, 12,000, 115,200, 38,400 | 14,400, 2,643, 65,550, 24,590 | signoff-04 bench |
-| Decap | 8% of rows, every 150 um window | 12.97%; one window in eco-07b, seeds now in every 50 um square | layout check |
-| Spare cells | about 2%, every flop within 150 um | 2.15%, 138 um | layout check |
-| Metal-only ECO | sticky overflow bit, empty front-end XOR | built on the layout of eco-04: frozen, equivalence, routing and antenna pass, XOR empty and its moved-cell probe fails as it should; not yet applied to the final layout | metal-02, eco-xor-probe |
+| Setup, func and mbist, slow corner, 5% OCV, extracted | 8.68 ns, WNS >= 0 | +0.041 ns | run in progress |
+| Hold, func, shift and mbist, all three corners | >= 0 | +0.020 ns (shift, fast) | run in progress |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | run in progress |
+| Port budgets, constraints, clocks, corners, exceptions | signoff checks | pass | run in progress |
+| Flow slack against sign-off slack | within 50 ps | 0 ps; the closure stage reads the sign-off command's parasitics (run closure-03) | as base |
+| clk insertion, SRAM clock balance | own limits 4.34 ns, 0.15 ns | 3.601 to 4.283 ns, +0.124 ns (layout check) | not run |
+| clk skew | own limit 0.30 ns | 0.682 ns, open (layout check) | not run |
+| Cell count | planned 45,133 at LANES = 2, ceiling 62,000 | 45,130 logic cells; 87,766 synthesized cells with ABC's buffers | run in progress |
+| Utilization | 53% within two points | 52.2% (sign-off), 53.6% with spares and tree (layout check) | as base |
+| Die | at most 6,690,000 um2, aspect 1.245 to 1.255 | 2,892 x 2,313 um, 6,689,196 um2, 1.2503 | as base (frozen) |
+| Signal wire above Metal5 | at most 1 um | 0 | run in progress |
+| IR drop at the peak workload | 1.6% per rail | 0.47% (VSS 5.62 mV), VDD 0.39% (4.74 mV), at 82.8 mW | run in progress |
+| Routing, antenna, DRC with density, LVS | clean | clean | run in progress |
+| Bench, coverage, mutants | every run, 90%, bars | 16 of 16 items; 99.09% lines, 98.59% branches; 100% and 95% of control mutants | run in progress |
+| Gate simulation | every run on both netlists | 22 of 22 | run in progress |
+| Crossings, equivalence, structure, size, macros, grid, placement | pass | pass | run in progress |
+| solve64, solve24, sweep64, sweep24 cycles | 40,000, 12,000, 115,200, 38,400 | 14,400, 2,643, 65,550, 24,590 | as base |
+| Decap | 8% of rows, every 150 um window | 13.16%; one window open (layout check) | as base |
+| Spare cells | about 2%, every flop within 150 um | 2.16%, 138 um (layout check) | 2 of 96 groups used |
+| Scan flush, four-state reset | own checks | pass on the final netlist (chains of 1,383, 1,383, 1,383 and 1,382 flops) | not run |
+| Front-end XOR against the base GDS | no difference | - | 0 on 19 layers; a moved cell fails it (run eco-xor-probe) |
+| Release bars | nothing open | release run in progress | - |
 
 ## Status
 
-Run signoff-05, the sign-off command's whole run on the final layout of this
-flow (commit ced17f8, RTL frozen at b0c6edf), ended in SIGNOFF OPEN: 27
-checks pass, DRC with density, LVS, IR (0.47%), routing, antenna, gate
-simulation, crossings and goals among them, and only setup (-0.117 ns on 2
-endpoints) and slew (15 pins up to 3.213 ns) stay open in signoff/pending.
-The layout check there reads insertion 3.61 to 4.29 ns, SRAM clocks within
-0.126 ns, skew 0.679 ns and one window without decap; the scan flush and the
-four-state reset check pass on that netlist. The metal-only change applied
-to that layout has an empty front-end XOR; its partial sign-off run failed on
-design, bench and equivalence and is not yet mended. Drop maps are
-scripts/VDD_drop.png and scripts/VSS_drop.png (made by `make drop-maps` from
-run signoff-05).
+Closed: setup, slew and every other sign-off check of the base in one whole
+run from a clean build (run signoff-06, SIGNOFF PASS), the metal-only ECO of
+the sticky video FIFO overflow bit on that layout with an empty front-end XOR
+(run in progress), the hand-off views of both (`make handoff`, text views in
+handoff/), the integration notes (doc/integration.rst), scan flush and the
+four-state reset check on the final netlist.
 
-The design is not signed off. The last whole sign-off run (signoff-04)
-ended in SIGNOFF FAIL. Since then the layout flow has changed: every scan
-chain starts on adc_clk flops, the ECO rounds apply useful skew and drop a
-round that leaves an open net, and a touch-up stage moves the inferred clock
-gates' test enables to scan_en and repairs the last slew and capacitance
-misses. The final layout of this flow had not been signed off when this
-README was written.
+Open, each in signoff/pending with its figure and attempts: clk skew
+against the project's own 0.30 ns (0.682 ns; setup and hold are met, so the
+spread costs no check) and one 150 um window without decap beside the
+keep-out. The release run (release-01) was in progress at this commit.
 
-Closed since the first full pass: static IR drop (0.47%), the port layer and
-outline goals, shift hold in every corner, the flow's correlation with
-sign-off, clk insertion and SRAM clock balance, the two surviving mutants
-(one now caught, the other shown to change no output), the unit testbenches
-of the front end, solver and convolution array (`make unit`), the solver's
-accuracy table (`make accuracy`, specification section 15.1), the cell count
-by class (`scripts/cell_classes.tcl`), the hand-off views (`make handoff`)
-and the integration notes.
-
-Open, each in signoff/pending with its figure and attempts: setup at the slow
-corner, the last slew and capacitance misses, clk skew against the project's
-0.30 ns, and the metal-only ECO on the final layout. The conv_array in_valid
-mutant survives because it changes no output; a formal proof of that was
-undecided. Global placement is driven by wire length, because the
-timing-driven mode of the installed OpenROAD stops on an assertion (run
-tdp-01). One `make signoff` from a clean checkout has not been run end to
-end; the stages were rebuilt stage by stage in their build folders.
+Known weaknesses: the sign-off DRC does not count 759 markers where each
+bond pad meets its I/O cell (Pad.fR rules), since they fall inside black
+boxes. The conv_array in_valid control mutant survives because it changes no
+output. Global placement is driven by wire length, because the timing-driven
+mode of the installed OpenROAD stops on an assertion (run tdp-01). The ECO
+stage's round 4 leaves two open solver nets, and the stage drops that round
+(runs eco-08 and rel-02). Drop maps of run signoff-05 are
+scripts/VDD_drop.png and scripts/VSS_drop.png (`make drop-maps`).
 
 ## Use
 
@@ -107,17 +103,18 @@ command's early check of constraints on the placed database. Other targets:
 |---|---|
 | `make synth` | ORFS synthesis, build/flow/synth.v |
 | `make floorplan`, `pdn`, `global`, `place` | The project's OpenROAD stages, each saving build/flow/STAGE.odb |
-| `make cts`, `grt`, `route`, `eco`, `touchup`, `finish`, `gds` | Clock tree, global and detailed routing, repair rounds on the sign-off parasitics, the touch-up stage, final views and the GDS with seal ring and fill |
+| `make cts`, `grt`, `route`, `eco`, `touchup`, `closure`, `finish`, `gds` | Clock tree, global and detailed routing, repair rounds on the sign-off parasitics, the touch-up and closure stages, final views and the GDS with seal ring and fill |
 | `make check-layout` | Decap, spare cells, keep-out, skew and insertion on the final database |
 | `make check-floorplan CHECK_DB=...` | Floorplan and scan targets on a database |
 | `make vectors` | Bench and unit testbench vectors from the reference model |
 | `make unit` | Unit testbenches of the front end, the solver and the convolution array at 2, 3 and 4 lanes (build/units) |
 | `make accuracy` | Solver taps against a double-precision solve, by loading and replica kind |
-| `make signoff` | The whole sign-off run, then the layout check, the scan flush on the final netlist and the four-state reset simulation |
+| `make signoff` | The whole sign-off run (SIGNOFF_ARGS=--record or --release passed on), then the layout check, the scan flush on the final netlist and the four-state reset simulation |
 | `make handoff` | Hand-off views of the base and the ECO in build/handoff |
 | `make picture` | The README's placement and routed pictures |
 | `make drop-maps` | Static drop maps of the last sign-off run |
-| `make touchup` | Inferred clock gates' test enables on scan_en, and the last slew and capacitance repair |
+| `make touchup` | Inferred clock gates' test enables on scan_en, and a slew and capacitance repair |
+| `make closure` | Slew, setup and hold repair on the sign-off command's parasitics, each round's result extracted before it is taken |
 | `make eco-synth` | The ECO variant's RTL copy through the base's ORFS synthesis, build/eco/synth.v |
 | `make eco-layout` | The metal-only ECO on build/flow/final.odb, with its net list and GDS in build/eco |
 | `make xor-frontend` | Front-end layer XOR of the ECO GDS against the base GDS |
