@@ -165,10 +165,10 @@ covers it. R1 to R11 are from the first review and S1 to S4 from the second.
 =========
 
 Every bench run named above passes on the RTL and, in the sign-off command's
-gatesim check, on the synthesized and the final netlist (run signoff-01,
-commit given in the README). In that run the sdc, exceptions, crossings and
-antenna checks pass, slack passes in func and mbist at every corner except
-nine solver MAC endpoints at the slow corner, and the video outputs of R6
-meet their budgets at every corner. The IR drop on the workload's peak window
-is 3.80% on VDD against 1.6%, so R8's row is still open. The metal-only
-change's checks (R11) have not run.
+gatesim check, on the synthesized and the final netlist of release 1.0 (run
+signoff-06, commit given in the README). In that run every check passes,
+slack at every mode and corner among them, the video outputs of R6 meet their
+budgets at every corner, and the IR drop on the workload's peak window is
+0.47% against 1.6%, which closes R8's row. The metal-only change's checks
+(R11) ran on the same layout in run signoff-eco-03, with the front-end XOR
+empty.

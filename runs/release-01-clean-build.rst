@@ -58,3 +58,15 @@ eleven nets as in run metal-03 and the front-end XOR read no difference.
    NETS            56273 nets,    11 changed
    19 front-end layers compared, 186 of the map absent from both files
    PASS: front-end layers identical
+
+.. code-block:: text
+
+   PASS  frozen, placement, routing, antenna, equiv, bench, faults, gatesim, lvs, ir
+   PASS  drc          3 of 3 items passed, 4950 s
+   PASS  faults       1 of 1 items passed, 56 s
+   figures: setup_slack_ns=0.040537 hold_slack_ns=0.020218 synth_cells=87596
+            power_mw=82.807 timed_endpoints=48108
+   SIGNOFF PASS amf_chip-eco: 31 passed; not applicable: rebuilt, levels, record
+
+Its setup and hold figures equal the base's within a picosecond, and its
+equivalence check ran against the resynthesized ECO RTL.

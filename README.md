@@ -30,7 +30,7 @@ pending list. The figures below come from that build:
 |---|---|---|
 | rel-02 | `make gds` from the clean checkout, every stage from synthesis on | built |
 | signoff-06 | `make signoff SIGNOFF_ARGS=--record` on the base | SIGNOFF PASS |
-| signoff-eco-03 | `make eco-signoff SIGNOFF_ARGS=--record` (metal-only change, XOR, ECO sign-off) | running |
+| signoff-eco-03 | `make eco-signoff SIGNOFF_ARGS=--record` (metal-only change, XOR, ECO sign-off) | SIGNOFF PASS |
 | release-01 | `signoff run signoff/amf_chip.toml --release` on the base | running |
 
 ## Targets and results
@@ -42,22 +42,22 @@ run signoff-06. runs/ has the records.
 
 | Target | Required | Base (signoff-06) | ECO (signoff-eco-03) |
 |---|---|---|---|
-| Setup, func and mbist, slow corner, 5% OCV, extracted | 8.68 ns, WNS >= 0 | +0.041 ns | run in progress |
-| Hold, func, shift and mbist, all three corners | >= 0 | +0.020 ns (shift, fast) | run in progress |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss | run in progress |
-| Port budgets, constraints, clocks, corners, exceptions | signoff checks | pass | run in progress |
+| Setup, func and mbist, slow corner, 5% OCV, extracted | 8.68 ns, WNS >= 0 | +0.041 ns | +0.041 ns |
+| Hold, func, shift and mbist, all three corners | >= 0 | +0.020 ns (shift, fast) | +0.020 ns (shift, fast) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss |
+| Port budgets, constraints, clocks, corners, exceptions | signoff checks | pass | pass |
 | Flow slack against sign-off slack | within 50 ps | 0 ps; the closure stage reads the sign-off command's parasitics (run closure-03) | as base |
 | clk insertion, SRAM clock balance | own limits 4.34 ns, 0.15 ns | 3.601 to 4.283 ns, +0.124 ns (layout check) | not run |
 | clk skew | own limit 0.30 ns | 0.682 ns, open (layout check) | not run |
-| Cell count | planned 45,133 at LANES = 2, ceiling 62,000 | 45,130 logic cells; 87,766 synthesized cells with ABC's buffers | run in progress |
+| Cell count | planned 45,133 at LANES = 2, ceiling 62,000 | 45,130 logic cells; 87,766 synthesized cells with ABC's buffers | 45,024 logic cells, 87,596 synthesized cells of the ECO RTL (equivalence target) |
 | Utilization | 53% within two points | 52.2% (sign-off), 53.6% with spares and tree (layout check) | as base |
 | Die | at most 6,690,000 um2, aspect 1.245 to 1.255 | 2,892 x 2,313 um, 6,689,196 um2, 1.2503 | as base (frozen) |
-| Signal wire above Metal5 | at most 1 um | 0 | run in progress |
-| IR drop at the peak workload | 1.6% per rail | 0.47% (VSS 5.62 mV), VDD 0.39% (4.74 mV), at 82.8 mW | run in progress |
-| Routing, antenna, DRC with density, LVS | clean | clean | run in progress |
-| Bench, coverage, mutants | every run, 90%, bars | 16 of 16 items; 99.09% lines, 98.59% branches; 100% and 95% of control mutants | run in progress |
-| Gate simulation | every run on both netlists | 22 of 22 | run in progress |
-| Crossings, equivalence, structure, size, macros, grid, placement | pass | pass | run in progress |
+| Signal wire above Metal5 | at most 1 um | 0 | 0 |
+| IR drop at the peak workload | 1.6% per rail | 0.47% (VSS 5.62 mV), VDD 0.39% (4.74 mV), at 82.8 mW | 0.47% (5.62 mV) at 82.8 mW |
+| Routing, antenna, DRC with density, LVS | clean | clean | clean, frozen placement and front-end layers pass |
+| Bench, coverage, mutants | every run, 90%, bars | 16 of 16 items; 99.09% lines, 98.59% branches; 100% and 95% of control mutants | 16 of 16 items; 99.10% lines, 98.60% branches; the overflow fault fails the bench as it must |
+| Gate simulation | every run on both netlists | 22 of 22 | 22 of 22 |
+| Crossings, equivalence, structure, size, macros, grid, placement | pass | pass | pass |
 | solve64, solve24, sweep64, sweep24 cycles | 40,000, 12,000, 115,200, 38,400 | 14,400, 2,643, 65,550, 24,590 | as base |
 | Decap | 8% of rows, every 150 um window | 13.16%; one window open (layout check) | as base |
 | Spare cells | about 2%, every flop within 150 um | 2.16%, 138 um (layout check) | 2 of 96 groups used |
@@ -70,7 +70,7 @@ run signoff-06. runs/ has the records.
 Closed: setup, slew and every other sign-off check of the base in one whole
 run from a clean build (run signoff-06, SIGNOFF PASS), the metal-only ECO of
 the sticky video FIFO overflow bit on that layout with an empty front-end XOR
-(run in progress), the hand-off views of both (`make handoff`, text views in
+(run signoff-eco-03, SIGNOFF PASS), the hand-off views of both (`make handoff`, text views in
 handoff/), the integration notes (doc/integration.rst), scan flush and the
 four-state reset check on the final netlist.
 
