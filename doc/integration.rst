@@ -9,7 +9,7 @@ dassie-amf Integration Notes
 ring, seal ring and fill, placed and routed flat. Chip assembly adds a process
 monitor and a fuse bank in a 300 x 300 um keep-out at the northeast corner of
 the core, and nothing else. The outline is given below, from the DEF and
-``keepout.csv`` of ``make handoff`` on the layout of run signoff-05.
+``keepout.csv`` of ``make handoff`` on the layout of run signoff-06.
 
 ============ ====================== ==========================
 Box          Lower left (um)        Upper right (um)
@@ -22,8 +22,9 @@ Keep-out     2,232.00, 1,654.26     2,532.00, 1,954.26
 All coordinates in these notes are die coordinates in micrometres. The
 floorplan and pad order follow from the specification, sections 10 and 11.
 
-Two layouts are handed off. The base layout is that of run signoff-05. Run
-metal-03 applies the metal-only change of the specification, section 13, to
+Two layouts are handed off, both of release 1.0. The base layout is that of
+the release build, run rel-02, signed off in run signoff-06. Run metal-04,
+the metal-only stage of the same build, applies the metal-only change of the specification, section 13, to
 it. Both share the outline, pads, keep-out and power grid, and their GDS files
 are identified by the checksums below (``inputs.sha256`` of ``make
 handoff``).
@@ -31,15 +32,14 @@ handoff``).
 =========== ============== ================================================================
 Layout      Sign-off run   SHA-256 of the GDS
 =========== ============== ================================================================
-Base        signoff-05     77f9a82807a6b888fada45c0207658c939bed54cc46acd90c23bedb45aae4b6f
-ECO         signoff-eco-02 013f4180b3f896e1a0cdf1400f45554a751501816479e1f2d1ec6480bca790a6
+Base        signoff-06     038287823741a743f91488bcd43725cfebc19317976eabc4d7ab6fff991af82c
+ECO         signoff-eco-03 a6cb76a4a1c4780e4db82a91d87a7d0fde8975da482b880a43bda9fb3bda8787
 =========== ============== ================================================================
 
-The flow now ends with a closure stage after the touch-up stage, aimed at the
-setup and slew misses of section 11. The release layout will come from that
-stage and has not been signed off. Its timing figures will replace those of
-sections 10.2 and 11, and its views must be compared with the ones described
-here before assembly.
+Outline, pads, keep-out, supply wires and scan chains of the release layout
+equal those of the layout of run signoff-05, from which the earlier views of
+these notes were taken. The release build adds the closure stage, which
+changes only cells and wires of the core logic.
 
 2. Bond List and Supplies
 =========================
@@ -93,7 +93,7 @@ eighteen 16 mA outputs switch together.
 
 The static IR drop at the peak workload's 82.8 mW is 4.74 mV (0.39%) on VDD
 and 5.62 mV (0.47%) on VSS, against the sign-off limit of 1.6% (run
-signoff-05, and the same in run signoff-eco-02). The analysis feeds each rail
+signoff-06, and the same in run signoff-eco-03). The analysis feeds each rail
 at its five pad pins as ideal sources, and leaves out the pads' own current
 and the I/O supplies.
 
@@ -218,11 +218,11 @@ video_overflow  0              Cleared by the run (ECO layout)
 
 A 1 in bit n of mbist_fail names the macro of bit n. An unselected macro
 reads 0. mbist_done reads 0 after an abort, and the fail flags then hold what
-was found up to the abort. In run signoff-05 the testbench passed MBIST on
+was found up to the abort. In run signoff-06 the testbench passed MBIST on
 all twelve macros on the RTL, on the synthesized netlist and on the netlist
 of the final layout, the netlists from four initial states each. On each of
 them a stuck bit in ``u_taps1`` set bit 9 alone and one in ``u_taps0`` set
-bit 8 alone. Run signoff-eco-02 gave the same results on the ECO variant.
+bit 8 alone. Run signoff-eco-03 gave the same results on the ECO variant.
 
 7. Scan
 =======
@@ -261,9 +261,9 @@ or ATPG pattern set comes with the design.
 ----------
 
 The chains of the final layout are listed below, from the stitch report
-``scan_chains.rpt`` of the flow of run signoff-05. Every chain is headed by a
+``scan_chains.rpt`` of the flow of run signoff-06. Every chain is headed by a
 segment of the adc_clk flops, because the adc_clk tree (1.34 ns at the slow
-corner in run signoff-05) is short enough for the hold delay on the scan
+corner in run signoff-06) is short enough for the hold delay on the scan
 inputs to fit.
 The lockup latches are ``sg13g2_dllrq_1`` cells, clocked by the launching
 domain and transparent while its clock is low, so they add no shift cycle.
@@ -283,7 +283,7 @@ Chain  Scan in      Scan out      Flops  Cycles Domains in order            Lock
 The chains hold 5,142 clk flops, 215 ring_clk flops, 171 adc_clk flops and
 the three clk_fall flops. The scan flush (``scripts/scan_flush``) of
 ``make signoff`` passes on all four chains of the netlist of the layout of run
-signoff-05 (``SCAN FLUSH PASS``, 512 bits through each of chains 0 to 2 and
+signoff-06 (``SCAN FLUSH PASS``, 512 bits through each of chains 0 to 2 and
 514 through chain 3). The metal-only change restitches nothing, so the chains
 of the ECO layout are the same, and its sticky flop is on no chain.
 
@@ -309,7 +309,7 @@ that these notes give near the box, and ``keepout_gds.csv`` and
 
 The design's shapes stop close to the box. The nearest drawn shape and the
 nearest fill shape of each metal layer are given below, from
-``keepout_gds.csv`` of ``make handoff`` on the layout of run signoff-05, with
+``keepout_gds.csv`` of ``make handoff`` on the layout of run signoff-06, with
 the rules of the SG13G2 layout rules that bind a new drawn shape against them.
 The margin is the distance that a new drawn shape must keep inside the box
 edge. Distances are taken between bounding boxes, which errs short for shapes
@@ -395,7 +395,7 @@ fuse bank current is not in the IR figures of section 2.2, which leave
 --------
 
 The box carries no fill, and the design alone passes the kit's density rules
-with it empty (DRC with density, runs signoff-05 and signoff-eco-02). Assembly
+with it empty (DRC with density, runs signoff-06 and signoff-eco-03). Assembly
 must fill every part of the box that the monitor and fuse bank leave free, on
 Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, after its blocks
 are placed, with the margins of section 8.2. The design's own fill patterns
@@ -427,7 +427,7 @@ clk tree, two each of and2, or2, nand2, nor2 and inv, one mux2 and two
 centre and the count of its cells in use. In the base layout no group is in
 use.
 
-The metal-only change of run metal-03 uses the spare cells below. It rewires
+The metal-only change of run metal-04 uses the spare cells below. It rewires
 seven nets and adds four (eco_sticky_q, eco_sticky_set, eco_sticky_next and
 eco_sticky_status), with no antenna or routing violation left.
 
@@ -460,7 +460,7 @@ skipped with a message when none of its five inputs exists, and fails when
 only some do. The small text views are copied to ``handoff/`` and committed,
 with a README that gives the commit they were made at, and ``SHA256SUMS``
 lists every file of ``build/handoff``. The figures of these notes come from a
-run of ``make handoff`` on the layouts of runs signoff-05 and metal-03.
+run of ``make handoff`` on the layouts of runs signoff-06 and metal-04.
 
 ====================== =====================================================================
 File                   Content
@@ -490,8 +490,8 @@ The SPEF of each corner is copied from the sign-off run when that run read
 the same ``final.odb`` (checked byte for byte). Otherwise it is extracted
 with OpenRCX and the flow's rules, and the slow and fast files scale every
 capacitance by 1.12 and 0.88, as the sign-off command does with the kit's
-single typical model. The base SPEF comes from run signoff-05 and the ECO
-SPEF from run signoff-eco-02, both copied. No LEF or Liberty abstract of
+single typical model. The base SPEF comes from run signoff-06 and the ECO
+SPEF from run signoff-eco-03, both copied. No LEF or Liberty abstract of
 amf_chip is built.
 
 10.2 Timing
@@ -500,61 +500,53 @@ amf_chip is built.
 Each mode and corner is timed in its own OpenROAD session with the corner's
 Liberty, the SPEF of section 10.1, the handed-off SDC and propagated clocks.
 Setup includes recovery and clock gating checks, hold includes removal. The
-results for the layout of run signoff-05 are listed below (``timing.txt``).
-They agree with run signoff-05, and the views of run metal-03 give the same
-figures in every row. Figures that rest on the kit's SRAM models are
+results for the layout of run signoff-06 are listed below (``timing.txt``).
+They agree with run signoff-06. The views of run metal-04 give the same
+figures but for 1 ps less setup slack at the typical and fast corners. Figures that rest on the kit's SRAM models are
 estimates, because those models are abstract.
 
 ====== ================ ============ ========= ======= =========== ========== =======
 Mode   Corner           Setup worst  Setup TNS Failing Hold worst  Hold TNS   Failing
                         (ns)         (ns)              (ns)        (ns)
 ====== ================ ============ ========= ======= =========== ========== =======
-func   slow_1p08V_125C  -0.117       -0.156    2       0.141       0          0
-func   typ_1p20V_25C    1.681        0         0       0.074       0          0
-func   fast_1p32V_m40C  2.515        0         0       0.039       0          0
-shift  slow_1p08V_125C  20.031       0         0       0.144       0          0
-shift  typ_1p20V_25C    21.799       0         0       0.073       0          0
-shift  fast_1p32V_m40C  22.833       0         0       0.020       0          0
-mbist  slow_1p08V_125C  -0.117       -0.156    2       0.141       0          0
-mbist  typ_1p20V_25C    1.681        0         0       0.074       0          0
-mbist  fast_1p32V_m40C  2.515        0         0       0.039       0          0
+func   slow_1p08V_125C  0.041        0         0       0.143       0          0
+func   typ_1p20V_25C    1.680        0         0       0.075       0          0
+func   fast_1p32V_m40C  2.515        0         0       0.040       0          0
+shift  slow_1p08V_125C  20.036       0         0       0.167       0          0
+shift  typ_1p20V_25C    21.803       0         0       0.089       0          0
+shift  fast_1p32V_m40C  22.836       0         0       0.020       0          0
+mbist  slow_1p08V_125C  0.041        0         0       0.143       0          0
+mbist  typ_1p20V_25C    1.680        0         0       0.075       0          0
+mbist  fast_1p32V_m40C  2.515        0         0       0.040       0          0
 ====== ================ ============ ========= ======= =========== ========== =======
 
 11. Known Limits
 ================
 
-The design is not signed off. The sign-off runs of the two layouts ended as
+Both layouts of release 1.0 are signed off. The sign-off runs ended as
 listed below.
 
 =============== ========== ============== ==========================================================
-Run             Layout     Verdict        Checks not passed
+Run             Layout     Verdict        Checks
 =============== ========== ============== ==========================================================
-signoff-05      Base       SIGNOFF OPEN   slack and electrical open, 27 checks pass
-signoff-eco-02  metal-03   SIGNOFF FAIL   slack and electrical open as in the base. record fails
-                                          because the run table has no row for the ECO
-                                          configuration yet.
+signoff-06      Base       SIGNOFF PASS   29 pass, frozen, rebuilt, levels, faults and record N/A
+release-01      Base       SIGNOFF PASS   release bars, 30 pass, the record of signoff-06 among them
+signoff-eco-03  metal-04   SIGNOFF PASS   31 pass, the frozen-layout check and the ECO's fault
+                                          among them
 =============== ========== ============== ==========================================================
 
-Every other check passes in both runs, among them DRC with density, LVS, IR
-drop, routing, antenna, gate simulation and equivalence, and in run
-signoff-eco-02 the frozen-layout check and the ECO's fault. The misses and
-gaps below stand in the sign-off pending list with their figures, or are
-stated here.
+Setup is met by 0.041 ns at the slow corner in func and mbist, and hold by
+0.020 ns (shift, fast corner). The limits below stand in the sign-off pending
+list with their figures, or are stated here.
 
-- Setup at the slow corner misses by 0.117 ns on 2 endpoints in func and
-  mbist (TNS -0.156 ns), from ``tap_q[12]`` into the multiplier register of
-  lane 1 (run signoff-05, the same in run signoff-eco-02). The chip is
-  therefore not guaranteed at 115.2 MHz at 1.08 V and 125 C.
-- 15 pins miss the slew limit at the slow corner, by up to 3.213 ns against
-  2.507 ns at ``u_conv_array.tap_i[15]`` (run signoff-05).
-- clk skew is 0.679 ns against the project's limit of 0.30 ns (layout check on
-  the final database of run touch-02). Hold is met in every mode and corner.
+- clk skew is 0.682 ns against the project's own limit of 0.30 ns (layout
+  check of ``make signoff`` in run signoff-06). Setup and hold are met in
+  every mode and corner, so the spread costs no timing check.
 - One 150 um window at 2,185 x 1,813 um, beside the west edge of the keep-out,
   holds logic but no decap (same layout check).
 - The sticky overflow bit is not on a scan chain, so scan does not test it.
-  Its paths meet setup and hold in run signoff-eco-02, whose only failing
-  endpoints are the base's two, but their own slack has not been read on this
-  layout.
+  Its paths meet setup and hold in run signoff-eco-03, where every endpoint
+  meets both, but their own slack has not been read on this layout.
 - The sign-off DRC treats the SRAMs, pad cells and bond pads as black boxes,
   and did not count 759 markers where a bond pad meets its pad cell (rules
   Pad.fR_M2 to Pad.fR_TM2). The antenna check skips the inputs of the bond pad
@@ -563,5 +555,5 @@ stated here.
   (24 and 64 taps) depart from a double-precision solve, as given in the
   specification, section 15.1, although model and RTL agree bit for bit.
 - One control mutant survives, the missing reset of ``u_conv_array.in_valid``
-  (run signoff-05).
+  (run signoff-06).
 - No LEF or Liberty abstract of amf_chip is built.

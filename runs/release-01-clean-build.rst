@@ -70,3 +70,18 @@ eleven nets as in run metal-03 and the front-end XOR read no difference.
 
 Its setup and hold figures equal the base's within a picosecond, and its
 equivalence check ran against the resynthesized ECO RTL.
+
+Run release-01 is ``signoff run signoff/amf_chip.toml --release`` in the same
+build, at commit cae385f, which holds the record of run signoff-06.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1390 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS amf_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make handoff`` then wrote the views of both layouts from this build; the
+text views are committed in handoff/. Not run on this build: the eco-xor
+probe with a moved cell (run eco-xor-probe, on an earlier layout) and the
+ECO's own layout check.

@@ -68,6 +68,11 @@ closure-01     b0c6edf    routed    -0.039   -0.04    +0.051   -         -     n
 closure-02     b0c6edf    routed    -0.088   -0.09    +0.037   -         -     not read     closure-01-last-repair.rst
 closure-03     b0c6edf    routed    +0.041   0        +0.020   0         0     not read     closure-01-last-repair.rst
 rel-01         b0c6edf    routed    -        -        -        0         0     -            closure-01-last-repair.rst
+rel-02         f629283    routed    +0.041   0        +0.020   0         0     880,372      release-01-clean-build.rst
+signoff-06     f629283    sign-off  +0.041   0        +0.020   0         0     880,372      release-01-clean-build.rst
+metal-04       f629283    routed    +0.041   0        +0.020   not read  0     880,372      release-01-clean-build.rst
+signoff-eco-03 f629283    sign-off  +0.041   0        +0.020   0         0     880,372      release-01-clean-build.rst
+release-01     f629283    sign-off  +0.041   0        +0.020   0         0     880,372      release-01-clean-build.rst
 ============== ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
@@ -102,7 +107,12 @@ change of run metal-03, whose figures equal the base's. Rows closure-01 and
 closure-02 are the closure stage's own figures on the sign-off parasitics of
 its input, closure-01 stopped during routing. Row closure-03 gives the sign-off
 command's slack check on its finished database. Run rel-01 is the release
-build from a clean checkout, which stopped in the ECO stage.
+build from a clean checkout, which stopped in the ECO stage. Runs rel-02 to
+release-01 are release 1.0: the clean build, the base's and the ECO's whole
+sign-off runs and the release run, all with the sign-off command's figures;
+row metal-04 is the metal-only stage of that build, read in signoff-eco-03.
+Their RTL column gives the commit of the flow, whose RTL is that of b0c6edf
+(the ECO's with its patch).
 
 Run function-01 is the sign-off command's bench, coverage and mutant checks
 on the RTL alone, after the bench gained its test-mode run. It has no flow

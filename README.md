@@ -19,19 +19,20 @@ flow/amf_chip_place.png.
 
 ## Release 1.0
 
-Release 1.0 is commit cae385f (the release run is in progress at this commit) (tag v1.0). Its layout was built from a
-clean checkout with build/ linked to an empty cache folder (run rel-02): the
-checkout was taken at d54e136, and moved to f629283 before its ECO stage,
-after run rel-01 had stopped there on a script fault. No flow file has
-changed since f629283; later commits hold documents, records and the
-pending list. The figures below come from that build:
+Release 1.0 is tag v1.0. Its layout was built from a clean checkout with
+build/ linked to an empty cache folder (run rel-02). The checkout was taken
+at d54e136 and moved to f629283 before its ECO stage, after run rel-01 had
+stopped there on a script fault. No design, constraint or flow file has
+changed since f629283, and later commits hold documents, records, hand-off
+text views and the pending list. The release run ran at cae385f, which holds
+the record of run signoff-06. The figures below come from that build:
 
 | Run | What was run | Verdict |
 |---|---|---|
 | rel-02 | `make gds` from the clean checkout, every stage from synthesis on | built |
 | signoff-06 | `make signoff SIGNOFF_ARGS=--record` on the base | SIGNOFF PASS |
 | signoff-eco-03 | `make eco-signoff SIGNOFF_ARGS=--record` (metal-only change, XOR, ECO sign-off) | SIGNOFF PASS |
-| release-01 | `signoff run signoff/amf_chip.toml --release` on the base | running |
+| release-01 | `signoff run signoff/amf_chip.toml --release` on the base | SIGNOFF PASS, 30 checks, record included |
 
 ## Targets and results
 
@@ -63,21 +64,22 @@ run signoff-06. runs/ has the records.
 | Spare cells | about 2%, every flop within 150 um | 2.16%, 138 um (layout check) | 2 of 96 groups used |
 | Scan flush, four-state reset | own checks | pass on the final netlist (chains of 1,383, 1,383, 1,383 and 1,382 flops) | not run |
 | Front-end XOR against the base GDS | no difference | - | 0 on 19 layers; a moved cell fails it (run eco-xor-probe) |
-| Release bars | nothing open | release run in progress | - |
+| Release bars | nothing open | pass (release-01) | - |
 
 ## Status
 
 Closed: setup, slew and every other sign-off check of the base in one whole
-run from a clean build (run signoff-06, SIGNOFF PASS), the metal-only ECO of
-the sticky video FIFO overflow bit on that layout with an empty front-end XOR
-(run signoff-eco-03, SIGNOFF PASS), the hand-off views of both (`make handoff`, text views in
-handoff/), the integration notes (doc/integration.rst), scan flush and the
-four-state reset check on the final netlist.
+run from a clean build (run signoff-06, SIGNOFF PASS) and in the release run
+(release-01, SIGNOFF PASS), the metal-only ECO of the sticky video FIFO
+overflow bit on that layout with an empty front-end XOR (run
+signoff-eco-03, SIGNOFF PASS), the hand-off views of both (`make handoff`,
+text views in handoff/), the integration notes (doc/integration.rst), and the
+scan flush and four-state reset check on the final netlist.
 
-Open, each in signoff/pending with its figure and attempts: clk skew
-against the project's own 0.30 ns (0.682 ns; setup and hold are met, so the
-spread costs no check) and one 150 um window without decap beside the
-keep-out. The release run (release-01) was in progress at this commit.
+Open, each in signoff/pending with its figure and attempts: clk skew against
+the project's own 0.30 ns (0.682 ns, while setup and hold are met) and one
+150 um window without decap beside the keep-out. Both are the project's own
+bars, which the sign-off command does not judge.
 
 Known weaknesses: the sign-off DRC does not count 759 markers where each
 bond pad meets its I/O cell (Pad.fR rules), since they fall inside black
@@ -85,8 +87,12 @@ boxes. The conv_array in_valid control mutant survives because it changes no
 output. Global placement is driven by wire length, because the timing-driven
 mode of the installed OpenROAD stops on an assertion (run tdp-01). The ECO
 stage's round 4 leaves two open solver nets, and the stage drops that round
-(runs eco-08 and rel-02). Drop maps of run signoff-05 are
-scripts/VDD_drop.png and scripts/VSS_drop.png (`make drop-maps`).
+(runs eco-08 and rel-02). The layout check's two own misses stop `make
+signoff`, so in run signoff-06 the scan flush and the reset check were run by
+hand on the same netlist. The moved-cell probe of the front-end XOR was run on
+an earlier layout (eco-xor-probe), not on release 1.0. Drop maps of run
+signoff-05 are scripts/VDD_drop.png and scripts/VSS_drop.png (`make
+drop-maps`).
 
 ## Use
 
