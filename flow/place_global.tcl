@@ -91,20 +91,25 @@ foreach {flop domain} $domain_of {
 # Decap seeds
 # ============================================================================
 
-# A decap cell in every 50 um square of the core that holds rows, placed
-# ahead of legalization, so that no 150 um window is packed solid with logic
-# and left without room for the decap that follows global routing (run
-# signoff-01: one window at the foot of u_bank_a1; run eco-06, with a seed
-# every 75 um along rows 75 um apart: four windows where those rows fell
-# inside a macro).
+# A decap cell in every 25 um square of the core that holds rows, on the
+# grid of the layout check's decap windows (core origin, 25 um steps), fixed
+# before legalization. Any 150 um window that holds a logic cell then holds
+# the square of that cell and its decap, wherever the rows end. Earlier
+# seeds, one in the middle of each 50 um square and left movable, missed a
+# window whose only rows are a 7 um stub at its west edge, where the rows
+# stop one channel short of the keep-out below u_vec1: the square's seed sat
+# on the window's edge and legalization could move it out (runs signoff-01,
+# eco-06 and signoff-06 each left one window without decap).
 set seed_master [[ord::get_db] findMaster sg13g2_decap_4]
-set seed_pitch  [expr {round(50.0 * $dbu)}]
+set seed_width  [$seed_master getWidth]
+set seed_pitch  [expr {round(25.0 * $dbu)}]
 set seed_count  0
 set core        [$block getCoreArea]
 set rows_by_square [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set square_y [expr {([$box yMin] - [$core yMin]) / $seed_pitch}]
+  # A cell belongs to the square that holds its centre.
+  set square_y [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $seed_pitch}]
   for {set square_x [expr {([$box xMin] - [$core xMin]) / $seed_pitch}]} \
       {[$core xMin] + $square_x * $seed_pitch < [$box xMax]} {incr square_x} {
     dict lappend rows_by_square [list $square_x $square_y] $row
@@ -112,16 +117,22 @@ foreach row [$block getRows] {
 }
 dict for {square rows} $rows_by_square {
   lassign $square square_x square_y
-  set center_x [expr {[$core xMin] + $square_x * $seed_pitch + $seed_pitch / 2}]
+  set square_llx [expr {[$core xMin] + $square_x * $seed_pitch}]
+  set center_x [expr {$square_llx + $seed_pitch / 2}]
   set center_y [expr {[$core yMin] + $square_y * $seed_pitch + $seed_pitch / 2}]
   set best ""
   set best_distance 0
   foreach row $rows {
-    set box [$row getBBox]
-    set left  [expr {max([$box xMin], [$core xMin] + $square_x * $seed_pitch)}]
-    set right [expr {min([$box xMax], [$core xMin] + ($square_x + 1) * $seed_pitch) - [$seed_master getWidth]}]
+    set box  [$row getBBox]
+    set site [[$row getSite] getWidth]
+    # Site positions whose cell lies wholly inside the square and the row
+    set left  [expr {max([$box xMin], $square_llx)}]
+    set left  [expr {[$box xMin] + (($left - [$box xMin] + $site - 1) / $site) * $site}]
+    set right [expr {min([$box xMax], $square_llx + $seed_pitch) - $seed_width}]
+    set right [expr {[$box xMin] + (($right - [$box xMin]) / $site) * $site}]
     if {$right < $left} continue
     set x [expr {min(max($center_x, $left), $right)}]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
     set distance [expr {abs($x - $center_x) + abs([$box yMin] - $center_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best [list $row $x]
@@ -130,12 +141,10 @@ dict for {square rows} $rows_by_square {
   }
   if {$best eq ""} continue
   lassign $best row x
-  set box  [$row getBBox]
-  set site [[$row getSite] getWidth]
   set seed [odb::dbInst_create $block $seed_master decap_seed_$seed_count]
   $seed setOrient [$row getOrient]
-  $seed setLocation [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}] [$box yMin]
-  $seed setPlacementStatus PLACED
+  $seed setLocation $x [[$row getBBox] yMin]
+  $seed setPlacementStatus FIRM
   incr seed_count
 }
 puts "decap seeds: $seed_count"
