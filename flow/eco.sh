@@ -98,9 +98,11 @@ database=$flow_dir/eco_clock.odb
 
 # A round repairs the functional mode, then shift hold on the scan paths,
 # each on the round's sign-off parasitics. The rounds stop once neither
-# session finds anything to repair, after five at most (run eco-06: -0.94,
-# -0.20, -0.56 and -0.21 ns after three).
-for round in 1 2 3 4 5; do
+# session finds anything to repair, after three at most. A fourth round was
+# built and then dropped for open nets in runs eco-08 and rel-02 and in the
+# rebuild of release 1.0, about 33 minutes each time, and the closure stage
+# repairs what remains.
+for round in 1 2 3; do
   # A round whose routing left an open net fails its successor's extraction,
   # and its result is dropped (run eco-07: two solver nets open after round 4).
   if ! spef=$(parasitics "$database" round$round); then
