@@ -9,6 +9,8 @@ FLOW_HOME   ?= /opt/orfs/flow
 FLOW_DIR    ?= build/flow
 SIGNOFF_DIR ?= build/signoff
 THREADS     ?= 4
+# The sign-off command's own jobs for each of the two levels run side by side
+SIGNOFF_JOBS ?= 6
 # --record or --release for the sign-off targets
 SIGNOFF_ARGS ?=
 
@@ -24,7 +26,7 @@ PICTURE   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/p
 
 export FLOW_DIR FLOW_HOME
 
-.PHONY: all test ci function synth floorplan pdn global place cts grt route eco touchup closure finish gds \
+.PHONY: all test function synth floorplan pdn global place cts grt route eco touchup closure finish gds \
         picture check-floorplan check-layout early vectors model-selftest accuracy signoff handoff drop-maps \
         unit unit-frontend unit-solver unit-conv2 unit-conv3 unit-conv4 clean-flow FORCE \
         eco-rtl eco-bench eco-model-selftest
@@ -41,6 +43,14 @@ define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Wall time of each stage, appended to stage_times.txt beside its result
+define stage_begin
+	@mkdir -p $(@D) && date +%s > $@.began
+endef
+define stage_end
+	@printf '%-16s %6d s\n' $(@F) $$(( $$(date +%s) - $$(cat $@.began) )) >> $(@D)/stage_times.txt
 endef
 
 $(FLOW_DIR)/synth.sum:     $(RTL) flow/config.mk flow/synth.tcl FORCE
@@ -77,12 +87,14 @@ $(FLOW_DIR)/gds.sum:       flow/gds.py FORCE
 synth: $(FLOW_DIR)/synth.v
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sum
+	$(stage_begin)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	  VERILOG_FILES="$(abspath $(RTL))" clean_synth
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	  VERILOG_FILES="$(abspath $(RTL))" $(ORFS_NET)
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/amf_chip/base/synth_stat.txt $(FLOW_DIR)/synth_stat.txt
 	cp $(ORFS_NET) $@
+	$(stage_end)
 
 # ============================================================================
 # Own OpenROAD stages
@@ -102,54 +114,78 @@ finish:    $(FLOW_DIR)/final.odb
 gds:       $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v $(FLOW_DIR)/floorplan.sum
+	$(stage_begin)
 	NETLIST=$(FLOW_DIR)/synth.v $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
 	STAGE_DB=$@ STAGE_PNG=$(abspath $(@:.odb=.png)) $(PICTURE) > /dev/null 2>&1
+	$(stage_end)
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.sum
+	$(stage_begin)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/pdn.log
 	@! grep -q "^\[ERROR" $(FLOW_DIR)/pdn.log
+	$(stage_end)
 
 $(FLOW_DIR)/global.odb: $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/global.sum
+	$(stage_begin)
 	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(FLOW_DIR)/global.log
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/pdn.odb
 	STAGE_DB=$@ STAGE_PNG=$(abspath $(@:.odb=.png)) $(PICTURE) > /dev/null 2>&1
+	$(stage_end)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/global.odb $(FLOW_DIR)/place.sum
+	$(stage_begin)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/global.odb
 	STAGE_DB=$@ STAGE_PNG=$(abspath $(@:.odb=.png)) $(PICTURE) > /dev/null 2>&1
+	$(stage_end)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(FLOW_DIR)/cts.sum
+	$(stage_begin)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/place.odb
+	$(stage_end)
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/grt.sum
+	$(stage_begin)
 	ROUTE_STAGE=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/grt.log
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/cts.odb
+	$(stage_end)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.sum
+	$(stage_begin)
 	ROUTE_STAGE=detailed $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/grt.odb
+	$(stage_end)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.sum
+	$(stage_begin)
 	flow/eco.sh
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/route.odb
+	$(stage_end)
 
 $(FLOW_DIR)/touchup.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/touchup.sum
+	$(stage_begin)
 	TOUCHUP_PARASITICS=$(FLOW_DIR)/eco_final/signoff/parasitics $(OPENROAD) flow/touchup.tcl 2>&1 | tee $(FLOW_DIR)/touchup.log
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/eco.odb
+	$(stage_end)
 
 $(FLOW_DIR)/closure.odb: $(FLOW_DIR)/touchup.odb $(FLOW_DIR)/closure.sum
+	$(stage_begin)
 	flow/closure.sh
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/touchup.odb
+	$(stage_end)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/closure.odb $(FLOW_DIR)/finish.sum
+	$(stage_begin)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/closure.odb
+	$(stage_end)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.sum
+	$(stage_begin)
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 \
 	  klayout -n sg13g2 -zz -r flow/gds.py 2>&1 | tee $(FLOW_DIR)/gds.log
+	$(stage_end)
 
 # The README's pictures, reduced from the placement and routed pictures
 picture: $(FLOW_DIR)/place.odb $(FLOW_DIR)/final.odb
@@ -265,7 +301,7 @@ eco-model-selftest:
 	python3 -m model.amf_model --selftest --sticky-overflow
 
 # The README's test command
-test ci: model-selftest unit function global check-floorplan early eco-model-selftest eco-bench
+test: model-selftest unit function global check-floorplan early eco-model-selftest eco-bench
 
 # ============================================================================
 # Metal-only ECO
@@ -295,6 +331,7 @@ $(ECO_DIR)/gds.sum:    flow/eco_gds.py FORCE
 
 # The patched copy goes through the base's ORFS synthesis unchanged.
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sum
+	$(stage_begin)
 	$(MAKE) eco-rtl
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_ORFS) \
 	  VERILOG_FILES="$(addprefix $(abspath $(ECO_RTL))/,$(notdir $(RTL)))" \
@@ -304,34 +341,54 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sum
 	  VERILOG_DEFINES="-DAMF_STICKY_OVERFLOW" $(ECO_NET)
 	cp $(ECO_ORFS)/reports/ihp-sg13g2/amf_chip/base/synth_stat.txt $(ECO_DIR)/synth_stat.txt
 	cp $(ECO_NET) $@
+	$(stage_end)
 
 $(ECO_DIR)/final.odb: $(FLOW_DIR)/final.odb $(ECO_DIR)/layout.sum
+	$(stage_begin)
 	$(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(ECO_DIR)/eco_metal.log
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/final.odb
+	$(stage_end)
 
 $(ECO_DIR)/eco_nets.rpt: $(ECO_DIR)/final.odb flow/eco_nets.py
 	python3 flow/eco_nets.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def $@ > /dev/null
 
 # The ECO GDS takes the seal ring and fill of the base GDS, so it needs both.
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(FLOW_DIR)/final.gds $(ECO_DIR)/gds.sum
+	$(stage_begin)
 	$(KLAYOUT) -r flow/eco_gds.py 2>&1 | tee $(ECO_DIR)/gds.log
+	$(stage_end)
 
 $(ECO_DIR)/xor.rpt: $(ECO_DIR)/final.gds $(FLOW_DIR)/final.gds scripts/xor_frontend.py
+	$(stage_begin)
 	$(PYTHON_EXE) scripts/xor_frontend.py $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds $@.new
 	mv -f $@.new $@
+	$(stage_end)
 
 eco-signoff: eco-synth eco-layout xor-frontend
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-signoff: gds
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_layout.tcl
-	scripts/scan_flush $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.rpt
-	scripts/reset_xcheck
+# Both levels are signed off side by side while the project's own checks run
+# on each final layout. Every run and check goes to its end, the summary gives
+# one line for each, and the target fails after it on any failure.
+signoff: gds eco-synth eco-layout
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	  signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/amf_chip.log 2>&1 & base=$$!; \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/amf_chip-eco.log 2>&1 & eco=$$!; \
+	  scripts/own_checks amf_chip > $(SIGNOFF_DIR)/own_amf_chip.log 2>&1 || status=1; \
+	  scripts/own_checks amf_chip-eco > $(SIGNOFF_DIR)/own_amf_chip-eco.log 2>&1 || status=1; \
+	  wait $$base || status=1; \
+	  wait $$eco || status=1; \
+	  for level in amf_chip amf_chip-eco; do \
+	    echo "== $$level"; \
+	    grep -E "^ *(PASS|FAIL|SKIP|WAIVE)|^SIGNOFF" $(SIGNOFF_DIR)/$$level.log || echo "SIGNOFF FAIL $$level: no verdict"; \
+	    cat $(SIGNOFF_DIR)/own/$$level/summary.txt 2>/dev/null || { echo "FAIL $$level own checks: no summary"; status=1; }; \
+	  done; \
+	  exit $$status
 
 # ============================================================================
 # Hand-off views
