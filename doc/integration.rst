@@ -483,6 +483,11 @@ keepout_gds.csv        GDS shapes inside the box and the nearest outside, by lay
 keepout_supply.csv     Supply wires within 20 um of the box
 spares.csv             Spare groups and the cells in use
 parasitics.txt         Source of each SPEF
+amf_chip.lef           Abstract LEF for chip assembly (section 10.3)
+liberty/               Timing models of the func and shift modes at each corner, named
+                       ``amf_chip_<mode>_<corner>.lib`` (section 10.4)
+lef.txt                Pins, ports and open area by layer of the LEF as read back
+liberty.txt            Pins, arcs and sample delays of each timing model
 inputs.sha256          Checksums of the layout files that the views come from
 ====================== =====================================================================
 
@@ -491,8 +496,7 @@ the same ``final.odb`` (checked byte for byte). Otherwise it is extracted
 with OpenRCX and the flow's rules, and the slow and fast files scale every
 capacitance by 1.12 and 0.88, as the sign-off command does with the kit's
 single typical model. The base SPEF comes from run signoff-06 and the ECO
-SPEF from run signoff-eco-03, both copied. No LEF or Liberty abstract of
-amf_chip is built.
+SPEF from run signoff-eco-03, both copied.
 
 10.2 Timing
 -----------
@@ -519,6 +523,114 @@ mbist  slow_1p08V_125C  0.041        0         0       0.143       0          0
 mbist  typ_1p20V_25C    1.680        0         0       0.075       0          0
 mbist  fast_1p32V_m40C  2.515        0         0       0.040       0          0
 ====== ================ ============ ========= ======= =========== ========== =======
+
+10.3 Abstract LEF
+-----------------
+
+``amf_chip.lef`` describes the chip as one macro of class BLOCK, as large as
+the die (2,892 x 2,313 um). It is written by OpenROAD's ``write_abstract_lef``
+from ``final.odb`` with every occupied layer obstructed, and the obstruction
+is then cut back so that it leaves open the areas listed below.
+
+- The keep-out, on every routing layer from Metal1 to TopMetal2.
+- Each bond pad, on TopMetal2. Every signal port is a pin with its bond pad
+  as its one port. VDD, VSS, IOVDD and IOVSS are supply pins with one port
+  for each of their 18 bond pads. The 60 bond pad ports equal ``pads.csv``.
+- A supply window on TopMetal1 and TopMetal2, which reaches 37.5 um beyond
+  every edge of the keep-out, out to the outer edge of the VDD ring. Every
+  supply wire in the window is a port of its pin, cut at the window edge.
+  These ports are the rings, the pad strap and the stripe ends of section
+  8.3 and the TopMetal2 VDD stripe 25.4 um south of the box, 8 of VDD and 7
+  of VSS.
+
+The obstruction covers the whole die, seal ring included, because the seal
+ring is drawn in the GDS only. The LEF leaves out the cells, the signal
+wires, the cut layers, the front-end layers and the fill. Inside the supply
+window the design's TopMetal1 and TopMetal2 fill comes as close as 1.5 um to
+the box (section 8.2) but is not shown, so a wire that assembly draws there
+must be checked against the GDS. A supply wire piece shorter than 2 um
+either way stays an obstruction.
+
+``make handoff`` reads the LEF back in OpenROAD with the kit's technology
+LEF and fails unless every condition below holds. ``lef.txt`` gives the
+pins, the ports and the open area of each layer.
+
+- The macro size equals the DEF's die, and the pins equal the names of
+  ``pads.csv``.
+- Each bond pad is exactly one port of its pad's name, centred on the bond
+  pad centre of ``pads.csv``.
+- VDD and VSS each have a port beside the keep-out, and no port lies inside it.
+- No obstruction enters the keep-out or covers a port of its layer, and no
+  two obstructions of a layer overlap.
+- Every routing layer is obstructed, and no more is open than the keep-out,
+  the bond pads on their layer and the supply window on the top metals.
+
+10.4 Timing Models
+------------------
+
+``liberty/`` holds a Liberty timing model of amf_chip for each of the func
+and shift modes at each of the three corners. Each has its own library name
+(``amf_chip_func_slow_1p08V_125C`` and so on) and one cell, ``amf_chip``. A
+model is written by OpenSTA's ``write_timing_model`` at the end of the timing
+session of its mode and corner (section 10.2). That session holds the
+Liberty of its own corner and the SPEF of that corner alone, because with
+several corners loaded a model takes the delays of the worst one and a hold
+miss at the fast corner is hidden. The mode's SDC is read as handed off,
+with propagated clocks.
+
+The port arcs of the func model are listed below. They follow the port
+budgets of the interface, section 1.
+
+================================ ============================= ===================================
+Port                             Arc                           Against
+================================ ============================= ===================================
+clk, adc_clk, ring_clk           Insertion delay, min and max  Clock pin itself
+adc_data[13:0]                   Setup and hold                adc_clk rise
+vid_data[15:0], vid_valid        Clock to output               clk rise
+vid_clk                          Clock to output               clk fall
+ring_sel, ring_di                Setup and hold                ring_clk rise
+ring_do                          Clock to output               ring_clk rise
+trig                             Setup                         adc_clk rise
+rst_n                            Setup                         clk, adc_clk and ring_clk rise
+test_mode, scan_en               None, held low                
+================================ ============================= ===================================
+
+func.sdc generates vid_clk on its own output port, and with that clock in
+place the tool times the port against itself. The model session therefore
+deletes the generated clock after the timing summary, so the video bus and
+vid_clk are both timed from clk. To time the bus against vid_clk, assembly
+defines vid_clk again on the vid_clk pin of the instance, from clk with
+edges 2, 4 and 6 as in func.sdc, and it then carries the latency of the
+clk to vid_clk arc. In the shift model test_mode, scan_en and rst_n are held
+and have no arcs, and each port is timed against the clock of the flop that
+it meets (adc_data against adc_clk, vid_data[0] from ring_clk).
+
+The models leave out the items below.
+
+- Internal paths. Register to register paths and the crossings between clocks
+  are not in the model, and they are closed by the sign-off of section 11.
+- Margins. The delays and checks are those of the corner without the 5% OCV
+  derate and without the clock uncertainty of common.sdc, which
+  ``write_timing_model`` does not apply. Assembly adds its own margins.
+- Budgets. The input and output delays of the SDC are not in the arcs, which
+  give the chip's share from the pin to the first register or from the last
+  register to the pin.
+- Power. There are no power or leakage tables. The supplies are ``pg_pin``
+  groups on ``voltage_map`` values (VDD and VSS at the corner voltage and 0,
+  IOVDD at 3.0, 3.3 and 3.6 V), and no signal pin names a related supply.
+- The mbist mode. Its SDC only adds a case on the BIST flag to func.sdc, and
+  no model of it is written.
+
+Delays that rest on the kit's SRAM models are estimates, as in section 10.2.
+``make handoff`` turns the supply pins into ``pg_pin`` groups and fails
+unless every model has the 42 signal pins of ``pads.csv``, the three clock
+pins with insertion delays, a setup arc at every input that its mode does not
+hold and an arc at every output, the arcs of the table above in func, and
+every delay table of the fast model below the typical one and that below the
+slow one, entry by entry. Each model is then read back alone in OpenROAD
+against the pins of the LEF, and a warning of the Liberty reader fails it.
+``liberty.txt`` gives the pins, the arc counts and sample delays at the 5 pF
+board load of each model.
 
 11. Known Limits
 ================
@@ -556,4 +668,3 @@ list with their figures, or are stated here.
   specification, section 15.1, although model and RTL agree bit for bit.
 - One control mutant survives, the missing reset of ``u_conv_array.in_valid``
   (run signoff-06).
-- No LEF or Liberty abstract of amf_chip is built.

@@ -62,3 +62,17 @@ puts $row
 
 report_checks -path_delay max -fields {fanout cap slew} -digits 3 > $::env(HANDOFF_REPORT)
 report_checks -path_delay min -fields {fanout cap slew} -digits 3 >> $::env(HANDOFF_REPORT)
+
+# ============================================================================
+# Timing model
+# ============================================================================
+
+# vid_clk is generated on its own output port, so the model would time that
+# port against itself. Without the clock the port is timed from the falling
+# clk edge that toggles the divider, as the video bus is from the rising one.
+if {[info exists ::env(HANDOFF_MODEL)] && $::env(HANDOFF_MODEL) ne ""} {
+  if {[llength [get_clocks -quiet vid_clk]] > 0} {
+    delete_generated_clock [get_clocks vid_clk]
+  }
+  write_timing_model -library_name amf_chip_${mode}_$corner -cell_name amf_chip $::env(HANDOFF_MODEL)
+}

@@ -232,3 +232,217 @@ puts "handoff: [dict size $groups] spare groups, $used_groups in use"
 # ============================================================================
 
 write_verilog -include_pwr_gnd $out_dir/amf_chip_phys.v
+
+# ============================================================================
+# Abstract LEF
+# ============================================================================
+
+# write_abstract_lef puts one box over the occupied area of every layer in
+# use, across the keep-out and the bond pads. The box is cut open over the
+# keep-out on every layer, over each bond pad on its own layer, and on the top
+# metals over a window out to the core rings, where the supply wires become
+# ports of their pins so that assembly can join them.
+set raw_lef $out_dir/amf_chip_raw.lef
+write_abstract_lef -bloat_occupied_layers $raw_lef
+
+set file [open $raw_lef]
+set lef [read $file]
+close $file
+file delete $raw_lef
+
+set obs_start [string first "\n  OBS\n" $lef]
+set obs_end   [string first "\n  END\nEND amf_chip" $lef]
+if {$obs_start < 0 || $obs_end < 0} {
+  error "handoff: no OBS section in the output of write_abstract_lef"
+}
+
+# The seal ring is drawn in the GDS only, so each occupied layer is
+# obstructed over the whole die rather than over the box that the tool found.
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set occupied {}
+foreach line [split [string range $lef $obs_start $obs_end] \n] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    dict set occupied $layer [list $die_box]
+  } elseif {[string trim $line] ni {"" OBS END} && ![regexp {^\s*RECT\s} $line]} {
+    error "handoff: unexpected line in the OBS section: $line"
+  }
+}
+
+proc overlaps {box other} {
+  lassign $box x1 y1 x2 y2
+  lassign $other u1 v1 u2 v2
+  expr {$u1 < $x2 && $u2 > $x1 && $v1 < $y2 && $v2 > $y1}
+}
+
+proc subtract {boxes hole} {
+  lassign $hole hx1 hy1 hx2 hy2
+  set result {}
+  foreach box $boxes {
+    if {![overlaps $box $hole]} {
+      lappend result $box
+      continue
+    }
+    lassign $box x1 y1 x2 y2
+    set low  [expr {max($y1, $hy1)}]
+    set high [expr {min($y2, $hy2)}]
+    if {$hy1 > $y1} { lappend result [list $x1 $y1 $x2 $hy1] }
+    if {$hy2 < $y2} { lappend result [list $x1 $hy2 $x2 $y2] }
+    if {$hx1 > $x1} { lappend result [list $x1 $low $hx1 $high] }
+    if {$hx2 < $x2} { lappend result [list $hx2 $low $x2 $high] }
+  }
+  return $result
+}
+
+proc lef_rect {indent box} {
+  return "[string repeat { } $indent]RECT  [join [lmap value $box {um $value}] { }] ;"
+}
+
+# Window on the top metals
+set window_layers {TopMetal1 TopMetal2}
+set supply_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    lappend supply_nets $net
+  }
+}
+
+# A core ring segment runs along a whole side of the keep-out and starts
+# within 30 um of it, which leaves out the stripes that end 39 um west. The
+# window reaches as far out as the outer edge of the farthest ring.
+set ring_limit [expr {round(30.0 * $dbu)}]
+set reach 0
+foreach net $supply_nets {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni $window_layers} continue
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      set along_x [expr {$x1 <= $keepout_llx && $x2 >= $keepout_urx}]
+      set along_y [expr {$y1 <= $keepout_lly && $y2 >= $keepout_ury}]
+      if {$along_x && $y1 >= $keepout_ury && $y1 - $keepout_ury <= $ring_limit} {
+        set reach [expr {max($reach, $y2 - $keepout_ury)}]
+      } elseif {$along_x && $y2 <= $keepout_lly && $keepout_lly - $y2 <= $ring_limit} {
+        set reach [expr {max($reach, $keepout_lly - $y1)}]
+      } elseif {$along_y && $x1 >= $keepout_urx && $x1 - $keepout_urx <= $ring_limit} {
+        set reach [expr {max($reach, $x2 - $keepout_urx)}]
+      } elseif {$along_y && $x2 <= $keepout_llx && $keepout_llx - $x2 <= $ring_limit} {
+        set reach [expr {max($reach, $keepout_llx - $x1)}]
+      }
+    }
+  }
+}
+if {$reach == 0} {
+  error "handoff: no core ring within 30 um of the keep-out on [join $window_layers { or }]"
+}
+set window [list [expr {$keepout_llx - $reach}] [expr {$keepout_lly - $reach}] \
+                 [expr {$keepout_urx + $reach}] [expr {$keepout_ury + $reach}]]
+
+# Signal routing stays below the top metals, so inside the window only cells
+# can add shapes there. A cell with top metal shapes in the window (a pad
+# cell, once the rings move outward) would be lost from the abstract.
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $window]} continue
+  set master [$inst getMaster]
+  set shapes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  foreach shape $shapes {
+    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] in $window_layers} {
+      error "handoff: [$inst getName] has [[$shape getTechLayer] getName] shapes in the supply window"
+    }
+  }
+}
+
+# Supply wire pieces in the window become ports. A piece shorter than 2 um
+# either way, such as a stripe end that just enters the window, stays an
+# obstruction.
+set minimum [expr {round(2.0 * $dbu)}]
+set ports {}
+set window_obstructions {}
+foreach net $supply_nets {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$layer ni $window_layers || ![overlaps $shape $window]} continue
+      lassign $window wx1 wy1 wx2 wy2
+      lassign $shape x1 y1 x2 y2
+      set piece [list [expr {max($x1, $wx1)}] [expr {max($y1, $wy1)}] [expr {min($x2, $wx2)}] [expr {min($y2, $wy2)}]]
+      lassign $piece x1 y1 x2 y2
+      if {$x2 - $x1 >= $minimum && $y2 - $y1 >= $minimum} {
+        dict lappend ports [$net getName] [list $layer $piece]
+      } else {
+        dict lappend window_obstructions $layer $piece
+      }
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {![dict exists $ports $net]} {
+    error "handoff: no $net wire in the supply window"
+  }
+}
+
+# Pins by bond pad
+set pin_shapes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend pin_shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+# Obstructions by layer
+set obstructions {}
+dict for {layer boxes} $occupied {
+  set hole [expr {$layer in $window_layers ? $window : $keepout_box}]
+  set boxes [subtract $boxes $hole]
+  if {[dict exists $pin_shapes $layer]} {
+    foreach shape [dict get $pin_shapes $layer] {
+      set boxes [subtract $boxes $shape]
+    }
+  }
+  if {[dict exists $window_obstructions $layer]} {
+    lappend boxes {*}[dict get $window_obstructions $layer]
+  }
+  dict set obstructions $layer $boxes
+}
+
+# Ports into the supply pins, new OBS section
+foreach net [dict keys $ports] {
+  set text ""
+  foreach port [dict get $ports $net] {
+    lassign $port layer piece
+    append text "    PORT\n      LAYER $layer ;\n[lef_rect 8 $piece]\n    END\n"
+  }
+  set end "  END $net\n"
+  set at [string first $end $lef]
+  if {$at < 0 || $at > [string first "\n  OBS\n" $lef]} {
+    error "handoff: no pin $net in the output of write_abstract_lef"
+  }
+  set lef [string replace $lef $at [expr {$at + [string length $end] - 1}] "$text$end"]
+}
+
+set obs_start [string first "\n  OBS\n" $lef]
+set obs_end   [string first "\n  END\nEND amf_chip" $lef]
+set text "\n  OBS\n"
+dict for {layer boxes} $obstructions {
+  append text "    LAYER $layer ;\n"
+  foreach box [lsort -integer -index 1 [lsort -integer -index 0 $boxes]] {
+    append text "[lef_rect 6 $box]\n"
+  }
+}
+set lef [string replace $lef $obs_start $obs_end [string trimright $text \n]\n]
+
+set file [open $out_dir/amf_chip.lef w]
+puts -nonewline $file $lef
+close $file
+puts "handoff: abstract LEF with a supply window of [um $reach] um around the keep-out, [llength [dict get $ports VDD]] VDD and [llength [dict get $ports VSS]] VSS ports in it"
