@@ -73,6 +73,7 @@ signoff-06     f629283    sign-off  +0.041   0        +0.020   0         0     8
 metal-04       f629283    routed    +0.041   0        +0.020   not read  0     880,372      release-01-clean-build.rst
 signoff-eco-03 f629283    sign-off  +0.041   0        +0.020   0         0     880,372      release-01-clean-build.rst
 release-01     f629283    sign-off  +0.041   0        +0.020   0         0     880,372      release-01-clean-build.rst
+views-01       a8c0caa    hand-off  -0.776   -5.82    -0.102   -         -     -            views-01-lef-liberty.rst
 ============== ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
@@ -124,3 +125,8 @@ command's figures on the ECO configuration, read as in row signoff-01, and
 they equal that row's. Its DRC column is the router's marker count. Run
 eco-xor-probe is the front-end XOR of the ECO GDS and of a probe with one
 moved cell against the base GDS, not a flow run.
+
+Run views-01 is ``make handoff`` on the routed database of a build at
+a8c0caa, before its ECO and closure stages, to build the abstract LEF and
+the timing models. Its figures are those of ``timing.txt`` with OpenRCX
+parasitics, and they describe that unfinished layout, not a release.
