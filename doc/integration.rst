@@ -573,10 +573,10 @@ and shift modes at each of the three corners. Each has its own library name
 (``amf_chip_func_slow_1p08V_125C`` and so on) and one cell, ``amf_chip``. A
 model is written by OpenSTA's ``write_timing_model`` at the end of the timing
 session of its mode and corner (section 10.2). That session holds the
-Liberty of its own corner and the SPEF of that corner alone, because with
-several corners loaded a model takes the delays of the worst one and a hold
-miss at the fast corner is hidden. The mode's SDC is read as handed off,
-with propagated clocks.
+Liberty and the SPEF of its own corner alone, because a model written with
+several corners loaded can take the delays of another corner and so hide a
+hold miss at the fast corner. The mode's SDC is read as handed off, with
+propagated clocks.
 
 The port arcs of the func model are listed below. They follow the port
 budgets of the interface, section 1.
