@@ -316,7 +316,7 @@ KLAYOUT    := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13
 
 export ECO_DIR
 
-.PHONY: eco-synth eco-layout xor-frontend eco-signoff
+.PHONY: eco-synth eco-layout xor-frontend xor-probe eco-signoff
 
 eco-synth:    $(ECO_DIR)/synth.v
 eco-layout:   $(ECO_DIR)/final.gds $(ECO_DIR)/eco_nets.rpt
@@ -363,6 +363,14 @@ $(ECO_DIR)/xor.rpt: $(ECO_DIR)/final.gds $(FLOW_DIR)/final.gds scripts/xor_front
 	$(PYTHON_EXE) scripts/xor_frontend.py $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds $@.new
 	mv -f $@.new $@
 	$(stage_end)
+
+# The front-end XOR must fail on a copy of the ECO GDS with one cell moved
+# by a site (exit code 1 and its FAIL line; 2 is a failure to read).
+xor-probe: $(ECO_DIR)/final.gds $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) tests/cases/xor_probe_move.py $(ECO_DIR)/final.gds $(ECO_DIR)/probe.gds
+	status=0; $(PYTHON_EXE) scripts/xor_frontend.py $(FLOW_DIR)/final.gds $(ECO_DIR)/probe.gds \
+	  $(ECO_DIR)/probe_xor.rpt || status=$$?; \
+	  test $$status -eq 1 && grep -q "^FAIL: " $(ECO_DIR)/probe_xor.rpt
 
 eco-signoff: eco-synth eco-layout xor-frontend
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
