@@ -207,10 +207,59 @@ and the run ends at 4 us. From 100 ns on, vid_clk, vid_valid and ring_do must
 never be X or Z and vid_data must be 0 on every edge of clk. The script exits
 with 0 only after ``RESET XCHECK PASS``.
 
-7.3 Results
+7.3 MBIST simulation
+--------------------
+
+``scripts/mbist_gatesim NETLIST`` runs MBIST on a netlist of amf_chip through
+the register ring, in the order given in the integration notes, section 6.1.
+Logic, flops, the clock gate and the pads are modelled as for the scan flush,
+and the SRAMs by the kit's functional Verilog models. The bench
+(``scripts/mbist_gatesim_tb.sv``, built with Verilator) releases rst_n after
+1.2 us, starts a march on all twelve macros with frame A, sends frame B
+44.6 us after the update of frame A and reads the status with frame C. It
+probes the BIST pins of the twelve macro instances, which the script finds by
+name in the netlist. The run passes when all of the following hold:
+
+- frame A returns the reset value,
+- frame C returns mbist_done 1, mbist_fail 0x000 and the configuration of
+  frame B,
+- each macro takes 5 x depth BIST writes and as many reads, sees A_BIST_EN
+  high on 5,125 of its clock edges and never has A_MEN high at the same time.
+
+A second run of the same build forces one bit of a macro's read register.
+The default is bit 17 of u_bank_a2 stuck at 1, and ``MBIST_FAULT`` (for
+example ``u_taps1:42:0``) selects another. That run passes only when
+mbist_fail names that macro alone and the access counts are unchanged. The
+script prints an ``MBIST GATESIM PASS`` or ``FAIL`` line for each run and
+exits with 0 only when both pass. Each run is cut off after 15 minutes, and
+both together take about two minutes, most of it in the Verilator build.
+
+7.4 Hand-off simulations
+------------------------
+
+``scripts/handoff_sims`` runs the MBIST simulation and the scan flush on the
+two handed-off netlists, ``final.v`` of ``FLOW_DIR`` with its
+``scan_chains.rpt`` and ``final.v`` of ``ECO_DIR`` (defaults ``build/flow``
+and ``build/eco``). The metal-only change restitches nothing, so the ECO
+netlist is flushed against the base report unless ``ECO_DIR`` holds its own.
+A missing base netlist or report stops the script, and the ECO part is
+skipped with a message when ``ECO_DIR`` has no ``final.v``. The logs are kept
+in ``HANDOFF_DIR/base/sims`` and ``HANDOFF_DIR/eco/sims`` (default
+``build/handoff``) and the builds in ``build/handoff_sims``. For each netlist
+the script writes ``handoff/base/sims.txt`` or ``handoff/eco/sims.txt``,
+which gives the netlist checksum, both MBIST runs with the fault and its
+outcome, the access counts and every chain with its flops, shift cycles, bits
+checked and result. It exits with 0 only when every run passes and every
+line of the summary was found in the logs. ``scripts/handoff`` clears
+``handoff/`` and ``HANDOFF_DIR``, so this script must run after it. The two
+netlists take about six minutes.
+
+7.5 Results
 -----------
 
-The results on the trial layout are listed below.
+The scan and reset results below are from the trial layout. The MBIST results
+are from the synthesized netlist and from a netlist written from the globally
+placed database (``global.odb``).
 
 =====================================================  =======================================
 Input                                                  Result
@@ -221,4 +270,9 @@ scan_flush, RTL as it stands                           FAIL on chain 2 (reset sy
 scan_flush, synchronizer clear bypassed in test_mode   PASS, all four chains
 scan_flush, same netlist after clock tree synthesis    PASS, all four chains
 scan_flush, same netlist with one SCD tied low         FAIL on chain 1, no length fits
+mbist_gatesim on ``synth.v``                           PASS, stuck bit caught, mbist_fail 0x004
+mbist_gatesim on the netlist of ``global.odb``         PASS, stuck bit caught, mbist_fail 0x004
+mbist_gatesim, same, ``MBIST_FAULT=u_vec1:63:0``       PASS, stuck bit caught, mbist_fail 0x800
+mbist_gatesim, same, u_bank_a2 fail flop D tied low   FAIL, stuck bit not caught, mbist_fail 0x000
+mbist_gatesim, netlist missing                         FAIL, netlist not found
 =====================================================  =======================================
