@@ -257,9 +257,10 @@ netlists take about six minutes.
 7.5 Results
 -----------
 
-The scan and reset results below are from the trial layout. The MBIST results
-are from the synthesized netlist and from a netlist written from the globally
-placed database (``global.odb``).
+The scan and reset results below are from the trial layout. The MBIST and
+hand-off results are from the synthesized netlist and from netlists written
+from the globally placed database (``global.odb``) and the globally routed
+one (``grt.odb``).
 
 =====================================================  =======================================
 Input                                                  Result
@@ -275,4 +276,5 @@ mbist_gatesim on the netlist of ``global.odb``         PASS, stuck bit caught, m
 mbist_gatesim, same, ``MBIST_FAULT=u_vec1:63:0``       PASS, stuck bit caught, mbist_fail 0x800
 mbist_gatesim, same, u_bank_a2 fail flop D tied low   FAIL, stuck bit not caught, mbist_fail 0x000
 mbist_gatesim, netlist missing                         FAIL, netlist not found
+handoff_sims, netlist of ``grt.odb`` as the base       PASS, both MBIST runs and all four chains
 =====================================================  =======================================
