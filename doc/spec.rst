@@ -701,6 +701,105 @@ which puts every group of four or more flops that share an enable behind one
 gate. The test enable of every gate is joined to test_mode before placement,
 so that each gate passes its clock in shift.
 
+7.5 Skew Budget
+---------------
+
+A register's latency is the delay of its clock from the clock pin of the chip
+to the register's clock pin, counted from the edge that clocks it. The skew of
+a path is the latency of the capturing register less that of the launching
+register, so a positive skew is a late capture. Late latencies are taken at
+the slow corner and early ones at the fast corner. Every timing check of the
+chip derates cell and net delays by 5% late and early (OCV), and where a window
+below is compared with measured latencies, 5% of each latency involved is
+taken off it.
+
+Skew counts only between the launching and capturing registers of a timed
+path (local skew). A path with data delay d between registers with setup time
+t_s and hold time t_h meets its checks on clk while its skew s satisfies the
+two conditions below.
+
+    -s <= 8.68 - 0.26 - d_max - t_s      setup, slow corner
+     s <= d_min - t_h - 0.05             hold, fast corner
+
+No fixed limit is set on local skew, because the room of each path is its own
+slack. A direct hop between two flops has a clock-to-output delay of 0.13 ns
+and a hold time of -0.10 ns at the fast corner, so it takes 0.13 + 0.10 - 0.05
+= 0.18 ns of positive skew before it needs hold delay. The crossings and bounds
+of section 7.2 ignore clock latency and have no local skew.
+
+The ADC bus is registered by ``sample_q`` in ``adc_capture``, and its budget
+is counted at the pins. For a bus register with adc_clk latency L and a delay
+d from its data pin to D, both counted from the pins, the setup and hold
+checks bound the capture offset L - d. The bus is bound by hold, because the
+adc_clk tree is deeper than the wire from a data pad, and the data paths carry
+the hold delay. The video registers (``vid_data`` and ``vid_valid`` in
+``video_out``) are judged against the vid_clk divider, whose output leaves
+through the same pad type. Their skew is the register's latency less the
+divider's, with the divider counted from the falling clk edge, and the
+margins of section 7.3 are taken at the worst duty cycle of clk, 45% for setup
+and 55% for hold. The windows are listed below, before the registers' own
+setup and hold times and before the OCV allowance.
+
+========= ===================== ===================================== =====================================
+Bus       Measure               Lower limit                           Upper limit
+========= ===================== ===================================== =====================================
+ADC       L - d                 7.0 + 0.26 - 17.36 = -10.10 ns        1.0 - 0.05 = +0.95 ns (hold)
+                                (setup)
+Video     L - L of the divider  -(8.68 x 0.45 - 0.05) = -3.86 ns      0.88 + 8.68 x 0.45 - 0.26 = +4.53 ns
+                                (hold)                                (setup)
+========= ===================== ===================================== =====================================
+
+Each SRAM is clocked with the registers that capture its read data, found
+from A_DOUT through at most three gates, and its latency must lie within
+0.15 ns of their mean. A 512 x 32 bank takes about 6.45 ns from A_CLK to
+A_DOUT at the slow corner, 6.77 ns with the derate, which leaves
+8.68 - 0.26 - 6.77 = 1.65 ns for the wire, the read logic and the register's
+setup. A macro clock later than its readers takes that room directly and adds
+to the hold of the macro's inputs, whose hold times reach 1.38 ns at the slow
+corner. The limit gives the macro clock a tenth of the read room, and the same
+limit applies early, where the offset costs setup at the macro's inputs.
+
+Useful skew is added on purpose by the ECO stage. A leaf buffer that drives
+only flops and holds a failing setup endpoint is delayed by a chain of
+``sg13g2_buf_2`` named ``clkskew_*``, about 0.11 ns a stage at the slow corner
+and at most six stages (0.66 ns, 7.6% of the period). The delay must not
+exceed the setup slack of any path launched from the leaf's registers, nor the
+hold slack of any path into them, less a margin of 0.08 ns. A leaf that also
+clocks a macro or a clock gate is never delayed. The local rule above then
+holds every path of the moved registers, since their neighbours' slack
+already bounds the move.
+
+The spread of a clock is its latest latency less its earliest over the
+registers on its rising edge. It is recorded with and without the useful-skew
+offsets, and it is not a limit, because registers that share no path may
+differ freely and the paths that they share are held by the local rule. The
+offset of a register is the delay of the ``clkskew_*`` chains on its clock
+path, from the first chain input to the pin that the chain drives. The latest
+latency of each clock is limited to half its period (4.34 ns for clk), which
+holds the OCV of two unshared branches to 5% of 2 x 4.34 = 0.43 ns. The
+falling-edge vid_clk divider is left out of the spread and the insertion
+delay, since the video window judges it.
+
+The layout check measures the items below. It reads the SPEF beside the
+database when there is one, for both corners, and placement estimates
+otherwise, and it prints which.
+
+===================== ============================================================ ==========================
+Item                  Measure                                                      Limit
+===================== ============================================================ ==========================
+skew_local_setup      Skew of the worst setup path into every register endpoint    no path with negative
+                      of clk, adc_clk and ring_clk, slow corner                    slack and negative skew
+skew_local_hold       Skew of the worst hold path into the same endpoints, fast    no path with negative
+                      corner                                                       slack and positive skew
+port_adc              L - d of each ADC bus register, slow and fast corner         ADC window
+port_video            Skew of each video register against the divider, slow and    video window
+                      fast corner
+sram_clock            Each macro's latency against the mean of its read registers  within 0.15 ns
+useful_skew           Stages of each ``clkskew_*`` chain                           at most 6
+skew_spread_<clock>   Spread with and without the useful-skew offsets              recorded
+insertion_<clock>     Latest latency at the rising-edge registers                  half the period
+===================== ============================================================ ==========================
+
 8. Resets
 =========
 
@@ -1165,6 +1264,15 @@ total about 2% of the cell area and are placed on a grid so that one lies
 within 150 um of every flop. Each group holds a flop with reset, AND, OR,
 NAND, NOR, inverter and multiplexer cells, and antenna diodes
 (``sg13g2_antennanp``), all tied off.
+
+A spare cell is free while every input but its clock is driven by a tie cell
+and its output is open, and a spare diode is free while its pin is open. A
+cell that a metal-only change has wired into logic is used, and it then
+counts as logic and no longer as spare area. A group is complete while it
+holds a free cell of every kind, and the 150 um reach is measured from each
+flop, a used spare flop included, to the nearest complete group. Every group
+has a single flop, so the group whose flop a change takes is no longer
+complete, and the flops around it must reach another group.
 
 13. Metal-Only Change
 =====================

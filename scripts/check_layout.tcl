@@ -40,6 +40,39 @@ proc center_of {inst} {
   list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
 }
 
+# A spare cell is used once a metal change has wired it into logic: an input
+# other than the clock on a net that no tie cell drives, a driven output, or
+# a diode on any net.
+proc tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match {sg13g2_tie*} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_used {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match {sg13g2_tie*} $master]} {
+    return 0
+  }
+  set diode [string match {sg13g2_antenna*} $master]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getName] eq "CLK"} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $diode} {
+      if {$net ne "NULL"} {
+        return 1
+      }
+    } elseif {$net eq "NULL" || ![tie_net $net]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ============================================================================
 # Targets
 # ============================================================================
@@ -52,9 +85,12 @@ set decap_window        150.0
 set spare_reach         150.0
 set spare_share_band    {1.5 2.5}
 set spare_kinds         {flop and2 or2 nand2 nor2 inv mux2 diode}
-set skew_limit          0.30
-set sram_offset_limit   0.15
 set insertion_share     0.5
+set sram_offset_limit   0.15
+set offset_stages_max   6
+set ocv                 0.05
+set adc_window          {-10.10 0.95}
+set video_window        {-3.86 4.53}
 
 # ============================================================================
 # Cell census
@@ -91,8 +127,14 @@ foreach inst [$block getInsts] {
 
   set inst_name [$inst getName]
   if {[regexp {^spare_(\d+)_(\d+)_([a-z0-9]+)_\d+$} $inst_name -> row column kind]} {
-    set spare_area [expr {$spare_area + $area}]
-    dict lappend groups "$row $column" [list $kind [center_of $inst] [$inst isDoNotTouch]]
+    set used [spare_used $inst]
+    if {!$used} {
+      set spare_area [expr {$spare_area + $area}]
+    }
+    dict lappend groups "$row $column" [list $kind [center_of $inst] [$inst isDoNotTouch] $used]
+    if {$used && [string match {sg13g2_*df*} $name]} {
+      lappend flop_points [list $inst_name {*}[center_of $inst]]
+    }
   } elseif {[string match {sg13g2_*df*} $name]} {
     lappend flop_points [list $inst_name {*}[center_of $inst]]
   }
@@ -238,35 +280,53 @@ result decap_coverage [expr {[llength $empty_windows] == 0}] \
 
 set incomplete {}
 set exposed    {}
+set spent      {}
 set centers    {}
 dict for {key members} $groups {
   set kinds {}
   set x 0.0
   set y 0.0
+  set used_kinds {}
   foreach member $members {
-    lassign $member kind point protected
-    lappend kinds $kind
+    lassign $member kind point protected used
     set x [expr {$x + [lindex $point 0]}]
     set y [expr {$y + [lindex $point 1]}]
+    if {$used} {
+      lappend used_kinds $kind
+      continue
+    }
+    lappend kinds $kind
     if {$kind ni {flop tielo} && !$protected} {
       lappend exposed "$key $kind"
     }
   }
+  if {[llength $used_kinds]} {
+    lappend spent "spare_[join $key _] ([join [lsort $used_kinds] {, }])"
+  }
+
+  # A group counts only while every kind is still free in it.
+  set complete 1
   foreach kind $spare_kinds {
     if {$kind ni $kinds} {
       lappend incomplete "$key lacks $kind"
+      set complete 0
     }
   }
-  lappend centers [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  if {$complete} {
+    lappend centers [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+}
+if {[llength $spent]} {
+  puts "note: spare cells in use in [llength $spent] groups: [join $spent {; }]"
 }
 
 set spare_share [expr {100.0 * $spare_area / $cell_area}]
 lassign $spare_share_band share_low share_high
 result spare_share [expr {[dict size $groups] > 0 && $spare_share >= $share_low && $spare_share <= $share_high}] \
-  [format "%d groups, %.0f um2, %.2f%% of cell area (band %.1f to %.1f%%)" \
+  [format "%d groups, %.0f um2 free, %.2f%% of cell area (band %.1f to %.1f%%)" \
     [dict size $groups] $spare_area $spare_share $share_low $share_high]
 result spare_groups [expr {[dict size $groups] > 0 && [llength $incomplete] == 0 && [llength $exposed] == 0}] \
-  [expr {[llength $incomplete] + [llength $exposed] ? "[lrange [concat $incomplete $exposed] 0 3]" : "every group complete, combinational spares dont_touch"}]
+  [expr {[llength $incomplete] + [llength $exposed] ? "[llength $centers] of [dict size $groups] complete, [lrange [concat $incomplete $exposed] 0 3]" : "every group complete with free cells, combinational spares dont_touch"}]
 
 set far {}
 set farthest 0.0
@@ -285,15 +345,15 @@ foreach flop $flop_points {
   }
 }
 result spare_reach [expr {[llength $flop_points] > 0 && [llength $far] == 0}] \
-  [format "%d flops, farthest %.0f um from a group (at most %.0f)%s" [llength $flop_points] $farthest $spare_reach \
+  [format "%d flops, farthest %.0f um from a complete group (at most %.0f)%s" [llength $flop_points] $farthest $spare_reach \
     [expr {[llength $far] ? ", [llength $far] beyond, first [lindex $far 0]" : ""}]]
 
 # ============================================================================
-# Clock skew and insertion delay
+# Clock arrivals
 # ============================================================================
 
-# Arrivals are the slow corner's late ones at the registers' active edges,
-# from the extracted parasitics beside the database when there are some.
+# Late arrivals stand for the slow corner and early ones for the fast corner.
+# With a SPEF beside the database both corners read that one extraction.
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]
@@ -302,28 +362,290 @@ set spef [file rootname $database].spef
 if {[file exists $spef]} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+  puts "note: clock figures on the extracted parasitics of [file tail $spef]"
 } else {
   estimate_parasitics -placement
+  puts "note: clock figures on placement estimates, since [file tail $spef] is missing"
 }
 
+proc instance_of {pin_name} {
+  string range $pin_name 0 [expr {[string last / $pin_name] - 1}]
+}
+
+# A register's latency is its clock pin's arrival less the time of the edge
+# that clocks it, so the falling-edge vid_clk divider counts from 4.34 ns.
+set late_latency  [dict create]
+set early_latency [dict create]
+set clock_iterm   [dict create]
+set domain        [dict create]
 foreach clock {clk adc_clk ring_clk} {
+  if {[llength [get_clocks -quiet $clock]] == 0} continue
   set period [get_property [get_clocks $clock] period]
-  set arrivals {}
-  foreach pin [get_pins -of_objects [all_registers -rise_clock $clock -edge_triggered] -filter "is_clock==1"] {
-    lappend arrivals [get_property $pin arrival_max_rise]
+  foreach edge {rise fall} {
+    set edge_time [expr {$edge eq "rise" ? 0.0 : $period / 2}]
+    foreach pin [get_pins -quiet -of_objects [all_registers -${edge}_clock $clock -edge_triggered] -filter "is_clock==1"] {
+      set register [instance_of [get_full_name $pin]]
+      dict set late_latency  $register [expr {[get_property $pin arrival_max_rise] - $edge_time}]
+      dict set early_latency $register [expr {[get_property $pin arrival_min_rise] - $edge_time}]
+      dict set clock_iterm   $register [sta::sta_to_db_pin $pin]
+      if {$edge eq "rise"} {
+        dict lappend domain $clock $register
+      }
+    }
   }
-  if {[llength $arrivals] == 0} {
-    result clock_$clock 0 "no registers on $clock"
+}
+
+# ============================================================================
+# Useful-skew chains
+# ============================================================================
+
+# The ECO stage delays chosen leaves on purpose with chains of clkskew_*
+# buffers. A chain's offset is the late arrival at the pin that it drives
+# less the one at its first input, and a register's offset is the sum over
+# the chains on its clock path.
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    return [$inst findITerm CLK]
+  }
+  if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]} {
+    return [$inst findITerm A]
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc latest_load {net} {
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set latest [expr {max($latest, [get_property [get_pins [$iterm getName]] arrival_max_rise])}]
+  }
+  return $latest
+}
+
+set net_offsets [dict create]
+proc net_offset {net} {
+  global net_offsets
+  set name [$net getName]
+  if {[dict exists $net_offsets $name]} {
+    return [dict get $net_offsets $name]
+  }
+  set offset 0.0
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    set input [clock_input $driver]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set offset [net_offset [$input getNet]]
+      if {[string match clkskew_* [$driver getName]]} {
+        set arrival [get_property [get_pins [$input getName]] arrival_max_rise]
+        set offset [expr {$offset + [latest_load $net] - $arrival}]
+      }
+    }
+  }
+  dict set net_offsets $name $offset
+  return $offset
+}
+
+# Chains are read from their last buffer, the one that drives no other
+# clkskew buffer.
+set chain_count    0
+set chain_buffers  0
+set longest_chain  0
+set largest_offset 0.0
+foreach inst [$block getInsts] {
+  if {![string match clkskew_* [$inst getName]]} continue
+  incr chain_buffers
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} continue
+  set last 1
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal] && [string match clkskew_* [[$iterm getInst] getName]]} {
+      set last 0
+    }
+  }
+  if {!$last} continue
+  set stages 0
+  set first $inst
+  set stage $inst
+  while {$stage ne "NULL" && [string match clkskew_* [$stage getName]]} {
+    incr stages
+    set first $stage
+    set stage [net_driver [[$stage findITerm A] getNet]]
+  }
+  set offset [expr {[latest_load $output] - [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
+  incr chain_count
+  set longest_chain  [expr {max($longest_chain, $stages)}]
+  set largest_offset [expr {max($largest_offset, $offset)}]
+}
+result useful_skew [expr {$longest_chain <= $offset_stages_max}] \
+  [format "%d chains of %d buffers, longest %d stages (at most %d), largest offset %.3f ns" \
+    $chain_count $chain_buffers $longest_chain $offset_stages_max $largest_offset]
+
+# ============================================================================
+# Spread and insertion
+# ============================================================================
+
+# The spread is recorded with and without the useful-skew offsets. It is not
+# a limit, because only the skew between registers that share a path counts.
+# The falling-edge divider is left out here and judged against vid_clk below.
+foreach clock {clk adc_clk ring_clk} {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    result skew_spread_$clock 0 "no clock $clock in sdc/func.sdc"
     continue
   }
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set latest   [tcl::mathfunc::max {*}$arrivals]
-  set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set skew     [expr {$latest - $earliest}]
-  result skew_$clock [expr {$skew <= $skew_limit}] \
-    [format "%.3f ns over %d registers (at most %.2f)" $skew [llength $arrivals] $skew_limit]
+  set period [get_property [get_clocks $clock] period]
+  set latencies {}
+  set levelled  {}
+  if {[dict exists $domain $clock]} {
+    foreach register [dict get $domain $clock] {
+      set latency [dict get $late_latency $register]
+      set net [[dict get $clock_iterm $register] getNet]
+      set offset [expr {$net ne "NULL" ? [net_offset $net] : 0.0}]
+      lappend latencies $latency
+      lappend levelled [expr {$latency - $offset}]
+    }
+  }
+  if {[llength $latencies] == 0} {
+    result skew_spread_$clock 0 "no registers on $clock"
+    continue
+  }
+  set earliest [tcl::mathfunc::min {*}$latencies]
+  set latest   [tcl::mathfunc::max {*}$latencies]
+  set mean     [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  result skew_spread_$clock 1 \
+    [format "%.3f ns over %d registers, %.3f ns without useful-skew offsets (recorded)" \
+      [expr {$latest - $earliest}] [llength $latencies] \
+      [expr {[tcl::mathfunc::max {*}$levelled] - [tcl::mathfunc::min {*}$levelled]}]]
   result insertion_$clock [expr {$latest <= $insertion_share * $period}] \
     [format "mean %.3f ns, %.3f to %.3f ns (at most %.2f)" $mean $earliest $latest [expr {$insertion_share * $period}]]
+}
+
+# ============================================================================
+# Local skew
+# ============================================================================
+
+# Local skew is the capture register's latency less the launch register's,
+# on the worst path into every endpoint of the three clock groups. Skew is
+# adverse when it is negative for setup and positive for hold, and it then
+# exceeds the path's room wherever the path misses its check.
+foreach {check delay corner latencies} {setup max slow late_latency hold min fast early_latency} {
+  set latency [set $latencies]
+  set count   0
+  set worst   {}
+  set over    {}
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -path_group {clk adc_clk ring_clk} \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set launch  [instance_of [get_full_name [get_property $path startpoint]]]
+    set capture [instance_of [get_full_name [get_property $path endpoint]]]
+    if {![dict exists $latency $launch] || ![dict exists $latency $capture]} continue
+    incr count
+    set skew [expr {[dict get $latency $capture] - [dict get $latency $launch]}]
+    set adverse [expr {$check eq "setup" ? -$skew : $skew}]
+    set slack [get_property $path slack]
+    if {$worst eq "" || $adverse > [lindex $worst 0]} {
+      set worst [list $adverse $launch $capture $slack]
+    }
+    if {$adverse > 0 && $slack < 0} {
+      lappend over [format "%s to %s %+.3f ns, slack %.3f ns" $launch $capture $skew $slack]
+    }
+  }
+  if {$count == 0} {
+    result skew_local_$check 0 "no register paths timed at the $corner corner"
+    continue
+  }
+  lassign $worst adverse launch capture slack
+  result skew_local_$check [expr {[llength $over] == 0}] \
+    [format "%d paths at the %s corner, most adverse %.3f ns from %s to %s (slack %.3f ns), %d beyond their room%s" \
+      $count $corner $adverse $launch $capture $slack [llength $over] \
+      [expr {[llength $over] ? ", first [lindex $over 0]" : ""}]]
+}
+
+# ============================================================================
+# Port registers
+# ============================================================================
+
+# ADC bus: the capture offset of each bus register is its adc_clk latency
+# less the data delay from its pad to D. Setup bounds it from below at the
+# slow corner, hold from above at the fast corner, and the window narrows by
+# the OCV of both delays.
+lassign $adc_window adc_low adc_high
+set offsets {}
+set outside {}
+foreach {delay corner latencies} {max slow late_latency min fast early_latency} {
+  set latency [set $latencies]
+  foreach path [find_timing_paths -from [get_ports {adc_data[*]}] -path_delay $delay -corner $corner \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {![string match */D $endpoint]} continue
+    set register [instance_of $endpoint]
+    if {![dict exists $latency $register]} continue
+    set points [get_property $path points]
+    set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set clock_latency [dict get $latency $register]
+    set offset [expr {$clock_latency - $data}]
+    set allowance [expr {$ocv * ($clock_latency + $data)}]
+    lappend offsets $offset
+    if {($delay eq "max" && $offset - $allowance < $adc_low) || ($delay eq "min" && $offset + $allowance > $adc_high)} {
+      lappend outside [format "%s %+.3f ns (%s)" $register $offset $corner]
+    }
+  }
+}
+if {[llength $offsets] == 0} {
+  result port_adc 0 "no register captures adc_data"
+} else {
+  result port_adc [expr {[llength $outside] == 0}] \
+    [format "%d captures, offsets %+.3f to %+.3f ns (window %+.2f to %+.2f less 5%% OCV)%s" [expr {[llength $offsets] / 2}] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $adc_low $adc_high \
+      [expr {[llength $outside] ? ", [llength $outside] outside: [lrange $outside 0 2]" : ""}]]
+}
+
+# Video bus: each output register's latency against the vid_clk divider's,
+# at both corners, with the OCV of both branches. Positive is data later
+# than the forwarded clock.
+lassign $video_window video_low video_high
+set dividers [get_fanin -to [get_ports vid_clk] -startpoints_only -only_cells -flat]
+set video_registers {}
+foreach path [find_timing_paths -to [get_ports {vid_data[*] vid_valid}] -path_delay max -corner slow \
+                -group_path_count 100 -endpoint_path_count 1] {
+  lappend video_registers [instance_of [get_full_name [get_property $path startpoint]]]
+}
+set video_registers [lsort -unique $video_registers]
+if {[llength $dividers] != 1 || ![dict exists $late_latency [get_full_name $dividers]]} {
+  result port_video 0 "vid_clk is not driven by exactly one clk register"
+} elseif {[llength $video_registers] == 0} {
+  result port_video 0 "no register drives vid_data or vid_valid"
+} else {
+  set divider [get_full_name $dividers]
+  set skews {}
+  set outside {}
+  foreach register $video_registers {
+    foreach latencies {late_latency early_latency} {
+      set latency [set $latencies]
+      if {![dict exists $latency $register]} {
+        lappend outside "$register unclocked"
+        continue
+      }
+      set skew [expr {[dict get $latency $register] - [dict get $latency $divider]}]
+      set allowance [expr {$ocv * ([dict get $latency $register] + [dict get $latency $divider])}]
+      lappend skews $skew
+      if {$skew - $allowance < $video_low || $skew + $allowance > $video_high} {
+        lappend outside [format "%s %+.3f ns" $register $skew]
+      }
+    }
+  }
+  result port_video [expr {[llength $outside] == 0 && [llength $skews] > 0}] \
+    [format "%d registers against %s, %+.3f to %+.3f ns (window %+.2f to %+.2f less 5%% OCV)%s" [llength $video_registers] $divider \
+      [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] $video_low $video_high \
+      [expr {[llength $outside] ? ", [llength $outside] outside: [lrange $outside 0 2]" : ""}]]
 }
 
 # Each SRAM is clocked with the registers that capture its read data. They
