@@ -628,7 +628,7 @@ if {[llength $dividers] != 1 || ![dict exists $late_latency [get_full_name $divi
   set skews {}
   set outside {}
   foreach register $video_registers {
-    foreach latencies {late_latency early_latency} {
+    foreach {latencies corner} {late_latency slow early_latency fast} {
       set latency [set $latencies]
       if {![dict exists $latency $register]} {
         lappend outside "$register unclocked"
@@ -638,7 +638,7 @@ if {[llength $dividers] != 1 || ![dict exists $late_latency [get_full_name $divi
       set allowance [expr {$ocv * ([dict get $latency $register] + [dict get $latency $divider])}]
       lappend skews $skew
       if {$skew - $allowance < $video_low || $skew + $allowance > $video_high} {
-        lappend outside [format "%s %+.3f ns" $register $skew]
+        lappend outside [format "%s %+.3f ns (%s)" $register $skew $corner]
       }
     }
   }
