@@ -710,8 +710,8 @@ a path is the latency of the capturing register less that of the launching
 register, so a positive skew is a late capture. Late latencies are taken at
 the slow corner and early ones at the fast corner. Every timing check of the
 chip derates cell and net delays by 5% late and early (OCV), and where a window
-below is compared with measured latencies, 5% of each latency involved is
-taken off it.
+below is compared with measured delays, 5% of each delay involved is taken
+off it.
 
 Skew counts only between the launching and capturing registers of a timed
 path (local skew). A path with data delay d between registers with setup time
