@@ -775,10 +775,13 @@ offsets, and it is not a limit, because registers that share no path may
 differ freely and the paths that they share are held by the local rule. The
 offset of a register is the delay of the ``clkskew_*`` chains on its clock
 path, from the first chain input to the pin that the chain drives. The latest
-latency of each clock is limited to half its period (4.34 ns for clk), which
-holds the OCV of two unshared branches to 5% of 2 x 4.34 = 0.43 ns. The
-falling-edge vid_clk divider is left out of the spread and the insertion
-delay, since the video window judges it.
+latency of each clock without these offsets is limited to half its period
+(4.34 ns for clk), which holds the OCV of two unshared branches of the tree to
+5% of 2 x 4.34 = 0.43 ns. The offsets are not counted against it, because a
+leaf near the latest latency could otherwise take no useful skew, and the
+slack of every path that an offset moves already bounds it. The falling-edge
+vid_clk divider is left out of the spread and the insertion delay, since the
+video window judges it.
 
 The layout check measures the items below. It reads the SPEF beside the
 database when there is one, for both corners, and placement estimates
@@ -797,7 +800,8 @@ port_video            Skew of each video register against the divider, slow and 
 sram_clock            Each macro's latency against the mean of its read registers  within 0.15 ns
 useful_skew           Stages of each ``clkskew_*`` chain                           at most 6
 skew_spread_<clock>   Spread with and without the useful-skew offsets              recorded
-insertion_<clock>     Latest latency at the rising-edge registers                  half the period
+insertion_<clock>     Latest latency at the rising-edge registers, without the     half the period
+                      useful-skew offsets
 ===================== ============================================================ ==========================
 
 8. Resets

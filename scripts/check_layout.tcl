@@ -520,13 +520,18 @@ foreach clock {clk adc_clk ring_clk} {
   }
   set earliest [tcl::mathfunc::min {*}$latencies]
   set latest   [tcl::mathfunc::max {*}$latencies]
-  set mean     [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set tree_earliest [tcl::mathfunc::min {*}$levelled]
+  set tree_latest   [tcl::mathfunc::max {*}$levelled]
+  set tree_mean     [expr {[tcl::mathop::+ {*}$levelled] / [llength $levelled]}]
   result skew_spread_$clock 1 \
     [format "%.3f ns over %d registers, %.3f ns without useful-skew offsets (recorded)" \
-      [expr {$latest - $earliest}] [llength $latencies] \
-      [expr {[tcl::mathfunc::max {*}$levelled] - [tcl::mathfunc::min {*}$levelled]}]]
-  result insertion_$clock [expr {$latest <= $insertion_share * $period}] \
-    [format "mean %.3f ns, %.3f to %.3f ns (at most %.2f)" $mean $earliest $latest [expr {$insertion_share * $period}]]
+      [expr {$latest - $earliest}] [llength $latencies] [expr {$tree_latest - $tree_earliest}]]
+
+  # The tree alone is held to the limit, since the offsets are bounded by
+  # the slack of the paths that they move.
+  result insertion_$clock [expr {$tree_latest <= $insertion_share * $period}] \
+    [format "mean %.3f ns, %.3f to %.3f ns without offsets (at most %.2f), latest %.3f ns with them" \
+      $tree_mean $tree_earliest $tree_latest [expr {$insertion_share * $period}] $latest]
 }
 
 # ============================================================================
