@@ -64,6 +64,36 @@ report_checks -path_delay max -fields {fanout cap slew} -digits 3 > $::env(HANDO
 report_checks -path_delay min -fields {fanout cap slew} -digits 3 >> $::env(HANDOFF_REPORT)
 
 # ============================================================================
+# Sticky overflow flop of the ECO layout
+# ============================================================================
+
+# The flop that drives eco_sticky_q is timed on its own, into its D pin and
+# from its clock pin, so that its slack is not hidden behind the worst path.
+set sticky_net [get_nets -quiet eco_sticky_q]
+if {[llength $sticky_net] > 0} {
+  set driver [get_pins -of_objects $sticky_net -filter "direction==output"]
+  set flop   [get_full_name [get_cells -of_objects $driver]]
+  set row [format "%-6s %-16s %-22s" $mode $corner $flop]
+  foreach {through delay} [list to max to min from max from min] {
+    if {$through eq "to"} {
+      set paths [find_timing_paths -to [get_pins $flop/D] -path_delay $delay]
+    } else {
+      set paths [find_timing_paths -from [get_pins $flop/CLK] -path_delay $delay]
+    }
+    if {[llength $paths] == 0} {
+      append row [format " %12s" "untimed"]
+    } else {
+      append row [format " %12.3f" [get_property [lindex $paths 0] slack]]
+    }
+  }
+  set sticky [open $::env(HANDOFF_ROW).sticky w]
+  puts $sticky $row
+  close $sticky
+  report_checks -to [get_pins $flop/D] -path_delay min_max -digits 3 >> $::env(HANDOFF_REPORT)
+  report_checks -from [get_pins $flop/CLK] -path_delay min_max -digits 3 >> $::env(HANDOFF_REPORT)
+}
+
+# ============================================================================
 # Timing model
 # ============================================================================
 
