@@ -100,11 +100,84 @@ proc net_signatures {} {
   return $signatures
 }
 
+# ============================================================================
+# SRAM clocks
+# ============================================================================
+
+# The ECO stage levels a macro's own clock leaf to the registers' target, and
+# that left u_bank_a2 0.189 ns later than the registers that capture its read
+# data (run rel-03, limit 0.15 ns in section 7.5 of the specification). While
+# a macro is more than 0.07 ns late, the delay buffer next to its leaf is taken
+# out, about 0.11 ns each. Its inputs had at least 1.2 ns of setup slack.
+set sram_target 0.07
+
+proc read_registers {macro} {
+  set found {}
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[string match {sg13g2_*df*} [$master getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set found [$inst getName] 1
+          }
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return [dict keys $found]
+}
+
+proc sram_offset {inst readers} {
+  set arrivals {}
+  foreach reader $readers {
+    lappend arrivals [get_property [get_pins $reader/CLK] arrival_max_rise]
+  }
+  expr {[get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# The delay buffer that alone drives the leaf in front of a macro, or nothing
+proc leaf_delay {inst} {
+  set leaf [[[$inst findITerm A_CLK] getNet] getFirstOutput]
+  if {$leaf eq "NULL"} { return "" }
+  set input [[[$leaf getInst] findITerm A] getNet]
+  if {$input eq "NULL" || [llength [$input getITerms]] != 2} { return "" }
+  set delay [[$input getFirstOutput] getInst]
+  if {![string match clkdly_* [$delay getName]]} { return "" }
+  return $delay
+}
+
+set late_srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set readers [read_registers $inst]
+  if {[llength $readers] && [sram_offset $inst $readers] > $sram_target && [leaf_delay $inst] ne ""} {
+    lappend late_srams [list $inst $readers]
+  }
+}
+
 summary before
 set setup_clean [expr {[worst_slack -max -corner slow] >= 0.0}]
 set hold_clean  [expr {[worst_slack -min -corner fast] >= 0.0}]
 set pins [slew_pins]
-if {$setup_clean && $hold_clean && [llength $pins] == 0} {
+if {$setup_clean && $hold_clean && [llength $pins] == 0 && [llength $late_srams] == 0} {
   puts "closure: nothing to repair"
   close $report
   write_db $::env(CLOSURE_OUT)
@@ -114,6 +187,24 @@ if {$setup_clean && $hold_clean && [llength $pins] == 0} {
 
 set before [net_signatures]
 global_route -start_incremental
+
+foreach entry $late_srams {
+  lassign $entry inst readers
+  set offset [sram_offset $inst $readers]
+  while {$offset > $sram_target && [set delay [leaf_delay $inst]] ne ""} {
+    set name [$delay getName]
+    # An unmatched name would strip every buffer, the clock tree too.
+    if {[llength [get_cells -quiet $name]] != 1} {
+      error "closure: delay buffer $name not found by the timer"
+    }
+    remove_buffers $name
+    set now [sram_offset $inst $readers]
+    puts [format "closure: %s took out %s, clock %+.3f to %+.3f ns against its read registers" \
+      [$inst getName] $name $offset $now]
+    puts $report [format "sram     %s clock %+.3f to %+.3f ns against its read registers" [$inst getName] $offset $now]
+    set offset $now
+  }
+}
 
 # ============================================================================
 # Slew
