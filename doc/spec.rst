@@ -1276,7 +1276,11 @@ counts as logic and no longer as spare area. A group is complete while it
 holds a free cell of every kind, and the 150 um reach is measured from each
 flop, a used spare flop included, to the nearest complete group. Every group
 has a single flop, so the group whose flop a change takes is no longer
-complete, and the flops around it must reach another group.
+complete, and the flops around it must reach another group. A change
+therefore takes its flop from a group whose loss leaves every flop, its own
+included, within 150 um of a complete group. The layout check requires every
+group to have been built with every kind, free or used, and reports how many
+remain complete.
 
 13. Metal-Only Change
 =====================

@@ -107,9 +107,9 @@ proc net_signatures {} {
 # The ECO stage levels a macro's own clock leaf to the registers' target, and
 # that left u_bank_a2 0.189 ns later than the registers that capture its read
 # data (run rel-03, limit 0.15 ns in section 7.5 of the specification). While
-# a macro is more than 0.07 ns late, the delay buffer next to its leaf is taken
-# out, about 0.11 ns each. Its inputs had at least 1.2 ns of setup slack.
-set sram_target 0.07
+# a macro is more than 0.10 ns late, the delay buffers next to its leaf are
+# taken out, about 0.11 ns each. Its inputs had at least 1.2 ns of setup slack.
+set sram_target 0.10
 
 proc read_registers {macro} {
   set found {}
@@ -164,6 +164,15 @@ proc leaf_delay {inst} {
   return $delay
 }
 
+# The delay buffer that alone drives the input of another, or nothing
+proc chain_delay {delay} {
+  set input [[$delay findITerm A] getNet]
+  if {$input eq "NULL" || [llength [$input getITerms]] != 2} { return "" }
+  set previous [[$input getFirstOutput] getInst]
+  if {![string match clkdly_* [$previous getName]]} { return "" }
+  return $previous
+}
+
 set late_srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -186,25 +195,8 @@ if {$setup_clean && $hold_clean && [llength $pins] == 0 && [llength $late_srams]
 }
 
 set before [net_signatures]
-global_route -start_incremental
 
-foreach entry $late_srams {
-  lassign $entry inst readers
-  set offset [sram_offset $inst $readers]
-  while {$offset > $sram_target && [set delay [leaf_delay $inst]] ne ""} {
-    set name [$delay getName]
-    # An unmatched name would strip every buffer, the clock tree too.
-    if {[llength [get_cells -quiet $name]] != 1} {
-      error "closure: delay buffer $name not found by the timer"
-    }
-    remove_buffers $name
-    set now [sram_offset $inst $readers]
-    puts [format "closure: %s took out %s, clock %+.3f to %+.3f ns against its read registers" \
-      [$inst getName] $name $offset $now]
-    puts $report [format "sram     %s clock %+.3f to %+.3f ns against its read registers" [$inst getName] $offset $now]
-    set offset $now
-  }
-}
+global_route -start_incremental
 
 # ============================================================================
 # Slew
@@ -393,6 +385,39 @@ summary repaired
 
 detailed_placement
 check_placement -verbose
+
+# The buffers come out last, after the timer's last query, since it cannot
+# estimate a merged net before that net is routed again (GRT-0703). The
+# next round reads the result on fresh parasitics.
+if {[llength $late_srams]} {
+  set removals {}
+  foreach entry $late_srams {
+    lassign $entry inst readers
+    set offset [sram_offset $inst $readers]
+    set start $offset
+    set delay [leaf_delay $inst]
+    while {$offset > $sram_target && $delay ne ""} {
+      set name [$delay getName]
+      # An unmatched name would strip every buffer, the clock tree too.
+      if {[llength [get_cells -quiet $name]] != 1} {
+        error "closure: delay buffer $name not found by the timer"
+      }
+      lappend removals $name
+      set offset [expr {$offset - [get_property [get_pins $name/X] arrival_max_rise] \
+                                + [get_property [get_pins $name/A] arrival_max_rise]}]
+      set delay [chain_delay $delay]
+    }
+    set line [format "sram     %s clock %+.3f ns against its read registers, about %+.3f ns without the buffers" \
+      [$inst getName] $start $offset]
+    puts "closure: $line"
+    puts $report $line
+  }
+  if {[llength $removals] == 0} {
+    error "closure: no delay buffer to take out"
+  }
+  remove_buffers {*}$removals
+  puts "closure: delay buffers taken out: $removals"
+}
 
 set rerouted 0
 dict for {name pins} [net_signatures] {

@@ -166,12 +166,65 @@ set write_point  [pin_point [driver_of $write_net]]
 set full_point   [pin_point [driver_of $full_net]]
 set status_point [pin_point $status_pin]
 
+# A group whose flop is taken is no longer complete, and every flop must
+# still lie within 150 um of a complete group (specification, section 12).
+# Groups without a stand-in that near are left for later changes: the
+# nearest group to the FIFO, spare_0_7, would leave flops 204 um from one.
+set spare_reach [expr {150.0 * $dbu}]
+set group_points [dict create]
+set flop_points {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> group]} {
+    dict lappend group_points $group [cell_point $inst]
+  } elseif {[string match {sg13g2_*df*} [[$inst getMaster] getName]]} {
+    lappend flop_points [cell_point $inst]
+  }
+}
+set group_centres [dict create]
+dict for {group points} $group_points {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  dict set group_centres $group [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# The reach of every flop once a group is lost is its distance to the
+# second nearest group where the lost one is its nearest.
+set reach_without [dict create]
+foreach point $flop_points {
+  set distances {}
+  dict for {group centre} $group_centres {
+    lappend distances [list [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}] $group]
+  }
+  lassign [lsort -real -index 0 $distances] nearest second
+  set group [lindex $nearest 1]
+  set reach [lindex $second 0]
+  if {![dict exists $reach_without $group] || [dict get $reach_without $group] < $reach} {
+    dict set reach_without $group $reach
+  }
+}
+
 set choice {}
 foreach flop [$block getInsts] {
   if {![regexp {^(spare_\d+_\d+)_flop_0$} [$flop getName] -> group]} continue
   set and_gate [$block findInst ${group}_and2_0]
   set or_gate  [$block findInst ${group}_or2_0]
   if {![spare_free $flop] || ![spare_free $and_gate] || ![spare_free $or_gate]} continue
+  # The taken flop becomes logic and needs a complete group in reach too.
+  set reach [expr {[dict exists $reach_without $group] ? [dict get $reach_without $group] : 0.0}]
+  set point [cell_point $flop]
+  set nearest {}
+  dict for {other centre} $group_centres {
+    if {$other eq $group} continue
+    set distance [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {max($reach, $nearest) > $spare_reach} continue
   set point [cell_point $flop]
   lassign [nearest_reset $point] reset_distance net
   if {$reset_distance eq ""} continue

@@ -304,11 +304,14 @@ dict for {key members} $groups {
     lappend spent "spare_[join $key _] ([join [lsort $used_kinds] {, }])"
   }
 
-  # A group counts only while every kind is still free in it.
+  # Every group is built with every kind. A group counts for reach only
+  # while every kind is still free in it.
   set complete 1
   foreach kind $spare_kinds {
-    if {$kind ni $kinds} {
+    if {$kind ni $kinds && $kind ni $used_kinds} {
       lappend incomplete "$key lacks $kind"
+    }
+    if {$kind ni $kinds} {
       set complete 0
     }
   }
@@ -326,7 +329,7 @@ result spare_share [expr {[dict size $groups] > 0 && $spare_share >= $share_low 
   [format "%d groups, %.0f um2 free, %.2f%% of cell area (band %.1f to %.1f%%)" \
     [dict size $groups] $spare_area $spare_share $share_low $share_high]
 result spare_groups [expr {[dict size $groups] > 0 && [llength $incomplete] == 0 && [llength $exposed] == 0}] \
-  [expr {[llength $incomplete] + [llength $exposed] ? "[llength $centers] of [dict size $groups] complete, [lrange [concat $incomplete $exposed] 0 3]" : "every group complete with free cells, combinational spares dont_touch"}]
+  [expr {[llength $incomplete] + [llength $exposed] ? "[lrange [concat $incomplete $exposed] 0 3]" : "every group built with every kind, [llength $centers] of [dict size $groups] with every kind free, combinational spares dont_touch"}]
 
 set far {}
 set farthest 0.0
