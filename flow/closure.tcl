@@ -386,9 +386,31 @@ summary repaired
 detailed_placement
 check_placement -verbose
 
-# The buffers come out last, after the timer's last query, since it cannot
-# estimate a merged net before that net is routed again (GRT-0703). The
-# next round reads the result on fresh parasitics.
+# The buffers come out last, by database edits, after the timer's last
+# query: the resizer's remove_buffers estimates the merged net before it is
+# routed again and stops (GRT-0703). The next round reads the result on
+# fresh parasitics.
+proc take_out {name} {
+  global block
+  set inst   [$block findInst $name]
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+}
+
 if {[llength $late_srams]} {
   set removals {}
   foreach entry $late_srams {
@@ -398,10 +420,6 @@ if {[llength $late_srams]} {
     set delay [leaf_delay $inst]
     while {$offset > $sram_target && $delay ne ""} {
       set name [$delay getName]
-      # An unmatched name would strip every buffer, the clock tree too.
-      if {[llength [get_cells -quiet $name]] != 1} {
-        error "closure: delay buffer $name not found by the timer"
-      }
       lappend removals $name
       set offset [expr {$offset - [get_property [get_pins $name/X] arrival_max_rise] \
                                 + [get_property [get_pins $name/A] arrival_max_rise]}]
@@ -415,7 +433,9 @@ if {[llength $late_srams]} {
   if {[llength $removals] == 0} {
     error "closure: no delay buffer to take out"
   }
-  remove_buffers {*}$removals
+  foreach name $removals {
+    take_out $name
+  }
   puts "closure: delay buffers taken out: $removals"
 }
 
