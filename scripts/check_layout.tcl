@@ -361,7 +361,16 @@ set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+# CHECK_SPEF names the extraction to use, and then it must exist.
 set spef [file rootname $database].spef
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  set spef $::env(CHECK_SPEF)
+  if {![file exists $spef]} {
+    result parasitics 0 "$spef is missing"
+    puts "check_layout: $failures checks failed"
+    exit 1
+  }
+}
 if {[file exists $spef]} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
