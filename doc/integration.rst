@@ -620,6 +620,11 @@ The models leave out the items below.
   IOVDD at 3.0, 3.3 and 3.6 V), and no signal pin names a related supply.
 - The mbist mode. Its SDC only adds a case on the BIST flag to func.sdc, and
   no model of it is written.
+- Input drive. common.sdc drives every input from an ``sg13g2_buf_4``, and the
+  model's input arcs, the clock insertion delays among them, include that
+  driver's delay into the pad. Assembly that models its own drivers counts
+  it twice, which makes setup pessimistic and hold read better than flat
+  timing by about the driver's delay.
 
 Delays that rest on the kit's SRAM models are estimates, as in section 10.2.
 ``make handoff`` turns the supply pins into ``pg_pin`` groups and fails
@@ -631,6 +636,25 @@ slow one, entry by entry. Each model is then read back alone in OpenROAD
 against the pins of the LEF, and a warning of the Liberty reader fails it.
 ``liberty.txt`` gives the pins, the arc counts and sample delays at the 5 pF
 board load of each model.
+
+10.5 Netlist Simulations
+------------------------
+
+Two netlist simulations of each final netlist show MBIST and scan passing.
+``scripts/mbist_gatesim`` runs MBIST on the netlist through the register ring
+with the procedure of section 6.1 and the kit's SRAM models. Frame C must
+return mbist_done 1 and mbist_fail 0x000, and every macro must receive its
+complete March C- (five writes and five reads of every word). A second run
+holds bit 17 of u_bank_a2's read data stuck at 1, and MBIST must report that
+macro alone (mbist_fail 0x004). ``scripts/scan_flush`` shifts random data
+through the four chains and checks every bit at scan-out against the chain
+lengths of ``scan_chains.rpt``. The ECO netlist is flushed against the base
+chains, since the change is metal-only. ``make handoff`` runs both on the
+base and ECO netlists through ``scripts/handoff_sims``, keeps the logs in
+``sims/`` of each view folder and writes ``sims.txt``, which is committed.
+Both simulations are two-state and zero-delay on the Liberty functions, so
+they show logic and connections but not timing or unknown states; the
+four-state reset check of ``make signoff`` covers the latter.
 
 11. Known Limits
 ================

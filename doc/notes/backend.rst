@@ -288,13 +288,21 @@ keepout_empty     Cells, rows, supply wires and decoded signal wires that reach 
 decap_share       Decap area over the area of all rows                             at least 8%
 decap_coverage    150 um windows, slid in 25 um steps, that hold logic but no      none
                   decap
-spare_share       Spare cell area over the standard-cell area                      1.5% to 2.5%
-spare_groups      Groups missing a flop, AND, OR, NAND, NOR, inverter, mux or      none
-                  diode, and combinational spares without dont_touch
-spare_reach       Distance from each flop to the centre of the nearest group       at most 150 um
-skew_<clock>      Spread of late arrivals at the rising-edge registers of clk,     at most 0.30 ns
-                  adc_clk and ring_clk, slow corner
-insertion_<clk>   Latest arrival at those registers                                half the period
+spare_share       Free spare cell area over the standard-cell area                 1.5% to 2.5%
+spare_groups      Groups built without a flop, AND, OR, NAND, NOR, inverter, mux   none
+                  or diode, free or used, and free combinational spares without
+                  dont_touch
+spare_reach       Distance from each flop, used spare flops included, to the       at most 150 um
+                  centre of the nearest group with every kind free
+useful_skew       Stages of each ``clkskew_*`` chain                               at most 6
+skew_local_*      Launch-to-capture skew of the worst setup (slow) and hold        no path beyond
+                  (fast) path into each register endpoint                          its own room
+port_adc          Clock less data offset of each ADC bus register                  -10.10 to +0.95 ns
+port_video        Skew of each video register against the vid_clk divider          -3.86 to +4.53 ns
+skew_spread_*     Spread of the registers' latencies, with and without the         recorded
+                  useful-skew offsets
+insertion_<clk>   Latest latency at the rising-edge registers without the          half the period
+                  useful-skew offsets
 sram_clock        Each SRAM's clock arrival against the mean of its read           within 0.15 ns
                   registers, found from A_DOUT through at most three gates
 ================  ===============================================================  ==================
@@ -325,6 +333,14 @@ final.odb of run eco-04 with its SPEF (run signoff-01)   PASS utilization 52.8%,
                                                          insertion_clk 4.672 ns, sram_clock +0.497 ns
 Same database with a 40 um Metal3 wire drawn across the  FAIL keepout_empty (1 object inside, the
 middle of the keep-out                                   probe wire), exit 1
+final.odb of run rel-03 with its SPEF (make signoff of    PASS every item: decap coverage 0 of 4,323
+run signoff-07)                                          windows, sram_clock -0.123 ns, insertion
+                                                         3.922 ns without offsets, spread 1.002 ns
+                                                         (0.563 ns without offsets), local skew 0
+                                                         paths beyond their room
+ECO final.odb of run signoff-eco-04 on its own            PASS every item: spare_3_7 in use, 95 of 96
+extraction                                               groups with every kind free, reach 146 um
+ECO layout with both inverters of spare_2_4 deleted      FAIL spare_groups, spare_reach 165 um, exit 1
 =======================================================  =============================================
 
 The keep-out part of the check walks every routed wire, since the wire's
