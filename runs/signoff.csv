@@ -5,41 +5,41 @@ amf_chip,bench_solve24_cycles,2643
 amf_chip,bench_solve64_cycles,14400
 amf_chip,bench_sweep24_cycles,24590
 amf_chip,bench_sweep64_cycles,65550
-amf_chip,cell_area_um2,880372
+amf_chip,cell_area_um2,886187
 amf_chip,core_area_um2,3.45648e+06
 amf_chip,die_area_um2,6.6892e+06
 amf_chip,die_aspect,1.25032
 amf_chip,excepted_endpoints,28325
 amf_chip,exceptions,35
-amf_chip,hold_slack_ns,0.020218
+amf_chip,hold_slack_ns,0.038805
 amf_chip,max_delays_ns,8.68
 amf_chip,multicycles,3
 amf_chip,period_ns,8.68
-amf_chip,power_mw,82.8068
-amf_chip,setup_slack_ns,0.040538
-amf_chip,signal_wire_above_metal5_um,1.16415e-10
+amf_chip,power_mw,83.2353
+amf_chip,setup_slack_ns,0.077959
+amf_chip,signal_wire_above_metal5_um,-1.16415e-10
 amf_chip,synth_cells,87766
 amf_chip,timed_endpoints,48100
-amf_chip,wire_length_um,2.8731e+06
+amf_chip,wire_length_um,2.92103e+06
 amf_chip-eco,bench_peak_end_ns,1.60696e+06
 amf_chip-eco,bench_peak_start_ns,1.53869e+06
 amf_chip-eco,bench_solve24_cycles,2643
 amf_chip-eco,bench_solve64_cycles,14400
 amf_chip-eco,bench_sweep24_cycles,24590
 amf_chip-eco,bench_sweep64_cycles,65550
-amf_chip-eco,cell_area_um2,880372
+amf_chip-eco,cell_area_um2,886187
 amf_chip-eco,core_area_um2,3.45648e+06
 amf_chip-eco,die_area_um2,6.6892e+06
 amf_chip-eco,die_aspect,1.25032
 amf_chip-eco,excepted_endpoints,28327
 amf_chip-eco,exceptions,35
-amf_chip-eco,hold_slack_ns,0.020218
+amf_chip-eco,hold_slack_ns,0.033142
 amf_chip-eco,max_delays_ns,8.68
 amf_chip-eco,multicycles,3
 amf_chip-eco,period_ns,8.68
-amf_chip-eco,power_mw,82.8071
-amf_chip-eco,setup_slack_ns,0.040537
+amf_chip-eco,power_mw,83.24
+amf_chip-eco,setup_slack_ns,0.075075
 amf_chip-eco,signal_wire_above_metal5_um,-1.16415e-10
 amf_chip-eco,synth_cells,87596
 amf_chip-eco,timed_endpoints,48108
-amf_chip-eco,wire_length_um,2.87455e+06
+amf_chip-eco,wire_length_um,2.92334e+06

@@ -1,5 +1,5 @@
-c59a00d74068c4776b35d02364162711f607053f90ceb9bc9e65cf594763117a  final.odb
-4650ec6be8515a30f0993112c21ef237b2b77fc076da0f4e5e6ae4590e131fc2  final.def
-cb45529f268c85bce00af8229808bed216e9438139cb078a4394e838c03c51d1  final.v
-8cc851982ae42f98351093decca1c4c56be1864a76656d60cfe18df77e0bf6ec  final_pg.v
-a6cb76a4a1c4780e4db82a91d87a7d0fde8975da482b880a43bda9fb3bda8787  final.gds
+a7d938f58cdf7ee25dd5f543183c1a0a60da7908f6d0d81197dbfe01e31b8059  final.odb
+c4630721d0b7af804a66bed9854601a444b7b3b8487da9d8a29331e436abd2fb  final.def
+46ddfd64b4bcf3d78b2309b4254289e2917fa66186b57d8cbaaef023237dbc1a  final.v
+a4b87cd2ef9d6861a558bcc377556dc595267fb06d4a73c46c0a645d124f98a7  final_pg.v
+32a9bc255073685a8ffda8c8c8fc46c402c241ca14e5c6aa58ee2d4dde0aaa9f  final.gds

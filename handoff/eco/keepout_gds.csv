@@ -8,22 +8,22 @@ Metal1.drawing,8/0,0,2.180
 Metal1.pin,8/2,0,2.180
 Metal1.filler,8/22,0,0.750
 Metal1.text,8/25,0,2.350
-Metal2.drawing,10/0,0,0.575
+Metal2.drawing,10/0,0,0.995
 Metal2.filler,10/22,0,0.750
 pSD.drawing,14/0,0,2.580
 Via1.drawing,19/0,0,2.305
-Via2.drawing,29/0,0,0.625
-Metal3.drawing,30/0,0,0.620
+Via2.drawing,29/0,0,1.045
+Metal3.drawing,30/0,0,1.040
 Metal3.filler,30/22,0,0.750
 NWell.drawing,31/0,0,2.010
 Via3.drawing,49/0,0,2.305
-Metal4.drawing,50/0,0,2.255
+Metal4.drawing,50/0,0,0.686
 Metal4.filler,50/22,0,0.750
-TEXT.drawing,63/0,0,3.890
-Via4.drawing,66/0,0,2.305
-Metal5.drawing,67/0,0,2.090
+TEXT.drawing,63/0,0,7.060
+Via4.drawing,66/0,0,0.734
+Metal5.drawing,67/0,0,0.705
 Metal5.filler,67/22,0,0.750
-Recog.diode,99/31,0,2.780
+Recog.diode,99/31,0,6.650
 TopVia1.drawing,125/0,0,2.190
 TopMetal1.drawing,126/0,0,1.770
 TopMetal1.filler,126/22,0,7.240
