@@ -73,6 +73,9 @@ signoff-06     f629283    sign-off  +0.041   0        +0.020   0         0     8
 metal-04       f629283    routed    +0.041   0        +0.020   not read  0     880,372      release-01-clean-build.rst
 signoff-eco-03 f629283    sign-off  +0.041   0        +0.020   0         0     880,372      release-01-clean-build.rst
 release-01     f629283    sign-off  +0.041   0        +0.020   0         0     880,372      release-01-clean-build.rst
+rel-03         49e6919    routed    +0.078   0        +0.039   0         0     886,187      release-02-clean-build.rst
+signoff-07     49e6919    sign-off  +0.078   0        +0.039   0         0     886,187      release-02-clean-build.rst
+signoff-eco-04 49e6919    sign-off  +0.075   0        +0.033   0         0     886,187      release-02-clean-build.rst
 views-01       a8c0caa    hand-off  -0.776   -5.82    -0.102   -         -     -            views-01-lef-liberty.rst
 ============== ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
@@ -130,3 +133,12 @@ Run views-01 is ``make handoff`` on the routed database of a build at
 a8c0caa, before its ECO and closure stages, to build the abstract LEF and
 the timing models. Its figures are those of ``timing.txt`` with OpenRCX
 parasitics, and they describe that unfinished layout, not a release.
+
+Runs rel-03 to release-eco-01 are release 1.1: the build from an empty build
+folder with the fixed decap seeds, the three-round ECO stage and the SRAM
+clock step of the closure stage, and the base's and the ECO's sign-off runs
+of one ``make signoff``, with the figures of the sign-off command. Row rel-03
+gives the closure stage's own figures on the sign-off parasitics. The own
+checks of that ``make signoff`` (own-07 and own-07b), the hand-off run
+handoff-02 and the XOR probe xor-probe-02 are not flow runs and are recorded
+in release-02-clean-build.rst.

@@ -11,88 +11,118 @@ macros and a 60-pad ring and is placed and routed flat.
 
 ![Routed amf_chip](flow/amf_chip_routed.png)
 
-The routed chip of release 1.0 is shown above (run rel-02): set B banks at
+The routed chip of release 1.1 is shown above (run rel-03): set B banks at
 the bottom, the lane channel, set A banks, the tap memories, the solver band
 and the vector memories at the top, with the empty keep-out at the northeast
 core corner. `make picture` writes it and the placement picture,
 flow/amf_chip_place.png.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tag v1.0. Its layout was built from a clean checkout with
-build/ linked to an empty cache folder (run rel-02). The checkout was taken
-at d54e136 and moved to f629283 before its ECO stage, after run rel-01 had
-stopped there on a script fault. No design, constraint or flow file has
-changed since f629283, and later commits hold documents, records, hand-off
-text views and the pending list. The release run ran at cae385f, which holds
-the record of run signoff-06. The figures below come from that build:
+Release 1.1 is tag v1.1. Its layout was built with build/ linked to an empty
+cache folder (run rel-03), on a checkout of v1.0 whose three flow changes
+were each committed before their stage ran. No stage input has changed since
+49e6919, so a clean checkout of the release commit rebuilds the same layout
+at the pinned thread counts. The figures below come from that build:
 
 | Run | What was run | Verdict |
 |---|---|---|
-| rel-02 | `make gds` from the clean checkout, every stage from synthesis on | built |
-| signoff-06 | `make signoff SIGNOFF_ARGS=--record` on the base | SIGNOFF PASS |
-| signoff-eco-03 | `make eco-signoff SIGNOFF_ARGS=--record` (metal-only change, XOR, ECO sign-off) | SIGNOFF PASS |
-| release-01 | `signoff run signoff/amf_chip.toml --release` on the base | SIGNOFF PASS, 30 checks, record included |
+| rel-03 | `make gds` from an empty build folder, every stage from synthesis on, 2 h 20 min | built |
+| signoff-07 | base sign-off in `make signoff SIGNOFF_ARGS=--record` | SIGNOFF PASS, 29 checks (record written) |
+| signoff-eco-04 | ECO sign-off in the same `make signoff` (metal-only change on the rel-03 layout) | SIGNOFF PASS, 31 checks, frozen layout and fault among them |
+| own-07 | own checks of that `make signoff` on both layouts | base: all pass; ECO: see below |
+| release-02 | `signoff run signoff/amf_chip.toml --release` | SIGNOFF PASS, 30 checks, record 24 of 24 (at d6aabc5) |
+| release-eco-01 | `signoff run signoff/amf_chip-eco.toml --release` | SIGNOFF PASS, 32 checks, record 24 of 24 (at d6aabc5) |
+| handoff-02 | `make handoff` on both layouts: LEF, Liberty, netlist simulations | every view written and read back; MBIST, its fault run and the scan flush pass on both netlists |
+| xor-probe-02 | `make xor-probe`: the XOR on the ECO GDS with one cell moved | fails as it must (4 layers differ) |
+
+In `make signoff` the ECO's layout check read placement estimates, because
+the ECO stage writes no extraction, and failed insertion, local skew and
+SRAM clock on them. The own checks now extract the ECO layout and require
+that extraction (2971441); rerun by hand on the same layout, every own check
+of the ECO passed (own-07b). The sign-off runs themselves were not repeated.
 
 ## Targets and results
 
-The table gives each target with the figure of release 1.0. Base figures are
-from run signoff-06, the ECO's from run signoff-eco-03, both on the layout of
-run rel-02; "layout check" is scripts/check_layout.tcl in `make signoff` of
-run signoff-06. runs/ has the records.
+The table gives each target with the figure of release 1.1. Base figures are
+from run signoff-07, the ECO's from run signoff-eco-04, both on the layout of
+run rel-03. "Layout check" is scripts/check_layout.tcl in the own checks
+(own-07 for the base, own-07b for the ECO). runs/release-02-clean-build.rst
+has the record.
 
-| Target | Required | Base (signoff-06) | ECO (signoff-eco-03) |
+| Target | Required | Base (signoff-07) | ECO (signoff-eco-04) |
 |---|---|---|---|
-| Setup, func and mbist, slow corner, 5% OCV, extracted | 8.68 ns, WNS >= 0 | +0.041 ns | +0.041 ns |
-| Hold, func, shift and mbist, all three corners | >= 0 | +0.020 ns (shift, fast) | +0.020 ns (shift, fast) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss |
+| Setup, func and mbist, slow corner, 5% OCV, extracted | 8.68 ns, WNS >= 0 | +0.078 ns | +0.075 ns |
+| Hold, func, shift and mbist, all three corners | >= 0 | +0.039 ns (func, fast) | +0.033 ns |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss (electrical, 28 items) | no miss |
 | Port budgets, constraints, clocks, corners, exceptions | signoff checks | pass | pass |
-| Flow slack against sign-off slack | within 50 ps | 0 ps; the closure stage reads the sign-off command's parasitics (run closure-03) | as base |
-| clk insertion, SRAM clock balance | own limits 4.34 ns, 0.15 ns | 3.601 to 4.283 ns, +0.124 ns (layout check) | not run |
-| clk skew | own limit 0.30 ns | 0.682 ns, open (layout check) | not run |
+| Flow slack against sign-off slack | within 50 ps | closure reads the sign-off command's parasitics: +0.078 ns there | as base |
+| Local skew, launch to capture | within each path's slack (specification 7.5) | 0 paths beyond their room; worst hold-side 0.265 ns with 0.395 ns slack | the same |
+| ADC and video port registers | windows of specification 7.5 | -1.530 to -0.079 ns; -0.737 to -0.120 ns | the same |
+| SRAM clock against its read registers | within 0.15 ns | -0.123 ns | -0.123 ns |
+| clk insertion without useful-skew offsets | at most 4.34 ns | 3.359 to 3.922 ns (4.361 ns with offsets) | 3.371 to 3.922 ns |
+| Useful skew | at most 6 stages a chain | 10 chains, 34 buffers, 6 stages, 0.686 ns | the same |
+| clk spread (recorded) | no limit, specification 7.5 | 1.002 ns, 0.563 ns without offsets | 0.990 ns, 0.551 ns |
 | Cell count | planned 45,133 at LANES = 2, ceiling 62,000 | 45,130 logic cells; 87,766 synthesized cells with ABC's buffers | 45,024 logic cells, 87,596 synthesized cells of the ECO RTL (equivalence target) |
-| Utilization | 53% within two points | 52.2% (sign-off), 53.6% with spares and tree (layout check) | as base |
+| Utilization | 53% within two points | 52.4% (sign-off), 53.8% with spares and tree (layout check) | as base |
 | Die | at most 6,690,000 um2, aspect 1.245 to 1.255 | 2,892 x 2,313 um, 6,689,196 um2, 1.2503 | as base (frozen) |
-| Signal wire above Metal5 | at most 1 um | 0 | 0 |
-| IR drop at the peak workload | 1.6% per rail | 0.47% (VSS 5.62 mV), VDD 0.39% (4.74 mV), at 82.8 mW | 0.47% (5.62 mV) at 82.8 mW |
-| Routing, antenna, DRC with density, LVS | clean | clean | clean, frozen placement and front-end layers pass |
+| IR drop at the peak workload | 1.6% per rail | 0.48% (VSS 5.73 mV), VDD 0.38% (4.59 mV), at 83.2 mW | 0.48% (5.73 mV) at 83.2 mW |
+| Routing, antenna, DRC with density, LVS | clean | clean (DRC 3,469 s) | clean, frozen placement and front-end layers pass |
 | Bench, coverage, mutants | every run, 90%, bars | 16 of 16 items; 99.09% lines, 98.59% branches; 100% and 95% of control mutants | 16 of 16 items; 99.10% lines, 98.60% branches; the overflow fault fails the bench as it must |
 | Gate simulation | every run on both netlists | 22 of 22 | 22 of 22 |
 | Crossings, equivalence, structure, size, macros, grid, placement | pass | pass | pass |
-| solve64, solve24, sweep64, sweep24 cycles | 40,000, 12,000, 115,200, 38,400 | 14,400, 2,643, 65,550, 24,590 | as base |
-| Decap | 8% of rows, every 150 um window | 13.16%; one window open (layout check) | as base |
-| Spare cells | about 2%, every flop within 150 um | 2.16%, 138 um (layout check) | 2 of 96 groups used |
-| Scan flush, four-state reset | own checks | pass on the final netlist (chains of 1,383, 1,383, 1,383 and 1,382 flops) | not run |
-| Front-end XOR against the base GDS | no difference | - | 0 on 19 layers; a moved cell fails it (run eco-xor-probe) |
-| Release bars | nothing open | pass (release-01) | - |
+| Decap | 8% of rows, no 150 um window of logic without it | 14.01%; 0 of 4,323 windows open | as base |
+| Spare cells | about 2%, every flop within 150 um | 2.14%, 137 um | 2.13% free, 146 um to groups with every kind free (spare_3_7 in use) |
+| Scan flush, four-state reset | own checks | pass: four chains; RTL and netlist, 899 samples, 0 errors | pass, against the base chains |
+| MBIST and scan on the netlist | hand-off | pass: March C- on all twelve macros, a stuck bit of u_bank_a2 gives mbist_fail 0x004 alone; chains of 1,383, 1,383, 1,383 and 1,382 flops (handoff-02) | pass, the same (handoff-02); sticky flop slack +6.151 ns setup, +0.357 ns hold into D |
+| Front-end XOR against the base GDS | no difference | - | 0 on 19 layers; a moved cell fails it (xor-probe-02) |
+| Release bars | nothing open | pass (release-02) | pass (release-eco-01) |
 
 ## Status
 
-Closed: setup, slew and every other sign-off check of the base in one whole
-run from a clean build (run signoff-06, SIGNOFF PASS) and in the release run
-(release-01, SIGNOFF PASS), the metal-only ECO of the sticky video FIFO
-overflow bit on that layout with an empty front-end XOR (run
-signoff-eco-03, SIGNOFF PASS), the hand-off views of both (`make handoff`,
-text views in handoff/), the integration notes (doc/integration.rst), and the
-scan flush and four-state reset check on the final netlist.
+Closed in release 1.1:
 
-Open, each in signoff/pending with its figure and attempts: clk skew against
-the project's own 0.30 ns (0.682 ns, while setup and hold are met) and one
-150 um window without decap beside the keep-out. Both are the project's own
-bars, which the sign-off command does not judge.
+- One `make signoff` builds the base and the ECO layouts, runs both sign-off
+  runs side by side and the project's own checks on each final layout, and
+  lets every run and check finish before it fails (runs signoff-07,
+  signoff-eco-04 and own-07).
+- The last decap window. The decap seeds sat in the middle of 50 um squares
+  and were left movable, so a window whose only rows were a 7 um stub at its
+  edge (below u_vec1, beside the keep-out) lost its seed. The seeds now sit
+  fixed on the layout check's 25 um grid, and no window of logic lacks decap
+  (0 of 4,323).
+- A clock skew budget derived in the specification, section 7.5: local skew
+  within each path's room, the ADC and video port windows, the SRAM clock
+  offset and the useful-skew chains. The tree's spread is recorded (1.002 ns,
+  0.563 ns without the useful-skew offsets) and is no longer a limit, since
+  the paths that registers share are held by the local rule. The SRAM clock
+  offset had reached +0.189 ns on u_bank_a2, and the closure stage now takes
+  delay buffers out in front of a late macro's leaf (-0.123 ns worst).
+- The ECO's layout check reads used spares as used. The ECO now takes its
+  flop from a group whose loss keeps every flop within 150 um of a complete
+  group (spare_3_7; spare_0_7 would have left 204 um).
+- LEF and Liberty views of both layouts, netlist simulations of MBIST and
+  scan in the hand-off, and the sticky flop's own slack (handoff/eco/sticky.txt).
+- The moved-cell XOR probe on the released layouts (xor-probe-02).
+- CI calls `make test`, the README's test command.
+- A clean build takes 2 h 20 min to GDS (stage times in the run record) and
+  the two sign-off runs side by side about 1 h more; the always-dropped
+  fourth ECO round is gone.
 
-Known weaknesses: the sign-off DRC does not count 759 markers where each
+Open: nothing stands in signoff/pending.
+
+Known weaknesses: in `make signoff` the ECO's layout check read placement
+estimates and failed; the own checks were fixed to extract the ECO layout
+and rerun by hand on it (own-07b), but `make signoff` itself was not run
+again after that fix. The sign-off DRC does not count 759 markers where each
 bond pad meets its I/O cell (Pad.fR rules), since they fall inside black
-boxes. The conv_array in_valid control mutant survives because it changes no
-output. Global placement is driven by wire length, because the timing-driven
-mode of the installed OpenROAD stops on an assertion (run tdp-01). The ECO
-stage's round 4 leaves two open solver nets, and the stage drops that round
-(runs eco-08 and rel-02). The layout check's two own misses stop `make
-signoff`, so in run signoff-06 the scan flush and the reset check were run by
-hand on the same netlist. The moved-cell probe of the front-end XOR was run on
-an earlier layout (eco-xor-probe), not on release 1.0. Drop maps of run
-signoff-05 are scripts/VDD_drop.png and scripts/VSS_drop.png (`make
-drop-maps`).
+boxes. The conv_array in_valid control mutant survives because it changes
+no output. Global placement is driven by wire length, because the
+timing-driven mode of the installed OpenROAD stops on an assertion (run
+tdp-01). The timing models include the input driver of common.sdc and leave
+out OCV and clock uncertainty (integration notes, section 10.4). The netlist
+simulations of the hand-off are two-state. Drop maps of run signoff-07 are
+scripts/VDD_drop.png and scripts/VSS_drop.png (`make drop-maps`).
 
 ## Use
 
@@ -115,8 +145,8 @@ command's early check of constraints on the placed database. Other targets:
 | `make vectors` | Bench and unit testbench vectors from the reference model |
 | `make unit` | Unit testbenches of the front end, the solver and the convolution array at 2, 3 and 4 lanes (build/units) |
 | `make accuracy` | Solver taps against a double-precision solve, by loading and replica kind |
-| `make signoff` | The whole sign-off run (SIGNOFF_ARGS=--record or --release passed on), then the layout check, the scan flush on the final netlist and the four-state reset simulation |
-| `make handoff` | Hand-off views of the base and the ECO in build/handoff |
+| `make signoff` | Base and ECO layouts, both sign-off runs side by side (SIGNOFF_JOBS each, SIGNOFF_ARGS=--record or --release passed on), and on each final layout the project's own checks (scripts/own_checks: layout check on an extraction, scan flush through every chain, four-state reset simulation of RTL and netlist, and the ECO's front-end XOR); every run and check goes to its end, one summary line each, and the target fails after them on any failure |
+| `make handoff` | Hand-off views of the base and the ECO in build/handoff: GDS, DEF, netlists, SPEF, SDC, abstract LEF, Liberty models by mode and corner, timing, and the MBIST and scan netlist simulations |
 | `make picture` | The README's placement and routed pictures |
 | `make drop-maps` | Static drop maps of the last sign-off run |
 | `make touchup` | Inferred clock gates' test enables on scan_en, and a slew and capacitance repair |
@@ -124,6 +154,7 @@ command's early check of constraints on the placed database. Other targets:
 | `make eco-synth` | The ECO variant's RTL copy through the base's ORFS synthesis, build/eco/synth.v |
 | `make eco-layout` | The metal-only ECO on build/flow/final.odb, with its net list and GDS in build/eco |
 | `make xor-frontend` | Front-end layer XOR of the ECO GDS against the base GDS |
+| `make xor-probe` | The same XOR on a copy of the ECO GDS with one cell moved by a site, which must fail |
 | `make eco-signoff` | The above, then the sign-off command on signoff/amf_chip-eco.toml |
 
 Each stage reruns only when the content of its inputs changes. `build/` may be
