@@ -9,7 +9,8 @@ dassie-amf Integration Notes
 ring, seal ring and fill, placed and routed flat. Chip assembly adds a process
 monitor and a fuse bank in a 300 x 300 um keep-out at the northeast corner of
 the core, and nothing else. The outline is given below, from the DEF and
-``keepout.csv`` of ``make handoff`` on the layout of run signoff-06.
+``keepout.csv`` of ``make handoff`` (run handoff-02) on the layout of run
+rel-03.
 
 ============ ====================== ==========================
 Box          Lower left (um)        Upper right (um)
@@ -22,24 +23,26 @@ Keep-out     2,232.00, 1,654.26     2,532.00, 1,954.26
 All coordinates in these notes are die coordinates in micrometres. The
 floorplan and pad order follow from the specification, sections 10 and 11.
 
-Two layouts are handed off, both of release 1.0. The base layout is that of
-the release build, run rel-02, signed off in run signoff-06. Run metal-04,
-the metal-only stage of the same build, applies the metal-only change of the specification, section 13, to
-it. Both share the outline, pads, keep-out and power grid, and their GDS files
-are identified by the checksums below (``inputs.sha256`` of ``make
-handoff``).
+Two layouts are handed off, both of release 1.1. The base layout is that of
+the release build, run rel-03, signed off in run signoff-07. The ECO layout of
+run signoff-eco-04 is the metal-only stage of the same build, which applies
+the metal-only change of the specification, section 13, to the base layout.
+Both share the outline, pads, keep-out and power grid, and their GDS files are
+identified by the checksums below (``inputs.sha256`` of ``make handoff``, run
+handoff-02).
 
 =========== ============== ================================================================
 Layout      Sign-off run   SHA-256 of the GDS
 =========== ============== ================================================================
-Base        signoff-06     038287823741a743f91488bcd43725cfebc19317976eabc4d7ab6fff991af82c
-ECO         signoff-eco-03 a6cb76a4a1c4780e4db82a91d87a7d0fde8975da482b880a43bda9fb3bda8787
+Base        signoff-07     eb90fea8a444f2a3898531ae1d84aa6a0346eff7fd7c8c91a610482bdc6ebf5a
+ECO         signoff-eco-04 32a9bc255073685a8ffda8c8c8fc46c402c241ca14e5c6aa58ee2d4dde0aaa9f
 =========== ============== ================================================================
 
-Outline, pads, keep-out, supply wires and scan chains of the release layout
-equal those of the layout of run signoff-05, from which the earlier views of
-these notes were taken. The release build adds the closure stage, which
-changes only cells and wires of the core logic.
+Outline, pads, keep-out and supply wires of the release 1.1 layouts equal
+those of release 1.0, and the scan chains have the same lengths and domains.
+The core cells and wires differ, because
+the decap seeds are now fixed on a 25 um grid at global placement and the
+closure stage takes SRAM clock delay buffers out.
 
 2. Bond List and Supplies
 =========================
@@ -91,9 +94,9 @@ VDD and VSS pads, each through one strap of up to 28 um, so every one of them
 must be bonded. The I/O supply pads are grouped on the south side, where the
 eighteen 16 mA outputs switch together.
 
-The static IR drop at the peak workload's 82.8 mW is 4.74 mV (0.39%) on VDD
-and 5.62 mV (0.47%) on VSS, against the sign-off limit of 1.6% (run
-signoff-06, and the same in run signoff-eco-03). The analysis feeds each rail
+The static IR drop at the peak workload's 83.2 mW is 4.59 mV (0.38%) on VDD
+and 5.73 mV (0.48%) on VSS, against the sign-off limit of 1.6% (run
+signoff-07, and the same in run signoff-eco-04). The analysis feeds each rail
 at its five pad pins as ideal sources, and leaves out the pads' own current
 and the I/O supplies.
 
@@ -218,11 +221,14 @@ video_overflow  0              Cleared by the run (ECO layout)
 
 A 1 in bit n of mbist_fail names the macro of bit n. An unselected macro
 reads 0. mbist_done reads 0 after an abort, and the fail flags then hold what
-was found up to the abort. In run signoff-06 the testbench passed MBIST on
+was found up to the abort. In run signoff-07 the testbench passed MBIST on
 all twelve macros on the RTL, on the synthesized netlist and on the netlist
-of the final layout, the netlists from four initial states each. On each of
-them a stuck bit in ``u_taps1`` set bit 9 alone and one in ``u_taps0`` set
-bit 8 alone. Run signoff-eco-03 gave the same results on the ECO variant.
+of the final layout, the netlists from four initial states each (gate
+simulation, 22 of 22 items). On each of them a stuck bit in ``u_taps1`` set
+bit 9 alone and one in ``u_taps0`` set bit 8 alone. Run signoff-eco-04 gave
+the same results on the ECO layout. The netlist simulations of section 10.5
+also pass on both final netlists (run handoff-02), and there a stuck bit of
+``u_bank_a2`` sets bit 2 alone.
 
 7. Scan
 =======
@@ -261,10 +267,11 @@ or ATPG pattern set comes with the design.
 ----------
 
 The chains of the final layout are listed below, from the stitch report
-``scan_chains.rpt`` of the flow of run signoff-06. Every chain is headed by a
-segment of the adc_clk flops, because the adc_clk tree (1.34 ns at the slow
-corner in run signoff-06) is short enough for the hold delay on the scan
-inputs to fit.
+``scan_chains.rpt`` of the flow of run rel-03. Every chain is headed by a
+segment of the adc_clk flops, because the adc_clk tree (latency 1.304 to
+1.479 ns, mean 1.369 ns, at the slow corner in the layout check of ``make
+signoff``, run own-07) is short enough for the hold delay on the scan inputs
+to fit.
 The lockup latches are ``sg13g2_dllrq_1`` cells, clocked by the launching
 domain and transparent while its clock is low, so they add no shift cycle.
 The three falling-edge flops of the vid_clk divider follow the adc_clk
@@ -282,10 +289,11 @@ Chain  Scan in      Scan out      Flops  Cycles Domains in order            Lock
 
 The chains hold 5,142 clk flops, 215 ring_clk flops, 171 adc_clk flops and
 the three clk_fall flops. The scan flush (``scripts/scan_flush``) of
-``make signoff`` passes on all four chains of the netlist of the layout of run
-signoff-06 (``SCAN FLUSH PASS``, 512 bits through each of chains 0 to 2 and
-514 through chain 3). The metal-only change restitches nothing, so the chains
-of the ECO layout are the same, and its sticky flop is on no chain.
+``make signoff`` passes on all four chains of the netlist of run rel-03
+(``SCAN FLUSH PASS``, run own-07). In the hand-off it passes on the base and
+ECO netlists with 512 bits through each of chains 0 to 2 and 514 through
+chain 3 (run handoff-02). The metal-only change restitches nothing, so the
+chains of the ECO layout are the same, and its sticky flop is on no chain.
 
 8. Keep-Out for Assembly
 ========================
@@ -309,7 +317,8 @@ that these notes give near the box, and ``keepout_gds.csv`` and
 
 The design's shapes stop close to the box. The nearest drawn shape and the
 nearest fill shape of each metal layer are given below, from
-``keepout_gds.csv`` of ``make handoff`` on the layout of run signoff-06, with
+``keepout_gds.csv`` of ``make handoff`` (run handoff-02) on the layout of run
+rel-03, with
 the rules of the SG13G2 layout rules that bind a new drawn shape against them.
 The margin is the distance that a new drawn shape must keep inside the box
 edge. Distances are taken between bounding boxes, which errs short for shapes
@@ -319,10 +328,10 @@ that are not rectangles.
 Layer       Drawn (um)   Fill (um)    Rule, drawn  Rule, fill    Margin
 =========== ============ ============ ============ ============= ========
 Metal1      2.18         0.75         M1.b 0.18    M1Fil.c 0.42  0
-Metal2      0.575        0.75         M2.b 0.21    M2Fil.c 0.42  0
-Metal3      0.62         0.75         M3.b 0.21    M3Fil.c 0.42  0
-Metal4      2.255        0.75         M4.b 0.21    M4Fil.c 0.42  0
-Metal5      2.09         0.75         M5.b 0.21    M5Fil.c 0.42  0
+Metal2      0.995        0.75         M2.b 0.21    M2Fil.c 0.42  0
+Metal3      1.04         0.75         M3.b 0.21    M3Fil.c 0.42  0
+Metal4      0.686        0.75         M4.b 0.21    M4Fil.c 0.42  0
+Metal5      0.705        0.75         M5.b 0.21    M5Fil.c 0.42  0
 TopMetal1   1.77         7.24         TM1.b 1.64   TM1Fil.c 3.0  0
 TopMetal2   4.50         1.50         TM2.bR 5.0   TM2Fil.c 3.0  1.50
 =========== ============ ============ ============ ============= ========
@@ -395,7 +404,7 @@ fuse bank current is not in the IR figures of section 2.2, which leave
 --------
 
 The box carries no fill, and the design alone passes the kit's density rules
-with it empty (DRC with density, runs signoff-06 and signoff-eco-03). Assembly
+with it empty (DRC with density, runs signoff-07 and signoff-eco-04). Assembly
 must fill every part of the box that the monitor and fuse bank leave free, on
 Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, after its blocks
 are placed, with the margins of section 8.2. The design's own fill patterns
@@ -427,23 +436,26 @@ clk tree, two each of and2, or2, nand2, nor2 and inv, one mux2 and two
 centre and the count of its cells in use. In the base layout no group is in
 use.
 
-The metal-only change of run metal-04 uses the spare cells below. It rewires
-seven nets and adds four (eco_sticky_q, eco_sticky_set, eco_sticky_next and
-eco_sticky_status), with no antenna or routing violation left.
+The metal-only change in the ECO layout of run signoff-eco-04 uses the spare
+cells below. It rewires seven nets and adds four (eco_sticky_q,
+eco_sticky_set, eco_sticky_next and eco_sticky_status), with no antenna or
+routing violation left and no spare diode used. The group of the flop is
+chosen so that every flop stays within 150 um of a group with every kind
+free, and in the ECO layout the farthest lies 146 um from one (layout check,
+run own-07b).
 
 ============ ====================== ==================== ====================================================
 Group        Centre (um)            Cells used           Purpose
 ============ ====================== ==================== ====================================================
-spare_0_7    1,730.88, 466.83       flop_0, and2_0,      Sticky bit, set by fifo_wr_en and video_fifo_full,
-                                    or2_0                reset from the rst_dp_n branch net3548
-spare_3_9    2,095.44, 1,060.29     or2_1, diode_0       Repeater 55.5 um from the snapshot register input
-                                                         of bit 103, and a diode on eco_sticky_q for the
-                                                         antenna rule
+spare_3_7    1,733.52, 1,062.18     flop_0, and2_0,      Sticky bit, set by fifo_wr_en and video_fifo_full,
+                                    or2_0                reset from the rst_dp_n branch net3683
+spare_3_9    2,095.44, 1,065.96     or2_1                Repeater 55.5 um from the snapshot register input
+                                                         of bit 103
 ============ ====================== ==================== ====================================================
 
-In ``spares.csv`` of the ECO layout, spare_0_7 has 3 of its 18 cells in use
-and spare_3_9 has 2, and the other 94 groups are untouched. A later change can
-still use the remaining 15 cells of spare_0_7 and 16 of spare_3_9, the flop of
+In ``spares.csv`` of the ECO layout, spare_3_7 has 3 of its 18 cells in use
+and spare_3_9 has 1, and the other 94 groups are untouched. A later change can
+still use the remaining 15 cells of spare_3_7 and 17 of spare_3_9, the flop of
 spare_3_9 among them.
 
 10. Hand-Off Views
@@ -459,8 +471,9 @@ exist. It builds nothing and fails on a missing base input. The ECO part is
 skipped with a message when none of its five inputs exists, and fails when
 only some do. The small text views are copied to ``handoff/`` and committed,
 with a README that gives the commit they were made at, and ``SHA256SUMS``
-lists every file of ``build/handoff``. The figures of these notes come from a
-run of ``make handoff`` on the layouts of runs signoff-06 and metal-04.
+lists every file of ``build/handoff``. The figures of these notes come from
+run handoff-02, ``make handoff`` on the base layout of run rel-03 and the ECO
+layout of run signoff-eco-04.
 
 ====================== =====================================================================
 File                   Content
@@ -495,33 +508,52 @@ The SPEF of each corner is copied from the sign-off run when that run read
 the same ``final.odb`` (checked byte for byte). Otherwise it is extracted
 with OpenRCX and the flow's rules, and the slow and fast files scale every
 capacitance by 1.12 and 0.88, as the sign-off command does with the kit's
-single typical model. The base SPEF comes from run signoff-06 and the ECO
-SPEF from run signoff-eco-03, both copied.
+single typical model. The base SPEF comes from run signoff-07 and the ECO
+SPEF from run signoff-eco-04, both copied.
 
 10.2 Timing
 -----------
 
 Each mode and corner is timed in its own OpenROAD session with the corner's
 Liberty, the SPEF of section 10.1, the handed-off SDC and propagated clocks.
-Setup includes recovery and clock gating checks, hold includes removal. The
-results for the layout of run signoff-06 are listed below (``timing.txt``).
-They agree with run signoff-06. The views of run metal-04 give the same
-figures but for 1 ps less setup slack at the typical and fast corners. Figures that rest on the kit's SRAM models are
-estimates, because those models are abstract.
+Setup includes recovery and clock gating checks, hold includes removal.
+Figures that rest on the kit's SRAM models are estimates, because those
+models are abstract. The results for the base layout are listed below
+(``timing.txt`` of run handoff-02). They agree with run release-02 at every
+mode and corner, and with the worst setup and hold slack of run signoff-07.
 
 ====== ================ ============ ========= ======= =========== ========== =======
 Mode   Corner           Setup worst  Setup TNS Failing Hold worst  Hold TNS   Failing
                         (ns)         (ns)              (ns)        (ns)
 ====== ================ ============ ========= ======= =========== ========== =======
-func   slow_1p08V_125C  0.041        0         0       0.143       0          0
-func   typ_1p20V_25C    1.680        0         0       0.075       0          0
-func   fast_1p32V_m40C  2.515        0         0       0.040       0          0
-shift  slow_1p08V_125C  20.036       0         0       0.167       0          0
-shift  typ_1p20V_25C    21.803       0         0       0.089       0          0
-shift  fast_1p32V_m40C  22.836       0         0       0.020       0          0
-mbist  slow_1p08V_125C  0.041        0         0       0.143       0          0
-mbist  typ_1p20V_25C    1.680        0         0       0.075       0          0
-mbist  fast_1p32V_m40C  2.515        0         0       0.040       0          0
+func   slow_1p08V_125C  0.078        0         0       0.203       0          0
+func   typ_1p20V_25C    1.715        0         0       0.114       0          0
+func   fast_1p32V_m40C  2.542        0         0       0.039       0          0
+shift  slow_1p08V_125C  20.514       0         0       0.159       0          0
+shift  typ_1p20V_25C    22.086       0         0       0.090       0          0
+shift  fast_1p32V_m40C  22.998       0         0       0.050       0          0
+mbist  slow_1p08V_125C  0.078        0         0       0.203       0          0
+mbist  typ_1p20V_25C    1.715        0         0       0.114       0          0
+mbist  fast_1p32V_m40C  2.542        0         0       0.039       0          0
+====== ================ ============ ========= ======= =========== ========== =======
+
+The results for the ECO layout are listed below (``timing.txt`` of the ECO
+views, run handoff-02). They agree with run release-eco-01 at every mode and
+corner, and with the worst setup and hold slack of run signoff-eco-04.
+
+====== ================ ============ ========= ======= =========== ========== =======
+Mode   Corner           Setup worst  Setup TNS Failing Hold worst  Hold TNS   Failing
+                        (ns)         (ns)              (ns)        (ns)
+====== ================ ============ ========= ======= =========== ========== =======
+func   slow_1p08V_125C  0.075        0         0       0.203       0          0
+func   typ_1p20V_25C    1.704        0         0       0.107       0          0
+func   fast_1p32V_m40C  2.536        0         0       0.033       0          0
+shift  slow_1p08V_125C  20.514       0         0       0.159       0          0
+shift  typ_1p20V_25C    22.086       0         0       0.090       0          0
+shift  fast_1p32V_m40C  22.998       0         0       0.045       0          0
+mbist  slow_1p08V_125C  0.075        0         0       0.203       0          0
+mbist  typ_1p20V_25C    1.704        0         0       0.107       0          0
+mbist  fast_1p32V_m40C  2.536        0         0       0.033       0          0
 ====== ================ ============ ========= ======= =========== ========== =======
 
 10.3 Abstract LEF
@@ -651,44 +683,45 @@ through the four chains and checks every bit at scan-out against the chain
 lengths of ``scan_chains.rpt``. The ECO netlist is flushed against the base
 chains, since the change is metal-only. ``make handoff`` runs both on the
 base and ECO netlists through ``scripts/handoff_sims``, keeps the logs in
-``sims/`` of each view folder and writes ``sims.txt``, which is committed.
+``sims/`` of each view folder and writes ``sims.txt``, which is committed. In
+run handoff-02 both simulations and the fault run pass on both netlists.
 Both simulations are two-state and zero-delay on the Liberty functions, so
-they show logic and connections but not timing or unknown states; the
+they show logic and connections but not timing or unknown states. The
 four-state reset check of ``make signoff`` covers the latter.
 
 11. Known Limits
 ================
 
-Both layouts of release 1.0 are signed off. The sign-off runs ended as
-listed below.
+Both layouts of release 1.1 are signed off. The sign-off and release runs
+ended as listed below.
 
 =============== ========== ============== ==========================================================
 Run             Layout     Verdict        Checks
 =============== ========== ============== ==========================================================
-signoff-06      Base       SIGNOFF PASS   29 pass, frozen, rebuilt, levels, faults and record N/A
-release-01      Base       SIGNOFF PASS   release bars, 30 pass, the record of signoff-06 among them
-signoff-eco-03  metal-04   SIGNOFF PASS   31 pass, the frozen-layout check and the ECO's fault
+signoff-07      Base       SIGNOFF PASS   29 pass, frozen, rebuilt, levels, faults and record N/A
+release-02      Base       SIGNOFF PASS   release bars, 30 pass, the record of signoff-07 among them
+signoff-eco-04  ECO        SIGNOFF PASS   31 pass, the frozen-layout check and the ECO's fault
+                                          among them, rebuilt, levels and record N/A
+release-eco-01  ECO        SIGNOFF PASS   release bars, 32 pass, the record of signoff-eco-04
                                           among them
 =============== ========== ============== ==========================================================
 
-Setup is met by 0.041 ns at the slow corner in func and mbist, and hold by
-0.020 ns (shift, fast corner). The limits below stand in the sign-off pending
-list with their figures, or are stated here.
+In run signoff-07 setup is met by 0.078 ns at the slow corner in func and
+mbist, and hold by 0.039 ns (func, fast corner). The ECO layout meets them by
+0.075 ns and 0.033 ns (run signoff-eco-04). The sign-off pending list is empty
+for release 1.1, and the limits below are stated here.
 
-- clk skew is 0.682 ns against the project's own limit of 0.30 ns (layout
-  check of ``make signoff`` in run signoff-06). Setup and hold are met in
-  every mode and corner, so the spread costs no timing check.
-- One 150 um window at 2,185 x 1,813 um, beside the west edge of the keep-out,
-  holds logic but no decap (same layout check).
 - The sticky overflow bit is not on a scan chain, so scan does not test it.
-  Its paths meet setup and hold in run signoff-eco-03, where every endpoint
-  meets both, but their own slack has not been read on this layout.
+  In func its own paths meet setup by 6.151 ns into D at the slow corner, and
+  hold by 0.357 ns into D and 0.131 ns from Q at the fast corner
+  (``sticky.txt`` of run handoff-02). Its hold paths are untimed in shift.
 - The sign-off DRC treats the SRAMs, pad cells and bond pads as black boxes,
   and did not count 759 markers where a bond pad meets its pad cell (rules
-  Pad.fR_M2 to Pad.fR_TM2). The antenna check skips the inputs of the bond pad
-  and output pad cells, whose LEF has no gate area.
+  Pad.fR_M2 to Pad.fR_TM2, runs signoff-07, release-02 and release-eco-01).
+  The antenna check skips the inputs of the bond pad and output pad cells,
+  whose LEF has no gate area.
 - At loading factors below 32, long replicas of nearly constant amplitude
   (24 and 64 taps) depart from a double-precision solve, as given in the
   specification, section 15.1, although model and RTL agree bit for bit.
 - One control mutant survives, the missing reset of ``u_conv_array.in_valid``
-  (run signoff-06).
+  (run signoff-07, and the same in runs release-02 and release-eco-01).
