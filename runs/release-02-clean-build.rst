@@ -230,3 +230,12 @@ the whole runs above had run.
                    SIGNOFF PASS amf_chip-eco: 32 passed; not applicable: rebuilt, levels
 
 signoff/pending is empty for this release.
+
+Second make signoff
+-------------------
+
+After the own checks' fix, ``make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=3`` was started again on the same layouts, beside the release
+runs (runs signoff-08, signoff-eco-05 and own-08). Every own check passed on
+both layouts in it, the ECO's layout check on its own extraction among them.
+Its two sign-off runs had not ended when release 1.1 was tagged.

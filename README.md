@@ -23,7 +23,8 @@ Release 1.1 is tag v1.1. Its layout was built with build/ linked to an empty
 cache folder (run rel-03), on a checkout of v1.0 whose three flow changes
 were each committed before their stage ran. No stage input has changed since
 49e6919, so a clean checkout of the release commit rebuilds the same layout
-at the pinned thread counts. The figures below come from that build:
+at the pinned thread counts. The figures below come from that build and its
+runs; their records are in runs/ as of commit 3d6ceeb:
 
 | Run | What was run | Verdict |
 |---|---|---|
@@ -40,7 +41,10 @@ In `make signoff` the ECO's layout check read placement estimates, because
 the ECO stage writes no extraction, and failed insertion, local skew and
 SRAM clock on them. The own checks now extract the ECO layout and require
 that extraction (2971441); rerun by hand on the same layout, every own check
-of the ECO passed (own-07b). The sign-off runs themselves were not repeated.
+of the ECO passed (own-07b). A second `make signoff` was started on the same
+layouts after the fix (runs signoff-08, signoff-eco-05 and own-08). Its own
+checks passed on both layouts, and its two sign-off runs had not ended when
+this release was tagged, so they are not part of it.
 
 ## Targets and results
 
