@@ -125,7 +125,9 @@ no output. Global placement is driven by wire length, because the
 timing-driven mode of the installed OpenROAD stops on an assertion (run
 tdp-01). The timing models include the input driver of common.sdc and leave
 out OCV and clock uncertainty (integration notes, section 10.4). The netlist
-simulations of the hand-off are two-state. Drop maps of run signoff-07 are
+simulations of the hand-off are two-state. The stubs of physical-only cells
+are made by the same short Python in scripts/scan_flush, mbist_gatesim and
+reset_xcheck. Drop maps of run signoff-07 are
 scripts/VDD_drop.png and scripts/VSS_drop.png (`make drop-maps`).
 
 ## Use
