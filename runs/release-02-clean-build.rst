@@ -237,5 +237,16 @@ Second make signoff
 After the own checks' fix, ``make signoff SIGNOFF_ARGS=--record
 SIGNOFF_JOBS=3`` was started again on the same layouts, beside the release
 runs (runs signoff-08, signoff-eco-05 and own-08). Every own check passed on
-both layouts in it, the ECO's layout check on its own extraction among them.
-Its two sign-off runs had not ended when release 1.1 was tagged.
+both layouts in it, the ECO's layout check on its own extraction among them,
+and both sign-off runs passed with the figures of signoff-07 and
+signoff-eco-04 and an unchanged record. The target exited 0.
+
+.. code-block:: text
+
+   signoff-08      PASS  drc  3 of 3 items passed, 3949 s
+                   SIGNOFF PASS amf_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff-eco-05  PASS  drc  3 of 3 items passed, 4612 s
+                   SIGNOFF PASS amf_chip-eco: 31 passed; not applicable: rebuilt, levels, record
+   own-08          PASS layout, scan_flush, reset_rtl, reset_netlist on amf_chip;
+                   PASS extraction, layout, scan_flush, reset_rtl, reset_netlist,
+                   xor_frontend on amf_chip-eco

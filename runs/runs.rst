@@ -76,6 +76,8 @@ release-01     f629283    sign-off  +0.041   0        +0.020   0         0     8
 rel-03         49e6919    routed    +0.078   0        +0.039   0         0     886,187      release-02-clean-build.rst
 signoff-07     49e6919    sign-off  +0.078   0        +0.039   0         0     886,187      release-02-clean-build.rst
 signoff-eco-04 49e6919    sign-off  +0.075   0        +0.033   0         0     886,187      release-02-clean-build.rst
+signoff-08     49e6919    sign-off  +0.078   0        +0.039   0         0     886,187      release-02-clean-build.rst
+signoff-eco-05 49e6919    sign-off  +0.075   0        +0.033   0         0     886,187      release-02-clean-build.rst
 views-01       a8c0caa    hand-off  -0.776   -5.82    -0.102   -         -     -            views-01-lef-liberty.rst
 ============== ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 

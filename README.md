@@ -32,6 +32,7 @@ runs; their records are in runs/ as of commit 3d6ceeb:
 | signoff-07 | base sign-off in `make signoff SIGNOFF_ARGS=--record` | SIGNOFF PASS, 29 checks (record written) |
 | signoff-eco-04 | ECO sign-off in the same `make signoff` (metal-only change on the rel-03 layout) | SIGNOFF PASS, 31 checks, frozen layout and fault among them |
 | own-07 | own checks of that `make signoff` on both layouts | base: all pass; ECO: see below |
+| signoff-08, signoff-eco-05, own-08 | `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=3` again after the own checks' fix | SIGNOFF PASS on both, every own check passes on both, exit 0 |
 | release-02 | `signoff run signoff/amf_chip.toml --release` | SIGNOFF PASS, 30 checks, record 24 of 24 (at d6aabc5) |
 | release-eco-01 | `signoff run signoff/amf_chip-eco.toml --release` | SIGNOFF PASS, 32 checks, record 24 of 24 (at d6aabc5) |
 | handoff-02 | `make handoff` on both layouts: LEF, Liberty, netlist simulations | every view written and read back; MBIST, its fault run and the scan flush pass on both netlists |
@@ -41,10 +42,10 @@ In `make signoff` the ECO's layout check read placement estimates, because
 the ECO stage writes no extraction, and failed insertion, local skew and
 SRAM clock on them. The own checks now extract the ECO layout and require
 that extraction (2971441); rerun by hand on the same layout, every own check
-of the ECO passed (own-07b). A second `make signoff` was started on the same
-layouts after the fix (runs signoff-08, signoff-eco-05 and own-08). Its own
-checks passed on both layouts, and its two sign-off runs had not ended when
-this release was tagged, so they are not part of it.
+of the ECO passed (own-07b). A second `make signoff` on the same layouts after the fix
+(runs signoff-08, signoff-eco-05 and own-08) ended with SIGNOFF PASS on base
+and ECO, with the same figures and record, and every own check passing on
+both layouts; the target exited 0.
 
 ## Targets and results
 
@@ -115,10 +116,9 @@ Closed in release 1.1:
 
 Open: nothing stands in signoff/pending.
 
-Known weaknesses: in `make signoff` the ECO's layout check read placement
-estimates and failed; the own checks were fixed to extract the ECO layout
-and rerun by hand on it (own-07b), but `make signoff` itself was not run
-again after that fix. The sign-off DRC does not count 759 markers where each
+Known weaknesses: the first `make signoff` failed on the ECO's layout check,
+which read placement estimates; the second, after the fix, passed whole
+(signoff-08, signoff-eco-05, own-08). The sign-off DRC does not count 759 markers where each
 bond pad meets its I/O cell (Pad.fR rules), since they fall inside black
 boxes. The conv_array in_valid control mutant survives because it changes
 no output. Global placement is driven by wire length, because the
