@@ -6,8 +6,35 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW_HOME   ?= /opt/orfs/flow
+
+# The level built: amf_chip, the released two-lane chip (its metal-only ECO
+# has targets of its own below), or amf_chip4, the four-lane derivative, which
+# builds side by side in its own folder (make LEVEL=amf_chip4 gds).
+LEVEL ?= amf_chip
+ifeq ($(LEVEL),amf_chip)
 FLOW_DIR    ?= build/flow
 SIGNOFF_DIR ?= build/signoff
+CONFIG      := signoff/amf_chip.toml
+else ifeq ($(LEVEL),amf_chip4)
+FLOW_DIR    ?= build/amf_chip4/flow
+SIGNOFF_DIR ?= build/amf_chip4/signoff
+CONFIG      := signoff/amf_chip4.toml
+# The derivative is a full-layer change built from the ECO's RTL at four
+# lanes, so the sticky overflow bit is ordinary logic. Its RTL copy is its
+# own, so that it never races the ECO's.
+LEVEL_RTL     := $(FLOW_DIR)/rtl
+LEVEL_DEFINES := -DAMF_STICKY_OVERFLOW -DAMF_LANES=4
+LEVEL_PATCH   := eco/sticky_overflow.patch
+# Outline from the measured area (not frozen yet) with release 1.1's growth
+export OUTLINE_FROZEN := 0
+export OUTLINE_GROWTH := 1.39
+# First pass: the finish starts from the routed database.
+FINISH_FROM := route
+else
+$(error LEVEL is amf_chip or amf_chip4)
+endif
+FINISH_FROM ?= closure
+export FINISH_FROM
 THREADS     ?= 4
 # The sign-off command's own jobs for each of the two levels run side by side
 SIGNOFF_JOBS ?= 6
@@ -18,7 +45,6 @@ RTL       := $(sort $(wildcard rtl/*.v))
 SDC       := sdc/func.sdc sdc/shift.sdc sdc/mbist.sdc sdc/common.sdc
 # The stages read the functional constraints only.
 FLOW_SDC  := sdc/func.sdc sdc/common.sdc
-CONFIG    := signoff/amf_chip.toml
 ORFS_WORK := $(abspath $(FLOW_DIR))/orfs
 ORFS_NET  := $(ORFS_WORK)/results/ihp-sg13g2/amf_chip/base/1_2_yosys.v
 OPENROAD  := openroad -no_init -exit
@@ -53,9 +79,16 @@ define stage_end
 	@printf '%-16s %6d s\n' $(@F) $$(( $$(date +%s) - $$(cat $@.began) )) >> $(@D)/stage_times.txt
 endef
 
-$(FLOW_DIR)/synth.sum:     $(RTL) flow/config.mk flow/synth.tcl FORCE
+# The level's own settings, as a file whose content the stages depend on
+$(FLOW_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@printf 'LEVEL=%s\nOUTLINE_FROZEN=%s\nOUTLINE_GROWTH=%s\nFINISH_FROM=%s\n' \
+	  '$(LEVEL)' '$(OUTLINE_FROZEN)' '$(OUTLINE_GROWTH)' '$(FINISH_FROM)' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(FLOW_DIR)/synth.sum:     $(RTL) $(LEVEL_PATCH) flow/config.mk flow/synth.tcl FORCE
 	$(stamp)
-$(FLOW_DIR)/floorplan.sum: flow/floorplan.tcl flow/scan_replace.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+$(FLOW_DIR)/floorplan.sum: $(FLOW_DIR)/settings.txt flow/floorplan.tcl flow/scan_replace.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/pdn.sum:       flow/pdn.tcl flow/setup.tcl FORCE
 	$(stamp)
@@ -75,7 +108,7 @@ $(FLOW_DIR)/touchup.sum:   flow/touchup.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/closure.sum:   flow/closure.sh flow/closure.tcl flow/eco.tcl flow/setup.tcl $(SDC) FORCE
 	$(stamp)
-$(FLOW_DIR)/finish.sum:    flow/finish.tcl flow/setup.tcl FORCE
+$(FLOW_DIR)/finish.sum:    $(FLOW_DIR)/settings.txt flow/finish.tcl flow/setup.tcl FORCE
 	$(stamp)
 $(FLOW_DIR)/gds.sum:       flow/gds.py FORCE
 	$(stamp)
@@ -86,12 +119,17 @@ $(FLOW_DIR)/gds.sum:       flow/gds.py FORCE
 
 synth: $(FLOW_DIR)/synth.v
 
+# A level with its own RTL copy synthesizes the patched copy with its defines.
+SYNTH_FILES   := $(if $(LEVEL_RTL),$(addprefix $(abspath $(LEVEL_RTL))/,$(notdir $(RTL))),$(abspath $(RTL)))
+SYNTH_DEFINES := $(if $(LEVEL_DEFINES),VERILOG_DEFINES="$(LEVEL_DEFINES)")
+
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sum
 	$(stage_begin)
+	$(if $(LEVEL_RTL),$(call patched_rtl,$(LEVEL_RTL),$(LEVEL_PATCH)))
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
-	  VERILOG_FILES="$(abspath $(RTL))" clean_synth
+	  VERILOG_FILES="$(SYNTH_FILES)" $(SYNTH_DEFINES) clean_synth
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
-	  VERILOG_FILES="$(abspath $(RTL))" $(ORFS_NET)
+	  VERILOG_FILES="$(SYNTH_FILES)" $(SYNTH_DEFINES) $(ORFS_NET)
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/amf_chip/base/synth_stat.txt $(FLOW_DIR)/synth_stat.txt
 	cp $(ORFS_NET) $@
 	$(stage_end)
@@ -175,10 +213,10 @@ $(FLOW_DIR)/closure.odb: $(FLOW_DIR)/touchup.odb $(FLOW_DIR)/closure.sum
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/touchup.odb
 	$(stage_end)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/closure.odb $(FLOW_DIR)/finish.sum
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINISH_FROM).odb $(FLOW_DIR)/finish.sum
 	$(stage_begin)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
-	@test -s $@ -a $@ -nt $(FLOW_DIR)/closure.odb
+	@test -s $@ -a $@ -nt $(FLOW_DIR)/$(FINISH_FROM).odb
 	$(stage_end)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.sum
@@ -288,11 +326,15 @@ ECO_CONFIG := signoff/amf_chip-eco.toml
 
 # The variant's RTL is the frozen RTL with the change applied to a copy. Fuzz 0
 # stops the build when the patch no longer fits the frozen files exactly.
+define patched_rtl
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp rtl/*.v $(1)/
+	patch -s -p2 --fuzz=0 -d $(1) < $(2)
+endef
+
 eco-rtl:
-	rm -rf $(ECO_RTL)
-	mkdir -p $(ECO_RTL)
-	cp rtl/*.v $(ECO_RTL)/
-	patch -s -p2 --fuzz=0 -d $(ECO_RTL) < eco/sticky_overflow.patch
+	$(call patched_rtl,$(ECO_RTL),eco/sticky_overflow.patch)
 
 eco-bench: eco-rtl
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/eco-bench

@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
-read_db $flow_dir/closure.odb
+# The stage that the finish starts from: the closing rounds' result, or the
+# routed database in a first pass (FINISH_FROM=route).
+read_db $flow_dir/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "closure"}].odb
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]

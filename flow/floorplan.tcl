@@ -41,8 +41,11 @@ foreach inst [$block getInsts] {
 # flops, tie cells, timing repair, hold buffers, the tree and the spare
 # groups added 34% to the logic area (run cts-02: 638,700 um2 here, 854,800
 # um2 after the tree), so the core is sized for 35% growth and utilization
-# ends near 53% once routed.
-set growth        1.35
+# ends near 53% once routed. A level may give its own growth in
+# OUTLINE_GROWTH: the four-lane derivative takes the 1.39 that release 1.1's
+# routed layout measured (53.8% in its layout check) until its own placement
+# gives one.
+set growth        [expr {[info exists ::env(OUTLINE_GROWTH)] ? $::env(OUTLINE_GROWTH) : 1.35}]
 set utilization   0.53
 set keepout_size  300.0
 set ring_depth    360.0
@@ -65,7 +68,13 @@ set die_height [expr {ceil($core_height + 2 * $ring_depth)}]
 # um, the 53% outline from the routed cell area (859,071 um2 of cells and
 # 925,099 um2 of macros). The estimate above only guards against a netlist
 # that no longer fits it.
+# A level whose outline is not frozen (OUTLINE_FROZEN=0, the four-lane
+# derivative until its RTL freeze) takes the estimate itself.
 set frozen_height 2313.0
+set base_die_height $frozen_height
+if {[info exists ::env(OUTLINE_FROZEN)] && !$::env(OUTLINE_FROZEN)} {
+  set frozen_height $die_height
+}
 if {$die_height > $frozen_height + 10.0} {
   error "the netlist needs a die $die_height um tall, above the frozen outline"
 }
@@ -216,11 +225,21 @@ proc find_macro {pattern} {
 }
 
 # Height beyond the planned stack is shared between the lane channel and the
-# solver band, and the vec memories stay flush with the north core edge.
+# solver band, and the vec memories stay flush with the north core edge. On
+# a die taller than release 1.1's, the solver band keeps that outline's share
+# and the rest goes to the lane channel, which holds four lanes between the
+# bank read registers in the derivative.
 set stack_height [expr {$bank_b_y + 2 * 191.34 + $lane_channel + $tap_channel + 64.36 + $solver_band + 118.78}]
 set spare_height [expr {max(0.0, $core_height - $stack_height)}]
-set lane_channel [expr {$lane_channel + $spare_height / 2}]
-set solver_band  [expr {$solver_band + $spare_height / 2}]
+set base_rows    [expr {floor(($base_die_height - 2 * $ring_depth) / $row_height)}]
+set base_spare   [expr {max(0.0, $base_rows * $row_height - $stack_height)}]
+if {$spare_height <= $base_spare + 1.0} {
+  set lane_channel [expr {$lane_channel + $spare_height / 2}]
+  set solver_band  [expr {$solver_band + $spare_height / 2}]
+} else {
+  set lane_channel [expr {$lane_channel + $spare_height - $base_spare / 2}]
+  set solver_band  [expr {$solver_band + $base_spare / 2}]
+}
 
 set bank_width [expr {4 * 416.64 + 3 * $channel}]
 set bank_x     [expr {($core_width - $bank_width) / 2}]

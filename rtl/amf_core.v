@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module amf_core #(
-  parameter LANES = 2
+  parameter LANES = `ifdef AMF_LANES `AMF_LANES `else 2 `endif  // the design file's define, else 2
 ) (
   input  wire        clk,
   input  wire        adc_clk,
