@@ -3,8 +3,10 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import json
 import sys
 from dataclasses import dataclass
+from pathlib import Path
 
 import numpy as np
 
@@ -39,6 +41,29 @@ ADC_MIN     = -(1 << 13)
 ADC_MAX     = (1 << 13) - 1
 ADC_RATE    = 57.6e6
 BURST_LEVEL = 0.75 * ADC_MAX
+
+
+# ----------------------------------------------------------------------------
+# Lane count of a build
+# ----------------------------------------------------------------------------
+
+LANES_DEFINE  = "AMF_LANES"
+DEFAULT_LANES = 2
+LANE_COUNTS   = (2, 3, 4)
+
+
+def design_lanes(design_file):
+    """Lane count that a design file's defines give amf_core."""
+    defines = json.loads(Path(design_file).read_text()).get("defines") or []
+    lane_count = DEFAULT_LANES
+    for define in defines:
+        name, _, value = define.partition("=")
+        if name == LANES_DEFINE:
+            lane_count = int(value)
+    if lane_count not in LANE_COUNTS:
+        raise ValueError("%s: %s=%d is not one of %s"
+                         % (design_file, LANES_DEFINE, lane_count, LANE_COUNTS))
+    return lane_count
 
 
 class AmbiguousTrigger(ValueError):
@@ -85,7 +110,7 @@ class Schedule:
     the bit is the base design's tie and reads 0.
     """
 
-    def __init__(self, lane_count=4, guard=GUARD, sticky_overflow=False):
+    def __init__(self, lane_count, guard=GUARD, sticky_overflow=False):
         self.lane_count = lane_count
         self.guard = guard
         self.sticky_overflow = sticky_overflow
@@ -207,7 +232,7 @@ def sweep_for(adc, outcome):
     return exponent, video
 
 
-def simulate(adc, triggers, lane_count=4, guard=GUARD, sticky_overflow=False):
+def simulate(adc, triggers, lane_count, guard=GUARD, sticky_overflow=False):
     """Outcome of every trigger, with the video of each accepted one."""
     schedule = Schedule(lane_count, guard, sticky_overflow)
     outcomes = []
@@ -301,7 +326,7 @@ def float_gain(replica_i, replica_q, loading):
     return abs(np.sum(taps * s))
 
 
-def selftest():
+def selftest(lane_count):
     rng = np.random.default_rng(5)
     tap_count = 32
     loading = 16
@@ -317,7 +342,7 @@ def selftest():
     add_echo(baseband, burst, mark + lead + 2 * echo_bin, 10 ** (echo_db / 20), 1.0)
     adc = to_adc(baseband, 0, 2.0, rng)
 
-    outcomes = simulate(adc, [Trigger(mark, tap_count, loading, 0)])
+    outcomes = simulate(adc, [Trigger(mark, tap_count, loading, 0)], lane_count)
     video = np.array(expected_video(outcomes))
     if len(video) != BINS:
         print("selftest: FAIL, %d video words" % len(video))
@@ -345,20 +370,20 @@ def selftest():
     return 1 if failed else 0
 
 
-def selftest_sticky_overflow():
+def selftest_sticky_overflow(lane_count):
     """Bit 103 stays 0 at every paced tap count and is set without the pacing."""
     failed = 0
-    for lane_count in (2, 3, 4):
-        worst = max(lanes.video_fifo_overflow(n, lane_count)
+    for count in LANE_COUNTS:
+        worst = max(lanes.video_fifo_overflow(n, count)
                     for n in range(capture.TAP_COUNT_MIN, capture.TAP_COUNT_MAX + 1))
-        unpaced = lanes.video_fifo_overflow(2, lane_count, paced=False)
+        unpaced = lanes.video_fifo_overflow(2, count, paced=False)
         passed = worst == 0 and unpaced > 0
         print("lanes %d  words offered while full: paced %d, unpaced at 2 taps %d  %s"
-              % (lane_count, worst, unpaced, "ok" if passed else "FAIL"))
+              % (count, worst, unpaced, "ok" if passed else "FAIL"))
         failed += not passed
 
     # A run of the ECO variant reads 0, and a datapath reset clears the bit.
-    schedule = Schedule(2, sticky_overflow=True)
+    schedule = Schedule(lane_count, sticky_overflow=True)
     schedule.offer(Trigger(5000, 4, 16, 0))
     schedule.offer(Trigger(200000, 64, 16, 0))
     paced_bit = schedule.status_bit_103()
@@ -367,7 +392,7 @@ def selftest_sticky_overflow():
     schedule.overflow = True
     schedule.offer(Trigger(400000, 4, 16, 0, after_reset=True))
     cleared_bit = schedule.status_bit_103()
-    base_bit = Schedule(2).status_bit_103()
+    base_bit = Schedule(lane_count).status_bit_103()
     for name, seen in (("bit 103 after paced sweeps", paced_bit),
                        ("bit 103 after a datapath reset", cleared_bit),
                        ("bit 103 of the base design", base_bit)):
@@ -382,10 +407,14 @@ if __name__ == "__main__":
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--sticky-overflow", action="store_true",
                         help="model status bit 103 of the metal-only change")
+    parser.add_argument("--design", default="design.json",
+                        help="design file whose defines give the lane count")
     arguments = parser.parse_args()
     if not arguments.selftest:
         parser.print_help()
         sys.exit(2)
+    lane_count = design_lanes(arguments.design)
+    print("lanes %d from %s" % (lane_count, arguments.design))
     if arguments.sticky_overflow:
-        sys.exit(selftest() or selftest_sticky_overflow())
-    sys.exit(selftest())
+        sys.exit(selftest(lane_count) or selftest_sticky_overflow(lane_count))
+    sys.exit(selftest(lane_count))
