@@ -44,9 +44,13 @@ module amf_tb;
   localparam int  DP_SWEEP_POINTS   = 8;
   localparam int  STREAM_POINTS     = 20;
 
-  // Lanes of the build under test. sweep_cycles depends on it, so it must
-  // follow the LANES parameter of amf_core.
+  // Lanes of the build under test, from the define that sets amf_core's.
+  // sweep_cycles and the case folder depend on it.
+`ifdef AMF_LANES
+  localparam int  LANES             = `AMF_LANES;
+`else
   localparam int  LANES             = 2;
+`endif
   localparam int  SWEEP_COUNT_MAX   = 131071;
 
   localparam int  SOLVE64_BUDGET    = 40000;
@@ -267,6 +271,7 @@ module amf_tb;
   endfunction
 
   task automatic load_vectors();
+    string       folder;
     string       base;
     int          file;
     int          fields [8];
@@ -274,7 +279,9 @@ module amf_tb;
     int          count;
     int          sweeps;
 
-    base = {"tests/cases/", (test_name == "testmode") ? "taps4_7" : test_name};
+    // Cases are planned for a lane count, and two lanes keep the top folder.
+    folder = (LANES == 2) ? "tests/cases/" : $sformatf("tests/cases/lanes%0d/", LANES);
+    base   = {folder, (test_name == "testmode") ? "taps4_7" : test_name};
 
     file = $fopen({base, ".events.hex"}, "r");
     if (file == 0) begin
