@@ -61,7 +61,7 @@ export FLOW_DIR FLOW_HOME
 .PHONY: all test function synth floorplan pdn global place cts grt route eco touchup closure finish gds \
         picture check-floorplan check-layout early vectors model-selftest accuracy signoff handoff drop-maps \
         unit unit-frontend unit-solver unit-conv2 unit-conv3 unit-conv4 clean-flow FORCE \
-        eco-rtl eco-bench eco-model-selftest level-bench chip4-ci place-picture lane-paths
+        eco-rtl eco-bench eco-model-selftest level-bench chip4-ci chip4-model-selftest place-picture lane-paths
 
 all: place
 
@@ -280,8 +280,10 @@ model-selftest:
 accuracy:
 	python3 -m model.accuracy
 
+# Cases of each lane count, each from its design file's define
 vectors:
 	python3 tests/cases/generate.py
+	python3 tests/cases/generate.py --design designs/amf_chip4.json
 	python3 tests/cases/units.py
 
 # ============================================================================
@@ -355,13 +357,16 @@ eco-bench: eco-rtl
 eco-model-selftest:
 	python3 -m model.amf_model --selftest --sticky-overflow
 
+chip4-model-selftest:
+	python3 -m model.amf_model --selftest --sticky-overflow --design designs/amf_chip4.json
+
 # Lock, design and bench of the level
 level-bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/bench
 
 # The derivative's bench, flow through global placement, floorplan check and
 # early run, in its own folder
-chip4-ci: eco-rtl
+chip4-ci: eco-rtl chip4-model-selftest
 	$(MAKE) LEVEL=amf_chip4 level-bench global check-floorplan early
 
 # The README's test command
