@@ -35,20 +35,28 @@ Input                14-bit real IF, 57.6 MSPS, two's complement
 Baseband             12-bit complex I/Q, 28.8 MS/s
 Filter length N      4 to 64 taps, equal to the replica length
 Sweep                2,048 range bins of 34.7 ns (5.2 m) each
-Lanes                LANES = 2 (2 to 4 allowed by the architecture)
+Lanes                LANES = 2 in ``amf_chip``, 4 in the derivative
+                     ``amf_chip4`` (section 16)
 Output               16-bit magnitude, one word per 57.6 MHz vid_clk period
-Repetition rate      1 kHz at N up to 64, 3 kHz at N up to 24
-Size                 45,133 logic cells at LANES = 2 (synthesis without
-                     buffers, pads and macros), 12 SRAM macros, 60 pads
+Repetition rate      1 kHz at N up to 64, 3 kHz at N up to 24 (up to 64 in
+                     ``amf_chip4``)
+Size                 45,133 logic cells at LANES = 2 and 58,049 at
+                     LANES = 4 (synthesis without buffers, pads and
+                     macros), 12 SRAM macros, 60 pads
 ==================== ===========================================================
 
 LANES is a parameter of ``amf_core`` (2, 3 or 4) that sets the size of the
-design. It is set to 2, the value whose cell count comes nearest the first
-estimate of 31,000, and the planned size is the measured one at that value. Synthesis with the Kogge-Stone adder map gives the counts below,
-without buffers, tie cells, pads and macros. Every value is above the planned
-size and below the ceiling of 62,000. The solver (about 18,700 cells) and the
-DDC (about 4,300) are the largest overruns against their estimates of 11,000
-and 2,500, and each lane costs about 7,200 cells.
+design. It takes its value from the define ``AMF_LANES`` of the design file
+and is 2 when the define is absent. ``amf_chip`` and its ECO variant set no
+define and run two lanes, the value whose cell count comes nearest the first
+estimate of 31,000, and their planned size is the measured one at that count.
+The four-lane derivative ``amf_chip4`` sets ``AMF_LANES=4`` (section 16).
+The trial syntheses with the Kogge-Stone adder map, made before the lane
+count was chosen, gave the counts below without buffers, tie cells, pads and
+macros. Every value is above the planned size and below the ceiling of
+62,000. The solver (about 18,700 cells) and the DDC (about 4,300) are the
+largest overruns against their estimates of 11,000 and 2,500, and each lane
+costs about 7,200 cells.
 
 ======= ======== ====== ===================
 LANES   Cells    Flops  Logic area (um2)
@@ -57,6 +65,10 @@ LANES   Cells    Flops  Logic area (um2)
 3       52,611   5,914  726,230
 4       59,471   6,313  809,449
 ======= ======== ====== ===================
+
+The rows for LANES = 3 and 4 remain estimates. The derivative's synthesis at
+four lanes (run c4-synth-01) gives 58,049 cells, 6,338 flops and 789,306 um2,
+so the two lanes that it adds cost about 6,460 cells each (section 16.3).
 
 The synthesized netlist that the sign-off command's size check reads holds
 87,796 instances at LANES = 2 (87,766 counted by that check in run
@@ -72,10 +84,14 @@ netlist by class are listed in section 11.4.
 The chip is one level, ``amf_chip``, which holds the pad ring and the core
 module ``amf_core`` with its twelve SRAMs. It is placed and routed flat, so the
 IR-drop limit and the timing budgets are not shared out between levels, and
-the sign-off timing is the flat timing.
+the sign-off timing is the flat timing. The derivative ``amf_chip4`` is built
+the same way from the ECO variant's RTL, as a separate level with its own
+outline.
 
-RTL freeze. The RTL is frozen as of commit b0c6edf, the last commit that
-changed ``rtl/``. The first full pass (runs place-04 to signoff-01 in
+RTL freeze. The RTL is frozen as of commit b0c6edf. The one later change to
+``rtl/``, which makes LANES follow the define, leaves the synthesized
+netlists of ``amf_chip`` and its ECO variant unchanged in content (run
+rebuild-01, section 16.1). The first full pass (runs place-04 to signoff-01 in
 ``runs/``) called for no further RTL change: the last half-cycle path from
 the vid_clk divider was closed in the clock tree, every register path met
 setup after placement, and the misses left after routing lie in placement,
@@ -620,8 +636,8 @@ At the largest range start C is 24,572 cycles. At 3 kHz and 24 taps the
 second condition gives 24,572 + 128 + 12,304 = 37,004 cycles against 76,800,
 and at 1 kHz and 64 taps 24,572 + 128 + 32,784 = 57,484 against 230,400. At
 four lanes even a 64-tap filter meets the 3 kHz interval (57,484 against
-76,800, and 256 + 14,400 cycles of replica and solve against 38,400), and the workload
-run uses that interval.
+76,800, and 256 + 14,400 cycles of replica and solve against 38,400), and the
+workload run of the four-lane derivative uses that interval (section 16.2).
 
 7. Clocks
 =========
@@ -694,12 +710,13 @@ the lane channel, and the ring_clk tree serves the ring side of ``reg_ring``
 at the east end. vid_clk is defined as a generated clock on its output port,
 because the receiver times the video bus against the clock at that pin.
 
-All clock gates are ``sg13g2_slgcp_1``, 106 of them at LANES = 2. They come
-from the ``clock_gate`` wrapper in the RTL (each SRAM wrapper, the lanes, each
-video FIFO entry, the solver and the MBIST controller) and from synthesis,
-which puts every group of four or more flops that share an enable behind one
-gate. The test enable of every gate is joined to test_mode before placement,
-so that each gate passes its clock in shift.
+All clock gates are ``sg13g2_slgcp_1``, 106 of them at two lanes and at
+four. They come from the ``clock_gate`` wrapper in the RTL (each SRAM
+wrapper, the lanes, each video FIFO entry, the solver and the MBIST
+controller) and from synthesis, which puts every group of four or more flops
+that share an enable behind one gate. The test enable of every gate is
+joined to test_mode before placement, so that each gate passes its clock in
+shift.
 
 7.5 Skew Budget
 ---------------
@@ -1289,11 +1306,13 @@ remain complete.
 ------------------------
 
 The late change adds a sticky overflow bit for the video FIFO, made from spare
-cells with metal changes only. The bit exists only in the ECO variant. In the
-base design ring bit 103 reads 0 and is driven by an instantiated
-``sg13g2_tielo`` (``u_reg_ring/u_reserved_tie``) through the existing snapshot
-and status holding registers, so the change rewires the tie's output and no
-field moves. The tie cell stays in the changed layout with its output open.
+cells with metal changes only. Of the two-lane layouts, only the ECO variant
+has the bit. The four-lane derivative carries it as ordinary logic
+(section 16.1). In the base design ring bit 103 reads 0 and is driven by an
+instantiated ``sg13g2_tielo`` (``u_reg_ring/u_reserved_tie``) through the
+existing snapshot and status holding registers, so the change rewires the
+tie's output and no field moves. The tie cell stays in the changed layout
+with its output open.
 
 The bit is one register on clk, reset asynchronously by rst_dp_n:
 
@@ -1408,7 +1427,8 @@ and expected video of each bench run. The self-checking top-level testbench
 drives and judges the chip only at its pads. It compares every video word with
 the model, checks the start gap of every sweep, reads the status through the
 ring, and at the end of each run checks drop_count against the triggers that
-it expected to be refused. Its runs are listed below.
+it expected to be refused. Its runs are listed below. The same runs check
+the four-lane derivative on cases planned for four lanes (section 16.2).
 
 =================================== ======================================================================
 Run                                 Checks
@@ -1535,3 +1555,264 @@ about 2. This is a known
 limit of the fixed-point solver, and long replicas of nearly constant
 amplitude need a loading factor of 32 or more.
 
+16. Four-Lane Derivative
+========================
+
+``amf_chip4`` is the released chip with four convolution lanes in place of
+two. At two lanes a 64-tap sweep takes 65,550 cycles and fits only the 1 kHz
+interval. At four lanes it takes 32,784 cycles, so a 64-tap filter meets the
+3 kHz interval in its solve and its sweep. The pads, memories, clocks, modes,
+port budgets and targets are those of ``amf_chip``, and sections 1 to 15
+apply to the derivative unless this section states otherwise. The derivative
+is a new full-layer layout, so it carries the sticky overflow bit of section
+13 as ordinary logic, and no metal-only variant of it is made. It is not
+signed off.
+
+16.1 Lane Count and Build
+-------------------------
+
+The lane count reaches ``amf_core`` through the define ``AMF_LANES`` of the
+design file, and LANES is 2 when the define is absent. The testbench, the
+reference model and the case generator read the same define, because the
+testbench may not override a parameter of the design. The derivative differs
+from the released chip in the items below.
+
+=============== ===================================== ==============================================
+Item            ``amf_chip``                          ``amf_chip4``
+=============== ===================================== ==============================================
+Design file     ``design.json``, no define            ``designs/amf_chip4.json``, defines
+                                                      ``AMF_STICKY_OVERFLOW`` and ``AMF_LANES=4``
+RTL             ``rtl/``                              ``rtl/`` with ``eco/sticky_overflow.patch``,
+                                                      copied into ``build/amf_chip4/flow/rtl``
+Lanes           2                                     4
+Ring bit 103    Tie cell, reads 0 (sticky bit in the  Sticky overflow bit, a scan flop on a chain
+                ECO variant)
+Cases           ``tests/cases``                       ``tests/cases/lanes4``
+Sign-off        ``signoff/amf_chip.toml``             ``signoff/amf_chip4.toml``, which includes
+                                                      the locked ``signoff/amf_chip4.limits.toml``
+Build           ``make``, in ``build/flow``           ``make LEVEL=amf_chip4``, in
+                                                      ``build/amf_chip4/flow``
+Outline         Frozen at 2,892 x 2,313 um            From the measured logic area
+                                                      (``OUTLINE_FROZEN=0``, ``OUTLINE_GROWTH=1.39``)
+Finish          From the closure database             From the routed database
+                                                      (``FINISH_FROM=route``), without the ECO and
+                                                      closing rounds
+CI              ``make test``                         ``make chip4-ci``, which ``make test`` runs
+=============== ===================================== ==============================================
+
+``make chip4-ci`` runs the model self-test at four lanes, the lock, design
+and bench checks of the derivative's configuration, the flow through global
+placement, the floorplan check and the early sign-off run.
+
+The released layouts are not affected by the define. The synthesized
+netlists of ``amf_chip`` and ``amf_chip-eco`` made after it went in have the
+same SHA-256 as those of release 1.1 (d4e8bd0c... for the base and
+d9f9180e... for the ECO variant, run rebuild-01). The floorplan and global
+placement DEFs of the base are identical to those that release 1.1's scripts
+give, and every two-lane bench run prints the same FIGURE lines as in
+release 1.1, on the base and on the ECO variant (runs bench-ref and
+bench-after). The testbench is locked for the derivative's closure.
+
+16.2 Throughput and Trigger Acceptance
+--------------------------------------
+
+The derivative's workload run fires four 64-tap triggers 38,400 cycles
+apart, which is the 3 kHz interval. The second trigger takes the largest
+range start, 4,095, so its capture of 24,572 cycles is the longest possible
+and its set is held longest before the fourth trigger needs it again. In run
+c4-bench every trigger is accepted, drop_count reads 0, and all 8,192 bins
+match the model word by word. The peak window, in which the capture and solve
+of the second trigger overlap the 64-tap sweep of the first, runs from
+372,099 to 446,715 ns (74.6 us), and it is the power window of section 16.8.
+Section 6.2 shows that every trigger of this pattern is accepted with room to
+spare (57,484 cycles against 76,800).
+
+The FIGURE lines of the four-lane bench (run c4-bench) are listed below
+against the derivative's goals, with the two-lane figures of runs bench-ref
+and bench-after for comparison. Each four-lane figure equals the planned one
+of section 6.1.
+
+=============== ======== ============ ============
+Figure          Goal     Four lanes   Two lanes
+=============== ======== ============ ============
+solve64_cycles  38,400   14,400       14,400
+sweep64_cycles  38,400   32,784       65,550
+solve24_cycles  12,000   2,643        2,643
+sweep24_cycles  38,400   12,304       24,590
+=============== ======== ============ ============
+
+The other runs keep their two-lane plans, and the case generator places each
+planned refusal from the four-lane schedule. In tapchange five of eight
+triggers are accepted, and the last 24-tap trigger is refused while the
+40-tap sweep still holds the other set. The model places that trigger 1,924
+cycles from the nearest boundary, against the 1,000 cycles that every case
+must clear. This is the narrowest margin of the four-lane cases, and it is a
+known weakness, because the model's latencies outside the unit cycle counts
+are estimates. taps4_7 runs 4, 7, 2 (clamped to 4) and 7 taps and reaches
+all four replica peak ranges of the solver's exponent logic.
+
+At four lanes the pacing floor of 2 LANES is 8 cycles, above the 4-tap
+minimum, so the pacing of section 5.4 is what keeps the video FIFO from
+overflowing at 4 to 7 taps. Without it the model gives 1,009, 754, 498 and
+243 words dropped a sweep at N = 4 to 7. With it, groups at N = 4 to 8 start
+every 8 cycles, the FIFO fills to at most 3 of its 16 entries and no word is
+offered to a full FIFO. The model self-test at four lanes
+(``make chip4-model-selftest``) checks every paced tap count from 4 to 64,
+and a bench run at N = 5, 6 and 8, outside the committed cases, received
+every word. With the fault ``unpaced_lanes`` of the derivative's
+configuration, taps4_7 fails, the FIFO's assertion fires, and the bench reads
+bit 103 set, still set in the next status read and cleared after dp_reset
+(run c4-faults).
+
+16.3 Size
+---------
+
+The synthesized size of the derivative is given below against the trial
+estimate of section 1 and the released two-lane chip. The counts leave out
+ABC's buffers, tie cells, pads and macros, as the floorplan stage counts
+them.
+
+======================== ============== =============== ================
+Item                     Two lanes      Four lanes,     Four lanes, run
+                         (release 1.1)  estimate        c4-synth-01
+======================== ============== =============== ================
+Logic cells              45,133         59,471          58,049
+Flops                    5,531          6,313           6,338
+Clock gates              106            106             106
+Logic area (um2)         641,434        809,449         789,306
+======================== ============== =============== ================
+
+The size check of the sign-off command reads 113,360 cells in the
+synthesized netlist, ABC's buffers included, against the derivative's limit
+of 119,000 (run c4-synth-01), and its note counts 58,047 logic cells. The
+limit is about twice the trial estimate at four lanes. The measured logic
+area is 2.5% below the estimate, and the outline of section 16.4 is derived
+from the measured area.
+
+16.4 Outline
+------------
+
+The outline is derived as that of the base in section 11.1, but from the
+synthesized logic area, because the derivative's routed cell area is not
+known before its first full pass. The growth from that area to the routed
+cells is taken as 1.39, the figure that release 1.1's routed layout gives
+(its layout check read 53.8% utilization). The derivation is given below
+(floorplan stage, run c4-place-01).
+
+==================================== ===================
+Quantity                             Value
+==================================== ===================
+Logic area (run c4-synth-01)         789,306 um2
+Growth                               1.39
+Routed cell area, estimated          1,097,135 um2
+Macro area                           925,099 um2
+Keep-out                             90,000 um2
+Core area at 53%                     3,905,536 um2
+==================================== ===================
+
+The core area is (789,306 x 1.39 + 925,099) / 0.53 + 300 x 300 um2. With the
+360 um pad ring and the die 1.25 times as wide as tall, h solves
+(1.25 h + 180) h = 3,905,536, so h = 1,697.1 um. Rounding as in section 11.1
+gives the outline below.
+
+======= ==================== ======================
+Outline Width x height (um)  Lower-left corner (um)
+======= ==================== ======================
+Die     3,023 x 2,418        0, 0
+Core    2,302.56 x 1,697.22  360.00, 362.88
+======= ==================== ======================
+
+The die area is 7,309,614 um2 and its aspect ratio 1.2502, against 2,892 x
+2,313 um for ``amf_chip``. Less the 320 um corners, the north and south sides
+hold 29 pads and the east and west sides 22. The die area is not locked. The
+limits hold only the aspect ratio, 1.245 to 1.255, and the floorplan stage
+derives the outline from the netlist each time it runs. At the derivative's
+RTL freeze, die_area_um2 joins the limits with the outline that 53%
+utilization gives from the routed cell area of the first full pass (run
+c4-full-01), and its figures will be given here in a later change.
+
+16.5 Floorplan
+--------------
+
+The floorplan is drawn by the scripts of release 1.1, which find every macro
+by name. The bands keep their order from the south core edge up: video, set
+B, lane channel, set A, tap bus channel, taps, solver and vectors. The taller
+core leaves 247.4 um above the stack of bands that the script plans, against
+141.6 um in release 1.1. The solver band keeps its height of release 1.1,
+and all further height goes to the lane channel, which now holds four lanes
+between the bank read registers. The extra width goes to the sides of the
+bank rows. The bands that change are compared below, in the script's figures
+before rounding to rows and sites.
+
+============================== ============= =============
+Quantity (um)                  Release 1.1   ``amf_chip4``
+============================== ============= =============
+Core width                     2,172.00      2,302.56
+Core height                    1,591.38      1,697.22
+Lane channel                   470.8         576.6
+Solver band                    324.8         324.8
+Beside each bank row           192.7         258.0
+============================== ============= =============
+
+The keep-out stays 300 x 300 um at the northeast core corner, at x =
+2,362.56 to 2,662.56 um and y = 1,760.10 to 2,060.10 um in die coordinates.
+The pads keep their sides and order, and the east pads stop below the
+keep-out. The power grid, the decap seeds and the spare groups are built by
+the same scripts on the new outline.
+
+16.6 Placed Timing
+------------------
+
+After placement (run c4-place-01), with scan flops, clock gates, 5% OCV and
+0.26 ns of uncertainty at the slow corner, the worst setup slack is -0.454 ns
+(5.2% of the 8.68 ns period) and the total negative slack -6.99 ns. The
+worst paths lie in the solver MAC, where a weak gate drives the long net of
+``product_q``, and not in the lanes. The path classes that the lane count
+creates (``flow/lane_paths.tcl``) are compared below with the base layout at
+the same stage (run base-place-02).
+
+=========================== ============= =============
+Worst setup slack (ns)      ``amf_chip``  ``amf_chip4``
+=========================== ============= =============
+Tap word to lanes           +0.212        -0.076
+Rotation to lanes           +5.231        +3.729
+Bank read                   +1.268        +1.293
+Lanes to magnitude          +6.701        +6.598
+Any path into magnitude     +0.246        +1.060
+Design                      -0.354        -0.454
+=========================== ============= =============
+
+The tap word now fans out to four lanes across the larger channel and misses
+by 0.076 ns at placement, less than the solver paths that limit the design.
+No RTL change was made for the derivative. If the tap-select or rotation
+paths become critical after the clock tree and repair, those registers are
+duplicated for each pair of lanes.
+
+16.7 Scan Chains
+----------------
+
+The flow stitches four chains as in section 9.2. The chains of run
+c4-place-01 are listed below. They hold 6,338 flops, the sticky overflow bit
+among them, and 4 lockup latches.
+
+====== ============ ============= ====== ====== ==============
+Chain  Scan in      Scan out      Flops  Cycles Lockup latches
+====== ============ ============= ====== ====== ==============
+0      adc_data[0]  vid_data[0]   1,585  1,585  2
+1      adc_data[1]  vid_data[1]   1,585  1,585  1
+2      adc_data[2]  vid_data[2]   1,585  1,585  1
+3      adc_data[3]  vid_data[3]   1,583  1,582  0
+====== ============ ============= ====== ====== ==============
+
+Chain 3 carries the falling-edge vid_clk divider and so has one shift cycle
+fewer than flops, as in the released chip.
+
+16.8 Power
+----------
+
+The power workload is the workload run of section 16.2, between the
+peak_start_ns and peak_end_ns that the bench prints. Two more lanes run in
+that window than in the released chip, and the IR-drop limit stays 1.6% per
+rail. The power of the window and the static IR drop of each rail are
+measured in the derivative's first full pass (run c4-full-01), and the
+figures will be given in its run record.
