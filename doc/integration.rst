@@ -170,8 +170,9 @@ Bits     Field          Acc  Reset         Use
 69:54    drop_count     ro   0             Dropped triggers
 85:70    solve_cycles   ro   0             Cycles of the last solve
 102:86   sweep_cycles   ro   0             Cycles of the last sweep
-103      video_overflow ro   0             ECO layout only, sticky video FIFO
-                                           overflow. Reads 0 in the base layout.
+103      video_overflow ro   0             Sticky video FIFO overflow in the ECO
+                                           layout and in ``amf_chip4``. Reads 0 in
+                                           the base layout.
 ======== ============== ==== ============= ============================================
 
 The bits of mbist_select and mbist_fail follow the macro order of the
@@ -725,3 +726,37 @@ for release 1.1, and the limits below are stated here.
   specification, section 15.1, although model and RTL agree bit for bit.
 - One control mutant survives, the missing reset of ``u_conv_array.in_valid``
   (run signoff-07, and the same in runs release-02 and release-eco-01).
+
+12. Four-Lane Derivative
+========================
+
+``amf_chip4`` runs four convolution lanes in place of two, so it filters
+64-tap pulses at the 3 kHz interval. It is pin-compatible with ``amf_chip``.
+It has the same 60 pads and pad cells on the same sides in the same order,
+the same clocks and port budgets, the same register ring and power-up
+sequence, and the same 300 x 300 um keep-out at the northeast core corner.
+Ring bit 103 is the sticky video FIFO overflow bit, as in the ECO layout. The
+four scan chains hold 1,585, 1,585, 1,585 and 1,583 flops (specification,
+section 16.7), against 1,382 to 1,383 in ``amf_chip`` (section 7.2).
+
+The die is larger. Its outline from the floorplan stage of run c4-place-01
+is given below.
+
+============ ====================== ==========================
+Box          Lower left (um)        Upper right (um)
+============ ====================== ==========================
+Die          0.00, 0.00             3,023.00, 2,418.00
+Core         360.00, 362.88         2,662.56, 2,060.10
+Keep-out     2,362.56, 1,760.10     2,662.56, 2,060.10
+============ ====================== ==========================
+
+The pads are spread along the longer sides, so the bond pad centres and
+pitches of section 2.1 do not apply to it. They will be given by the
+derivative's hand-off views.
+
+The derivative is not signed off, and none of its hand-off views has been
+made. Its die area joins its limits at its RTL freeze, from the routed cell
+area of its first full pass (run c4-full-01), so the outline above can still
+change. The IR drop at its peak workload, its timing at every mode and corner
+and its GDS checksums will be given here once that pass and its sign-off are
+complete.
