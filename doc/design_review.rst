@@ -9,6 +9,9 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone. A second review of the plan followed. Every finding is listed below with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. R1 to R11 are from the first review and S1 to S4 from the second.
+D1 to D3 come from the review of the plan for the four-lane derivative
+``amf_chip4``, made from the requirements, that plan and the released
+specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +163,47 @@ covers it. R1 to R11 are from the first review and S1 to S4 from the second.
        been low for 64 vid_clk periods. The longest gap within a sweep is 32
        periods.
      - The start gap of every sweep in every bench run, ``bench test=workload``
+   * - D1
+     - The committed cases were planned for two lanes. At four lanes the
+       40-tap sweep of tapchange ends 8,314 cycles sooner, so its last 24-tap
+       trigger is accepted instead of refused, drop_count is one short and
+       2,048 unexpected words arrive. The workload's triggers, 57,600 cycles
+       apart, never overlap a capture, a 64-tap sweep and a solve, so the
+       bench finds no peak window for power. The case generator found the
+       lane count by matching a literal parameter line.
+     - High
+     - The lane count comes from the define ``AMF_LANES`` of the design
+       file, which the generator (``--design``), the model and the testbench
+       follow. Each lane count has its own case folder (``tests/cases`` for
+       two, ``tests/cases/lanes4`` for four). The four-lane workload fires
+       64-tap triggers 38,400 cycles apart, the second at range start 4,095.
+       The testbench is locked after this change.
+     - Every bench run at two lanes, with the FIGURE lines of release 1.1
+       unchanged (runs bench-ref and bench-after), and at four lanes (run
+       c4-bench), and the peak window of the four-lane workload
+   * - D2
+     - A die area locked from the trial estimate of 809,449 um2 could not be
+       reopened. On that estimate the growth is 1.345 and not 1.339, which
+       already gives 7,285,000 um2, above the proposed 7,275,000. At the
+       growth of about 1.39 that release 1.1's layout shows, four lanes run at
+       54.1% in that die, and a growth of 1.43 fails utilization.
+     - Medium
+     - die_area_um2 stays out of the locked limits until the derivative's
+       RTL freeze and then comes from its measured routed cell area. The
+       aspect goal stays, and the floorplan stage derives the outline from
+       the measured logic area with a growth of 1.39.
+     - Routed cell area and utilization of the derivative's first full pass
+       (run c4-full-01, figures to follow)
+   * - D3
+     - Built from the base RTL, ring bit 103 stays a tie cell, so a word that
+       the video FIFO drops is never recorded. At four lanes the FIFO depends
+       on the pacing from 4 to 7 taps, and without it those tap counts drop
+       1,009, 754, 498 and 243 words a sweep.
+     - Medium
+     - The derivative is built from the ECO's RTL with its define, so the bit
+       is ordinary logic on a scan chain, with the ECO's bench checks and the
+       ``unpaced_lanes`` fault.
+     - The derivative's bench and fault check (runs c4-bench and c4-faults)
 
 2. Status
 =========
@@ -172,3 +216,10 @@ budgets at every corner, and the IR drop on the workload's peak window is
 0.47% against 1.6%, which closes R8's row. The metal-only change's checks
 (R11) ran on the same layout in run signoff-eco-03, with the front-end XOR
 empty.
+
+For the derivative, run c4-bench gives the four-lane figures and the peak
+window that D1 asks for (specification, section 16.2), and in run c4-faults
+the ``unpaced_lanes`` fault makes taps4_7 fail at four lanes with bit 103
+set, still set and then cleared, which covers D3. D2 stays open until the
+first full pass of the derivative (run c4-full-01) records its routed cell
+area and utilization.
