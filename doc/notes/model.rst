@@ -37,12 +37,21 @@ Name                  Result
 ===================== =======================================================
 
 ``simulate`` takes the ADC samples of the whole run, the triggers and LANES.
+``Schedule`` and ``simulate`` have no default lane count of their own. Their
+callers take it from ``design_lanes``, which reads the define ``AMF_LANES``
+of a design file and returns 2 when the file has none, as ``amf_core`` does.
 
 ``python3 -m model.amf_model --selftest`` runs one 32-tap trigger whose sweep
 holds the main bang and one echo 20 dB down at bin 700. It checks that the
 largest word beyond the main bang is at bin 700, and that the main bang and
 the echo are within 15% of the levels given by a floating-point solve of the
-same replica.
+same replica. ``--design FILE`` runs it at the lane count of that design file
+(default ``design.json``, two lanes). ``--sticky-overflow`` adds the checks
+of bit 103: no paced tap count from 4 to 64 offers a word to a full video
+FIFO at two, three or four lanes, a 2-tap sweep without the pacing does, and
+the bit reads 0 after paced sweeps and after a datapath reset.
+``make chip4-model-selftest`` runs both at four lanes with
+``designs/amf_chip4.json``.
 
 2. Acceptance timing
 ====================
@@ -146,10 +155,32 @@ clamp at both ends.
 The mbist and resets runs leave the datapath idle after the first sweep, for
 at least 360 us and 1,900 us, and then place two triggers one 3 kHz interval
 apart. The last resets event is a 64-tap trigger raised while rst_n is low and
-held through its release, so it uses the reset configuration. The workload and tapchange runs move to a 2 kHz or 1.5 kHz interval
-when a build with fewer lanes cannot keep the 3 kHz interval. At four and
-three lanes all intervals stay at 3 kHz, but the third refusal of tapchange
-is placed from the sweep time and so depends on LANES.
+held through its release, so it uses the reset configuration. The workload
+and tapchange runs move to a 2 kHz or 1.5 kHz interval when a build with
+fewer lanes cannot keep the 3 kHz interval, which is the case at two lanes.
+The third refusal of tapchange is placed from the sweep time and so depends
+on LANES.
+
+At four lanes the workload must keep the 3 kHz interval with every trigger
+accepted and a peak window, or the generator stops. Its second trigger takes
+the largest range start, 4,095, which holds its set longest before the
+fourth trigger needs it again. The other runs keep their two-lane plans. The
+four-lane runs are listed below, as the generator reports them for
+``designs/amf_chip4.json``.
+
+=========== ====== ============================== ====== ========= ========
+Run         Events Tap counts                     Sweeps Samples   End (us)
+=========== ====== ============================== ====== ========= ========
+workload    4      64 64 64 64                    4      25,190    1,449
+short       3      24 24 24                       3      12,976    886
+taps4_7     4      4 7 2 7                        4      16,992    520
+tapchange   8      24 64 (40) 24 (64) 40 127 (24) 5      34,424    1,573
+mbist       3      24 24 24                       3      12,736    1,091
+resets      4      24 24 24 64                    4      16,897    3,094
+=========== ====== ============================== ====== ========= ========
+
+The last tapchange refusal clears its nearest boundary by 1,924 cycles, the
+smallest margin of the four-lane runs.
 
 3.4 Peak window of the workload
 -------------------------------
@@ -170,15 +201,36 @@ Trigger     Start     End       Start (ns)  End (ns)
 Each span is about 8,000 cycles (69 us). It opens when the replica of the new
 trigger is complete and closes with the last word of the previous sweep.
 
+At four lanes the triggers are one 3 kHz interval apart, and the estimated
+spans are those below. The first is the longest, because the capture of the
+second trigger, at range start 4,095, is the longest.
+
+=========== ========= ========= =========== ===========
+Trigger     Start     End       Start (ns)  End (ns)
+=========== ========= ========= =========== ===========
+1           42,798    51,590    371,510     447,830
+2           81,198    89,182    704,844     774,149
+3           119,598   127,694   1,038,177   1,108,455
+=========== ========= ========= =========== ===========
+
+The testbench measured the first span as 372,099 to 446,715 ns (run
+c4-bench).
+
 4. Regeneration
 ===============
 
 The vectors are rebuilt with ``python3 tests/cases/generate.py`` from the
-repository root, and must be rebuilt whenever a unit model changes. The option
-``--lanes`` (2, 3 or 4, default the LANES of rtl/amf_core.v) must match the LANES of the build under
-test. ``--verbose`` prints every trigger with its window, margin and sweep
-span, and names of runs may be given to rebuild only those. Each run writes
-three files in tests/cases/, whose first line names the generator.
+repository root, and must be rebuilt whenever a unit model changes. The
+option ``--design FILE`` (default ``design.json``) names the design file of
+the build under test, and the lane count is its define ``AMF_LANES``, or 2
+without it. Cases are planned for one lane count, so each count has its own
+folder. Two lanes write ``tests/cases``, and any other count writes
+``tests/cases/lanesN``, so ``designs/amf_chip4.json`` gives
+``tests/cases/lanes4``. The testbench picks the folder from the same define.
+``make vectors`` rebuilds both folders and the unit cases. ``--verbose``
+prints every trigger with its window, margin and sweep span, and names of
+runs may be given to rebuild only those. Each run writes the three files
+below in its folder, and the first line of each names the generator.
 
 =================== ==============================================================
 File                Lines after the first
