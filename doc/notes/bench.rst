@@ -8,8 +8,9 @@ Top-level testbench and its runs
 The testbench ``amf_tb`` (tb/amf_tb.sv) drives ``amf_chip`` only through its
 pads and judges it only from its pads. It is written from the specification and
 the interface description, and it reads the expected video from the vector
-files in tests/cases/. It runs under Verilator with ``--binary --timing``. It
-overrides no parameter, reaches into no instance and writes no file. Every run
+files of its lane count (section 1.6). It runs under Verilator with
+``--binary --timing``. It overrides no parameter, reaches into no instance
+and writes no file. Every run
 ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
 
 The clocks start at phases that are independent of each other. The plusarg
@@ -92,8 +93,8 @@ those compared. The start gap is counted again from the reset.
 
 The ring fields solve_cycles and sweep_cycles are compared exactly with their
 expected values. The expected sweep_cycles follows from the formula in the
-specification, section 6.1, with the tap count of the sweep and LANES = 2. The
-bench holds LANES as a constant, which must follow the build. The expected
+specification, section 6.1, with the tap count of the sweep and the LANES of
+section 1.6. The expected
 solve_cycles of every accepted event is the count of the reference model's
 solver, written by the generator into the last word of the event.
 
@@ -120,6 +121,24 @@ holds the datapath in reset
 No unknown value on an output after reset         Four-state simulators only
 Watchdog on simulated time                        Hangs
 ================================================ ===============================
+
+1.6 Lane count and cases
+------------------------
+
+The bench takes LANES from the define ``AMF_LANES`` and uses 2 without it.
+The defines of the design file reach the design and the bench alike, so the
+bench follows the build without overriding a parameter. LANES sets the
+expected sweep_cycles, the pacing period behind the test-mode video and the
+case folder, which is ``tests/cases`` at two lanes and ``tests/cases/lanesN``
+at any other count. ``amf_chip`` and its ECO
+variant set no define and read ``tests/cases``, and ``amf_chip4`` sets
+``AMF_LANES=4`` and reads ``tests/cases/lanes4``. The runs have the same
+names and checks at every lane count, and only their cases differ. Cases for
+a new count are made by the generator from that count's design file
+(Top-level reference model and vectors, section 4).
+
+The bench is locked for the derivative's closure. Its changes for the
+derivative were the lane count and the choice of folder alone.
 
 2. Runs
 =======
@@ -192,6 +211,12 @@ solve24_cycles   12,000
 sweep64_cycles   115,200
 sweep24_cycles   38,400
 ================ ========
+
+The bench holds the figures to these budgets at every lane count. The
+configuration of ``amf_chip4`` also holds solve64_cycles and sweep64_cycles
+to 38,400 as sign-off goals, so that a 64-tap filter fits the 3 kHz interval.
+Its workload fires 64-tap triggers 38,400 cycles apart, and every one must
+be accepted.
 
 The peak window is the longest overlap of three intervals, taken over pairs of
 accepted 64-tap events e and f with f after e: the capture of f (from its marked
