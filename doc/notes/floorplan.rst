@@ -361,3 +361,57 @@ LANES    Cells   Flops   Clock gates  Logic area (um2)
 Each lane adds about 7,200 cells. Adders are mapped as Kogge-Stone prefix
 adders, because ripple carry missed the 48-bit accumulators by several
 nanoseconds.
+
+9. Four-Lane Derivative
+=======================
+
+``amf_chip4`` is floorplanned by the same scripts as the released chip, in
+its own folder (``make LEVEL=amf_chip4``, ``build/amf_chip4/flow``). Two
+settings of the level reach the floorplan stage through the environment.
+``OUTLINE_FROZEN=0`` makes the stage take the outline that it derives from
+the netlist instead of the frozen 2,892 x 2,313 um, and
+``OUTLINE_GROWTH=1.39`` replaces the growth of 1.35 with the figure that
+release 1.1's routed layout gives (53.8% in its layout check). The
+derivation of the outline is given in the specification, section 16.4. The
+floorplan stage report of run c4-place-01 is given below.
+
+==================================  ======================
+Line of floorplan.rpt               Value
+==================================  ======================
+die                                 3,023.0 x 2,418.0 um
+core                                2,302.6 x 1,697.2 um
+logic cells (no buffers)            58,049
+logic area                          789,306 um2
+macro area                          925,099 um2
+utilization now                     44.9%
+utilization with growth             53.0%
+==================================  ======================
+
+The trial count of section 8 at four lanes was an estimate. The derivative's
+synthesis (run c4-synth-01) gives 58,049 cells, 6,338 flops, 106 clock gates
+and 789,306 um2.
+
+The bands keep the order of section 3, and each macro is found by the same
+query. The script plans a stack of bands 1,449.8 um tall and shares the core
+height above it. On an outline no taller than release 1.1's, the lane
+channel and the solver band each take half of it, as before. On a taller
+outline the solver band keeps the half that it has in release 1.1 (70.8 um,
+a band of 324.8 um) and the lane channel takes the rest, so in ``amf_chip4``
+the lane channel is about 576.6 um tall against 470.8 um. The bank rows stay
+centred, so the 130.6 um of extra core width goes to their sides, about
+258.0 um on each side against 192.7 um.
+
+The keep-out stays 300 x 300 um at the northeast core corner (2,362.56 to
+2,662.56 um in x and 1,760.10 to 2,060.10 um in y, die coordinates). The pads
+keep their sides and order, and the east pads stop below the keep-out. With
+the 320 um corners left out, the north and south sides have room for 29 pads
+and the east and west sides for 22. The power grid, the decap seeds on their
+25 um grid and the spare groups come from the same scripts on the new
+outline. The scan chains are stitched at global placement as before, and
+run c4-place-01 gives four chains of 1,585, 1,585, 1,585 and 1,583 flops with
+4 lockup latches.
+
+The first pass of the derivative finishes from the routed database
+(``FINISH_FROM=route``), without the ECO and closing rounds. Its routed cell
+area and utilization (run c4-full-01) set the die area at the derivative's
+RTL freeze, and they will be given here in a later change.
