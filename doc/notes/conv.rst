@@ -11,7 +11,8 @@ Convolution array, magnitude and video
 
 The filtering datapath is made of three units in the core clock domain.
 ``conv_array`` reads the four sweep banks of the filtering set and the tap
-buffer, and feeds ``LANES`` instances of ``conv_lane`` (2, 3 or 4, default 4).
+buffer, and feeds ``LANES`` instances of ``conv_lane`` (2, 3 or 4, set by
+``amf_core``).
 ``magnitude`` turns each lane result into a 16-bit video word, and
 ``video_out`` holds the words in a 16-entry FIFO and sends them on the
 forwarded video clock. All flops are reset asynchronously by ``rst_dp_n``.

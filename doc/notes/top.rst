@@ -8,8 +8,9 @@ Core and chip top
 ``amf_chip`` contains the 60 pads, four scan-out multiplexers and the core
 ``amf_core``. The core contains the reset synchronizers, the register ring, the
 MBIST controller, the twelve SRAM wrappers with their port selection, and the
-datapath units. ``LANES`` is a parameter of ``amf_core`` (default 4) and is
-passed to ``conv_array`` and ``magnitude``.
+datapath units. ``LANES`` is a parameter of ``amf_core``, set by the design
+file's define ``AMF_LANES`` (2 without it, 4 in ``amf_chip4``), and is passed
+to ``conv_array`` and ``magnitude``.
 
 The instances of ``amf_core`` are listed below.
 
