@@ -61,7 +61,7 @@ export FLOW_DIR FLOW_HOME
 .PHONY: all test function synth floorplan pdn global place cts grt route eco touchup closure finish gds \
         picture check-floorplan check-layout early vectors model-selftest accuracy signoff handoff drop-maps \
         unit unit-frontend unit-solver unit-conv2 unit-conv3 unit-conv4 clean-flow FORCE \
-        eco-rtl eco-bench eco-model-selftest level-bench chip4-ci chip4-model-selftest place-picture lane-paths
+        eco-rtl eco-bench eco-model-selftest level-bench chip4-ci chip4-model-selftest place-picture lane-paths level-signoff
 
 all: place
 
@@ -465,6 +465,19 @@ signoff: gds eco-synth eco-layout
 	    grep -E "^ *(PASS|FAIL|SKIP|WAIVE)|^SIGNOFF" $(SIGNOFF_DIR)/$$level.log || echo "SIGNOFF FAIL $$level: no verdict"; \
 	    cat $(SIGNOFF_DIR)/own/$$level/summary.txt 2>/dev/null || { echo "FAIL $$level own checks: no summary"; status=1; }; \
 	  done; \
+	  exit $$status
+
+# One level alone, for the derivative: its sign-off run beside the project's
+# own checks on its final layout, with the same summary as above
+level-signoff: gds
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	  signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/$(LEVEL).log 2>&1 & run=$$!; \
+	  FLOW_DIR=$(FLOW_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) scripts/own_checks $(LEVEL) > $(SIGNOFF_DIR)/own_$(LEVEL).log 2>&1 || status=1; \
+	  wait $$run || status=1; \
+	  echo "== $(LEVEL)"; \
+	  grep -E "^ *(PASS|FAIL|SKIP|WAIVE)|^SIGNOFF" $(SIGNOFF_DIR)/$(LEVEL).log || echo "SIGNOFF FAIL $(LEVEL): no verdict"; \
+	  cat $(SIGNOFF_DIR)/own/$(LEVEL)/summary.txt 2>/dev/null || { echo "FAIL $(LEVEL) own checks: no summary"; status=1; }; \
 	  exit $$status
 
 # ============================================================================
