@@ -34,8 +34,12 @@ LEVEL_PATCH   := eco/sticky_overflow.patch
 # Outline from the measured area (not frozen yet) with release 1.1's growth
 export OUTLINE_FROZEN := 0
 export OUTLINE_GROWTH := 1.39
-# First pass: the finish starts from the routed database.
-FINISH_FROM := route
+# First pass: no ECO or closing rounds. The touch-up still moves the inferred
+# clock gates' test enables to scan_en, without which test mode fails in the
+# final netlist (run c4-signoff-01, gatesim test=testmode), and repairs slew
+# and capacitance on the sign-off parasitics of the routed database.
+export TOUCHUP_FROM := route
+FINISH_FROM := touchup
 else
 $(error LEVEL is amf_chip or amf_chip4)
 endif
@@ -85,16 +89,22 @@ define stage_end
 	@printf '%-16s %6d s\n' $(@F) $$(( $$(date +%s) - $$(cat $@.began) )) >> $(@D)/stage_times.txt
 endef
 
-# The level's own settings, as a file whose content the stages depend on
-$(FLOW_DIR)/settings.txt: FORCE
+# The level's own settings, as files whose content the stages depend on: the
+# outline for the floorplan, and the databases that the touch-up and the
+# finish start from
+define settings
 	@mkdir -p $(@D)
-	@printf 'LEVEL=%s\nOUTLINE_FROZEN=%s\nOUTLINE_GROWTH=%s\nFINISH_FROM=%s\n' \
-	  '$(LEVEL)' '$(OUTLINE_FROZEN)' '$(OUTLINE_GROWTH)' '$(FINISH_FROM)' > $@.new
+	@printf '$(1)' > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+$(FLOW_DIR)/outline.txt: FORCE
+	$(call settings,LEVEL=$(LEVEL)\nOUTLINE_FROZEN=$(OUTLINE_FROZEN)\nOUTLINE_GROWTH=$(OUTLINE_GROWTH)\n)
+$(FLOW_DIR)/passes.txt: FORCE
+	$(call settings,TOUCHUP_FROM=$(or $(TOUCHUP_FROM),eco)\nFINISH_FROM=$(FINISH_FROM)\n)
 
 $(FLOW_DIR)/synth.sum:     $(RTL) $(LEVEL_PATCH) flow/config.mk flow/synth.tcl FORCE
 	$(stamp)
-$(FLOW_DIR)/floorplan.sum: $(FLOW_DIR)/settings.txt flow/floorplan.tcl flow/scan_replace.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+$(FLOW_DIR)/floorplan.sum: $(FLOW_DIR)/outline.txt flow/floorplan.tcl flow/scan_replace.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/pdn.sum:       flow/pdn.tcl flow/setup.tcl FORCE
 	$(stamp)
@@ -110,11 +120,11 @@ $(FLOW_DIR)/route.sum:     flow/route.tcl flow/setup.tcl FORCE
 	$(stamp)
 $(FLOW_DIR)/eco.sum:       flow/eco.sh flow/eco.tcl flow/setup.tcl $(SDC) FORCE
 	$(stamp)
-$(FLOW_DIR)/touchup.sum:   flow/touchup.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+$(FLOW_DIR)/touchup.sum:   $(FLOW_DIR)/passes.txt flow/touchup.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/closure.sum:   flow/closure.sh flow/closure.tcl flow/eco.tcl flow/setup.tcl $(SDC) FORCE
 	$(stamp)
-$(FLOW_DIR)/finish.sum:    $(FLOW_DIR)/settings.txt flow/finish.tcl flow/setup.tcl FORCE
+$(FLOW_DIR)/finish.sum:    $(FLOW_DIR)/passes.txt flow/finish.tcl flow/setup.tcl FORCE
 	$(stamp)
 $(FLOW_DIR)/gds.sum:       flow/gds.py FORCE
 	$(stamp)
@@ -207,10 +217,24 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.sum
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/route.odb
 	$(stage_end)
 
-$(FLOW_DIR)/touchup.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/touchup.sum
+TOUCHUP_INPUT      := $(FLOW_DIR)/$(or $(TOUCHUP_FROM),eco).odb
+TOUCHUP_PARASITICS := $(if $(TOUCHUP_FROM),$(FLOW_DIR)/route_parasitics/signoff/parasitics,$(FLOW_DIR)/eco_final/signoff/parasitics)
+
+# Sign-off parasitics of the routed database, for a touch-up without ECO rounds
+$(FLOW_DIR)/route_parasitics/signoff/parasitics/slow_1p08V_125C.spef: $(FLOW_DIR)/route.odb
+	rm -rf $(FLOW_DIR)/route_parasitics
+	mkdir -p $(FLOW_DIR)/route_parasitics/in
+	ln -s $(abspath $(FLOW_DIR)/route.odb) $(FLOW_DIR)/route_parasitics/in/final.odb
+	ln -s $(abspath $(FLOW_DIR)/synth.v) $(FLOW_DIR)/route_parasitics/in/synth.v
+	signoff run $(CONFIG) --only parasitics -D flow=$(FLOW_DIR)/route_parasitics/in \
+	  --out $(FLOW_DIR)/route_parasitics/signoff -j $(THREADS) > $(FLOW_DIR)/route_parasitics/signoff.log 2>&1
+	test -s $(FLOW_DIR)/route_parasitics/signoff/parasitics/fast_1p32V_m40C.spef
+
+$(FLOW_DIR)/touchup.odb: $(TOUCHUP_INPUT) $(FLOW_DIR)/touchup.sum \
+                         $(if $(TOUCHUP_FROM),$(TOUCHUP_PARASITICS)/slow_1p08V_125C.spef)
 	$(stage_begin)
-	TOUCHUP_PARASITICS=$(FLOW_DIR)/eco_final/signoff/parasitics $(OPENROAD) flow/touchup.tcl 2>&1 | tee $(FLOW_DIR)/touchup.log
-	@test -s $@ -a $@ -nt $(FLOW_DIR)/eco.odb
+	TOUCHUP_PARASITICS=$(TOUCHUP_PARASITICS) $(OPENROAD) flow/touchup.tcl 2>&1 | tee $(FLOW_DIR)/touchup.log
+	@test -s $@ -a $@ -nt $(TOUCHUP_INPUT)
 	$(stage_end)
 
 $(FLOW_DIR)/closure.odb: $(FLOW_DIR)/touchup.odb $(FLOW_DIR)/closure.sum

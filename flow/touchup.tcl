@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
-read_db $flow_dir/eco.odb
+# The ECO rounds' result, or the routed database in a first pass
+# (TOUCHUP_FROM=route)
+read_db $flow_dir/[expr {[info exists ::env(TOUCHUP_FROM)] ? $::env(TOUCHUP_FROM) : "eco"}].odb
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]
