@@ -79,6 +79,14 @@ signoff-eco-04 49e6919    sign-off  +0.075   0        +0.033   0         0     8
 signoff-08     49e6919    sign-off  +0.078   0        +0.039   0         0     886,187      release-02-clean-build.rst
 signoff-eco-05 49e6919    sign-off  +0.075   0        +0.033   0         0     886,187      release-02-clean-build.rst
 views-01       a8c0caa    hand-off  -0.776   -5.82    -0.102   -         -     -            views-01-lef-liberty.rst
+base-place-02  13b6866    placement -0.354   -0.40    -0.171   not run   -     775,761      chip4-01-first-pass.rst
+c4-place-01    13b6866    placement -0.454   -6.99    -0.203   not run   -     944,669      chip4-01-first-pass.rst
+c4-cts-01      13b6866    clock     -0.541   -8.30    +0.030   not run   -     not read     chip4-01-first-pass.rst
+c4-grt-01      13b6866    global    -1.098   -26.59   -0.044   0         -     not read     chip4-01-first-pass.rst
+c4-route-01    13b6866    routed    not read not read not read 0         0     not read     chip4-01-first-pass.rst
+c4-finish-01   13b6866    routed    -0.842   -7.55    -0.075   0         0     1,052,956    chip4-01-first-pass.rst
+c4-signoff-01  849cd5d    sign-off  -1.186   -18.90   -0.761   0         0     1,052,956    chip4-01-first-pass.rst
+c4-finish-02   fbce951       routed    -0.842   -11.03   -0.076   0         0     1,053,259    chip4-01-first-pass.rst
 ============== ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
