@@ -152,3 +152,13 @@ gives the closure stage's own figures on the sign-off parasitics. The own
 checks of that ``make signoff`` (own-07 and own-07b), the hand-off run
 handoff-02 and the XOR probe xor-probe-02 are not flow runs and are recorded
 in release-02-clean-build.rst.
+
+Rows from base-place-02 on belong to the four-lane derivative ``amf_chip4``
+and its first pass. Row base-place-02 is the base's placement with the
+scripts of 13b6866, read for the lane paths beside c4-place-01. The c4 rows
+are the derivative's own stages in build/amf_chip4, with its RTL at four
+lanes from the ECO's patched copy; c4-signoff-01 gives the sign-off command's
+figures (its hold column is the worst of every mode, from shift). Runs
+rebuild-01 (released netlists and bench figures unchanged by the lane define)
+and the four-lane bench runs c4-bench and c4-faults are not flow runs and are
+recorded in rebuild-01-base-unchanged.rst and chip4-01-first-pass.rst.
