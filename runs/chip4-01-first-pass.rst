@@ -27,6 +27,31 @@ Logic area (um2)               809,449      789,306      641,434
 Synthesized count (size check) -            113,360      87,796
 ============================== ============ ============ ============
 
+Bench at four lanes (runs c4-bench, c4-faults, c4-function-01)
+==============================================================
+
+``signoff run signoff/amf_chip4.toml --only lock,design,bench`` passes all 16
+items with the cases of tests/cases/lanes4 (run c4-bench), and with faults
+added the unpaced_lanes fault fails taps4_7 as it must: the video FIFO's
+assertion fires and the bench reads bit 103 set, still set, then cleared (run
+c4-faults). Coverage and mutants on the RTL pass as well (run c4-function-01:
+the survivors are the control mutants of ``conv_array`` in_valid, as in the
+base, and of lane 3's ``m2_valid``, both without a reset). The four-lane
+throughput figures meet the derivative's goals:
+
+=================== =========== ========== =========
+Figure              Four lanes  Two lanes  Goal
+=================== =========== ========== =========
+bench_solve64       14,400      14,400     38,400
+bench_sweep64       32,784      65,550     38,400
+bench_solve24       2,643       2,643      12,000
+bench_sweep24       12,304      24,590     38,400
+=================== =========== ========== =========
+
+The workload's four 64-tap triggers come 38,400 cycles apart with range
+starts up to 4,095, all accepted, and its peak window (372,099 to 446,715 ns)
+holds capture, a 64-tap sweep and a solve at once.
+
 Outline and placement (run c4-place-01)
 =======================================
 
