@@ -193,7 +193,8 @@ specification alone.
        aspect goal stays, and the floorplan stage derives the outline from
        the measured logic area with a growth of 1.39.
      - Routed cell area and utilization of the derivative's first full pass
-       (run c4-full-01, figures to follow)
+       (run c4-finish-02: 1,053,259 um2, 51.8%, a growth of 1.334, and a
+       53% die of 2,999 x 2,399 um)
    * - D3
      - Built from the base RTL, ring bit 103 stays a tie cell, so a word that
        the video FIFO drops is never recorded. At four lanes the FIFO depends
@@ -220,6 +221,9 @@ empty.
 For the derivative, run c4-bench gives the four-lane figures and the peak
 window that D1 asks for (specification, section 16.2), and in run c4-faults
 the ``unpaced_lanes`` fault makes taps4_7 fail at four lanes with bit 103
-set, still set and then cleared, which covers D3. D2 stays open until the
-first full pass of the derivative (run c4-full-01) records its routed cell
-area and utilization.
+set, still set and then cleared, which covers D3. The first full pass of the
+derivative recorded its routed cell area, 1,053,259 um2 of cells at 51.8%
+utilization (run c4-finish-02), which covers D2: the growth is 1.334, below
+the 1.39 that the outline assumed, and 53% gives a die of 2,999 x 2,399 um
+(7,194,601 um2). The die area joins the limits at the derivative's RTL
+freeze, after its closing rounds.

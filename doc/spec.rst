@@ -1594,9 +1594,9 @@ Build           ``make``, in ``build/flow``           ``make LEVEL=amf_chip4``, 
                                                       ``build/amf_chip4/flow``
 Outline         Frozen at 2,892 x 2,313 um            From the measured logic area
                                                       (``OUTLINE_FROZEN=0``, ``OUTLINE_GROWTH=1.39``)
-Finish          From the closure database             From the routed database
-                                                      (``FINISH_FROM=route``), without the ECO and
-                                                      closing rounds
+Finish          From the closure database             From the touch-up of the routed database
+                                                      (``TOUCHUP_FROM=route``), without the ECO
+                                                      and closing rounds
 CI              ``make test``                         ``make chip4-ci``, which ``make test`` runs
 =============== ===================================== ==============================================
 
@@ -1728,8 +1728,20 @@ hold 29 pads and the east and west sides 22. The die area is not locked. The
 limits hold only the aspect ratio, 1.245 to 1.255, and the floorplan stage
 derives the outline from the netlist each time it runs. At the derivative's
 RTL freeze, die_area_um2 joins the limits with the outline that 53%
-utilization gives from the routed cell area of the first full pass (run
-c4-full-01), and its figures will be given here in a later change.
+utilization gives from the routed cell area. The first full pass routed
+1,053,259 um2 of cells at 51.8% (run c4-finish-02), a growth of 1.334, and
+from it 53% gives the outline below. The closing rounds still add buffers,
+so the figure at RTL freeze is taken from the closed layout.
+
+==================================== ===================
+Quantity                             Value
+==================================== ===================
+Routed cell area (run c4-finish-02)  1,053,259 um2
+Core area at 53%                     3,822,751 um2
+Core height h                        1,678.3 um
+Die                                  2,999 x 2,399 um
+Die area                             7,194,601 um2
+==================================== ===================
 
 16.5 Floorplan
 --------------

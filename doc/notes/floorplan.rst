@@ -411,7 +411,10 @@ outline. The scan chains are stitched at global placement as before, and
 run c4-place-01 gives four chains of 1,585, 1,585, 1,585 and 1,583 flops with
 4 lockup latches.
 
-The first pass of the derivative finishes from the routed database
-(``FINISH_FROM=route``), without the ECO and closing rounds. Its routed cell
-area and utilization (run c4-full-01) set the die area at the derivative's
-RTL freeze, and they will be given here in a later change.
+The first pass of the derivative runs the touch-up on the routed database
+(``TOUCHUP_FROM=route``) and finishes from it, without the ECO and closing
+rounds. It routed 1,053,259 um2 of cells, 51.8% of the core less the
+keep-out (run c4-finish-02), a growth of 1.334 from the synthesized logic.
+At 53% that area gives a die of 2,999 x 2,399 um, which joins the limits at
+the derivative's RTL freeze once its closing rounds have added their
+buffers.
