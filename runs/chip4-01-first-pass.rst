@@ -243,3 +243,61 @@ then read:
 
 The routed layout now holds 71,694 cells of 1,053,259 um2 (51.8%), which
 gives the same 53% die of 2,999 x 2,399 um.
+
+``make LEVEL=amf_chip4 level-signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``
+on that layout (run c4-signoff-02, own checks own-c4-02) passes 27 checks,
+DRC with density (4,468 s), LVS, IR drop, power, gate simulation (22 of 22,
+test=testmode among them) and the goals included, and writes the record's
+row. Slack, clocks and electrical fail, all listed in signoff/pending:
+
+.. code-block:: text
+
+   FAIL  slack        46 of 57 items passed
+         fail setup/func/slow_1p08V_125C: -1.1858 ns, u_core.u_solver.u_mac.partial_sum[6]$_DFF_PN0_/Q to u_core.u_solver.u_mac.product_q[23]$_DFF_PN0_/D; 105 of 13948 endpoints miss, by 31.46 ns in all
+         fail hold/func/slow_1p08V_125C: -0.22408 ns, u_core.u_reg_ring.shift_q[1]$_DFFE_PN0P_/Q to u_core.u_reg_ring.shadow_q[1]$_DFFE_PN0P_/D; 20 of 7489 endpoints miss
+         fail hold/func/fast_1p32V_m40C: -0.058313 ns, u_core.u_mbist.bist_men[1]$_DFF_PN0_/Q to u_core.u_bank_a1.u_macro/A_BIST_MEN; 17 of 7489 endpoints miss
+         fail hold/shift/slow_1p08V_125C: -0.76025 ns, adc_data[7] to u_core.u_adc_capture.sample_q[7]$_DFF_PN0_/D; 52 of 7736 endpoints miss
+   FAIL  electrical   16 of 28 items passed
+         fail slew/func/slow_1p08V_125C: 14 pins over; worst u_core.u_conv_array.tap_i[3]$_DFFE_PN0P_/D 3.544 ns (at most 2.507)
+         fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0__105757_/X 16 (at most 8)
+   FAIL  clocks       30 of 33 items passed
+         fail slew/func/typ_1p20V_25C: 283.75 ps (at most 150), u_core.u_reg_ring.shift_q[6]$_DFFE_PN0P_/CLK; 10 of 6459 pins over
+   SIGNOFF FAIL amf_chip4 (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+The pending rows were written after the run had started. Against run c4-signoff-01 the touch-up cleared the capacitance
+miss and 31 of the 45 slew misses, and the test-mode gate simulation now
+passes. Setup lost endpoints (55 to 105) to the buffers of the touch-up's
+repair, at the same worst path.
+
+================================= ================ ================
+Figure                            c4-signoff-01    c4-signoff-02
+================================= ================ ================
+Setup, worst (ns)                 -1.186           -1.186
+Setup endpoints missing           55               105
+Hold, worst of every mode (ns)    -0.761 (shift)   -0.760 (shift)
+Slew misses, slow corner          45               14
+Gate simulation                   11 of 22         22 of 22
+Power, peak window (mW)           95.92            95.93
+IR drop, worst rail               0.487%           0.490% (5.87 mV)
+Coverage, lines and branches      99.04%, 98.32%   99.04%, 98.32%
+Mutants, all and control          100%, 90%        100%, 90%
+================================= ================ ================
+
+The own checks pass the scan flush through the four chains and both reset
+simulations. The layout check fails only its local skew items, on the
+failing paths (45 setup and 21 hold paths beyond their room); utilization
+51.8%, decap 14.07% with none of 5,100 windows open, spares 2.20% with every
+flop within 132 um, clk insertion 3.350 to 3.899 ns and the SRAM clock
+-0.108 ns pass.
+
+Still open
+==========
+
+The seed2 start of c4-signoff-01 passed in c4-signoff-02 only because the
+new netlist starts in another state, so the bench's video monitor still
+checks a rising vid_clk at time zero, before the power-on reset; the bench
+is locked for the derivative and the weakness is listed. The closing rounds
+of the base (signoff-parasitic repair, the shift-mode hold session and the
+closure stage) have not run on the derivative. The lane 3 ``m2_valid``
+control mutant survives at four lanes. The tapchange case's refused trigger
+has a margin of 1,924 cycles in the model at four lanes.

@@ -87,6 +87,7 @@ c4-route-01    13b6866    routed    not read not read not read 0         0     n
 c4-finish-01   13b6866    routed    -0.842   -7.55    -0.075   0         0     1,052,956    chip4-01-first-pass.rst
 c4-signoff-01  849cd5d    sign-off  -1.186   -18.90   -0.761   0         0     1,052,956    chip4-01-first-pass.rst
 c4-finish-02   fbce951    routed    -0.842   -11.03   -0.076   0         0     1,053,259    chip4-01-first-pass.rst
+c4-signoff-02  fbce951    sign-off  -1.186   -31.46   -0.760   0         0     1,053,259    chip4-01-first-pass.rst
 ============== ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script

@@ -43,3 +43,25 @@ amf_chip-eco,signal_wire_above_metal5_um,-1.16415e-10
 amf_chip-eco,synth_cells,87596
 amf_chip-eco,timed_endpoints,48108
 amf_chip-eco,wire_length_um,2.92334e+06
+amf_chip4,bench_peak_end_ns,446715
+amf_chip4,bench_peak_start_ns,372099
+amf_chip4,bench_solve24_cycles,2643
+amf_chip4,bench_solve64_cycles,14400
+amf_chip4,bench_sweep24_cycles,12304
+amf_chip4,bench_sweep64_cycles,32784
+amf_chip4,cell_area_um2,1.05326e+06
+amf_chip4,core_area_um2,3.90795e+06
+amf_chip4,die_area_um2,7.30961e+06
+amf_chip4,die_aspect,1.25021
+amf_chip4,excepted_endpoints,32353
+amf_chip4,exceptions,35
+amf_chip4,hold_slack_ns,-0.76025
+amf_chip4,max_delays_ns,8.68
+amf_chip4,multicycles,3
+amf_chip4,period_ns,8.68
+amf_chip4,power_mw,95.9257
+amf_chip4,setup_slack_ns,-1.18576
+amf_chip4,signal_wire_above_metal5_um,1.16415e-10
+amf_chip4,synth_cells,113360
+amf_chip4,timed_endpoints,54557
+amf_chip4,wire_length_um,3.54969e+06

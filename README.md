@@ -5,8 +5,8 @@ marine radar receiver, a full chip in IHP SG13G2. It takes 14-bit IF samples
 at 57.6 MSPS, mixes them down to 12-bit I/Q at 28.8 MS/s, captures each
 transmit burst as a replica, solves a diagonally loaded least-squares
 mismatched filter for it by Levinson recursion, filters the 2,048-bin sweep
-that follows on two complex MAC lanes, and sends 16-bit magnitude video to the
-display processor. The core runs at 115.2 MHz. The chip holds twelve SRAM
+that follows on two complex MAC lanes (four in the derivative amf_chip4), and
+sends 16-bit magnitude video to the display processor. The core runs at 115.2 MHz. The chip holds twelve SRAM
 macros and a 60-pad ring and is placed and routed flat.
 
 ![Routed amf_chip](flow/amf_chip_routed.png)
@@ -46,6 +46,73 @@ of the ECO passed (own-07b). A second `make signoff` on the same layouts after t
 (runs signoff-08, signoff-eco-05 and own-08) ended with SIGNOFF PASS on base
 and ECO, with the same figures and record, and every own check passing on
 both layouts; the target exited 0.
+
+## Four-lane derivative amf_chip4
+
+amf_chip4 is the released chip with four convolution lanes in place of two,
+so that a 64-tap filter fits the 3 kHz trigger interval in its solve and its
+sweep. It has the same pads, pins, memories, clocks, modes and port budgets
+as amf_chip, and carries the sticky overflow bit of the ECO as ordinary logic,
+since it is built from the ECO's RTL with the define AMF_LANES=4
+(designs/amf_chip4.json). It builds beside the base in build/amf_chip4 with
+`make LEVEL=amf_chip4 gds` and is judged by signoff/amf_chip4.toml, which
+includes the locked signoff/amf_chip4.limits.toml.
+
+**amf_chip4 is not signed off.** Its first full pass reached GDS and a whole
+sign-off run with the misses listed in signoff/pending. The pass leaves out
+the ECO and closing rounds, which a later pass adds. Its figures come from
+the runs of commit fbce951 and are recorded in runs/chip4-01-first-pass.rst.
+Release 1.1's figures above are unchanged: with the default lane count the
+synthesized netlists of amf_chip and amf_chip-eco have the same SHA-256 as
+v1.1's, the base's floorplan and global placement are the same byte for byte,
+and every two-lane bench run prints the same FIGURE lines (run rebuild-01).
+
+![Placed amf_chip4](flow/amf_chip4_place.png)
+
+The placed derivative is shown above (run c4-place-01). The bands follow
+release 1.1, and the extra height of the 3,023 x 2,418 um die goes to the lane
+channel between the bank rows; flow/amf_chip4_routed.png shows the routed
+first pass.
+
+| Target | Required | amf_chip4 (run) |
+|---|---|---|
+| 64-tap solve and sweep, cycles | at most 38,400 each | 14,400 and 32,784 (c4-bench) |
+| 24-tap solve and sweep, cycles | at most 12,000 and 38,400 | 2,643 and 12,304 (c4-bench) |
+| Workload at 3 kHz | every 64-tap trigger accepted, video checked | 4 of 4 accepted, drop_count 0, 8,192 bins checked, peak window 372.1 to 446.7 us (c4-bench) |
+| Sticky overflow fault | caught at four lanes | unpaced_lanes fails taps4_7 (c4-faults) |
+| Cell count | at most 119,000 | 113,360 synthesized; 58,049 logic cells, 789,306 um2 (c4-synth-01) |
+| Die aspect | 1.245 to 1.255 | 1.2502, 3,023 x 2,418 um (c4-signoff-02) |
+| Routed cell area, utilization | 53% within two points | 1,053,259 um2, 51.8% (c4-finish-02); 53% gives 2,999 x 2,399 um |
+| Setup, func and mbist, slow corner, 5% OCV, extracted | 8.68 ns, WNS >= 0 | -1.186 ns, 105 endpoints, all in the solver MAC (c4-signoff-02) |
+| Hold, every mode and corner | >= 0 | func -0.224 ns (ring shift to shadow, slow), -0.058 ns (fast); shift -0.760 ns from the adc_data inputs (c4-signoff-02) |
+| Slew, capacitance, fanout; clock slew | Liberty and SDC limits; 150 ps | 14 slew pins (3.544 ns on u_conv_array.tap_i[3]), one clock root buffer with fanout 16; 283.75 ps on 10 ring_clk pins at typical (c4-signoff-02) |
+| IR drop at the peak workload | 1.6% per rail | 0.490% (VSS 5.87 mV), VDD 0.487%, at 95.93 mW (c4-signoff-02) |
+| Routing, antenna, DRC with density, LVS | clean | clean (DRC 4,468 s), signal wire above Metal5 0 um (c4-signoff-02) |
+| Bench, coverage, mutants, gate simulation | every run, 90%, bars | 16 of 16; 99.04% lines, 98.32% branches; 100% and 90% of control mutants; 22 of 22 on both netlists (c4-signoff-02) |
+| Crossings, equivalence, structure, size, macros, grid, placement, goals | pass | pass (c4-signoff-02) |
+| Decap, spares, keep-out, insertion, SRAM clock | specification 7.5 and 12 | 14.07%, 0 of 5,100 windows open; 2.20%, 132 um; keep-out empty; 3.350 to 3.899 ns; -0.108 ns (own-c4-02) |
+| Local skew | within each path's room | 45 setup and 21 hold paths beyond their room, all on the failing paths (own-c4-02) |
+| Scan flush, four-state reset | own checks | pass: four chains of 1,585, 1,585, 1,585 and 1,583 flops; RTL and netlist, 0 errors (own-c4-02) |
+
+Open for the derivative (signoff/pending, all from run c4-signoff-02):
+
+- amf_chip4:slack, the setup, hold and shift-hold misses above. The solver
+  MAC's worst path ends in a nand3_1 driving a long net into eight product
+  bits; the hold and shift-hold misses are those that the base's ECO stage
+  and its shift session repair.
+- amf_chip4:electrical and amf_chip4:clocks, the slew, fanout and ring_clk
+  slew misses above.
+- amf_chip4.layout.skew_local (own layout check), on the same failing paths.
+- Not run on the derivative: the base's ECO rounds, shift-hold session and
+  closure stage, the hand-off views, and the release bars.
+- Weaknesses: the bench's video monitor takes a rising vid_clk at time zero,
+  before the power-on reset, so the final netlist of run c4-signoff-01 failed
+  its gate simulation from one start state (seed2) and that of c4-signoff-02
+  passed only because it starts in another; the bench is locked for the
+  derivative. The control mutant of lane 3's m2_valid reset survives at four
+  lanes. The tapchange case's refused trigger has 1,924 cycles of margin in
+  the model at four lanes. The die area of the first pass (2,999 x 2,399 um at
+  53%) is taken before the closing rounds add buffers.
 
 ## Targets and results
 
@@ -114,7 +181,20 @@ Closed in release 1.1:
   the two sign-off runs side by side about 1 h more; the always-dropped
   fourth ECO round is gone.
 
-Open: nothing stands in signoff/pending.
+Closed since release 1.1:
+
+- The lane count is the design file's define AMF_LANES (2 by default), which
+  the bench, the reference model and the case generator follow, with a case
+  folder for each lane count (tests/cases, tests/cases/lanes4). The released
+  netlists, early stages and two-lane bench figures are unchanged (run
+  rebuild-01).
+- The four-lane derivative amf_chip4 has its design file, sign-off
+  configuration with its locked limits, build folder, CI part, trial
+  synthesis, floorplan and first full pass to GDS and a whole sign-off run
+  (section above).
+
+Open: release 1.1 has nothing in signoff/pending. Every row there belongs to
+amf_chip4's first pass (section above).
 
 Known weaknesses: the first `make signoff` failed on the ECO's layout check,
 which read placement estimates; the second, after the fix, passed whole
@@ -139,7 +219,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's self-test, the unit testbenches, the sign-off command's
 lock, design, bench, coverage and mutant checks on the RTL, the flow through
 global placement, the project's floorplan and scan check, and the sign-off
-command's early check of constraints on the placed database. Other targets:
+command's early check of constraints on the placed database, then the ECO's
+bench and the derivative's model self-test, bench, flow through global
+placement, floorplan check and early check (`make chip4-ci`). Other targets:
 
 | Target | Result |
 |---|---|
@@ -148,7 +230,7 @@ command's early check of constraints on the placed database. Other targets:
 | `make cts`, `grt`, `route`, `eco`, `touchup`, `closure`, `finish`, `gds` | Clock tree, global and detailed routing, repair rounds on the sign-off parasitics, the touch-up and closure stages, final views and the GDS with seal ring and fill |
 | `make check-layout` | Decap, spare cells, keep-out, skew and insertion on the final database |
 | `make check-floorplan CHECK_DB=...` | Floorplan and scan targets on a database |
-| `make vectors` | Bench and unit testbench vectors from the reference model |
+| `make vectors` | Bench and unit testbench vectors from the reference model, for two lanes (tests/cases) and four (tests/cases/lanes4) |
 | `make unit` | Unit testbenches of the front end, the solver and the convolution array at 2, 3 and 4 lanes (build/units) |
 | `make accuracy` | Solver taps against a double-precision solve, by loading and replica kind |
 | `make signoff` | Base and ECO layouts, both sign-off runs side by side (SIGNOFF_JOBS each, SIGNOFF_ARGS=--record or --release passed on), and on each final layout the project's own checks (scripts/own_checks: layout check on an extraction, scan flush through every chain, four-state reset simulation of RTL and netlist, and the ECO's front-end XOR); every run and check goes to its end, one summary line each, and the target fails after them on any failure |
@@ -162,6 +244,11 @@ command's early check of constraints on the placed database. Other targets:
 | `make xor-frontend` | Front-end layer XOR of the ECO GDS against the base GDS |
 | `make xor-probe` | The same XOR on a copy of the ECO GDS with one cell moved by a site, which must fail |
 | `make eco-signoff` | The above, then the sign-off command on signoff/amf_chip-eco.toml |
+| `make LEVEL=amf_chip4 STAGE` | Any stage above for the four-lane derivative, in build/amf_chip4/flow |
+| `make LEVEL=amf_chip4 level-signoff` | The derivative's sign-off run beside its own checks (layout check, scan flush, reset simulations), with one summary |
+| `make LEVEL=amf_chip4 lane-paths` | Worst setup slack of the lane datapath's path classes on a placed or later database |
+| `make LEVEL=amf_chip4 place-picture`, `picture` | The derivative's placement and routed pictures |
+| `make chip4-ci`, `make chip4-model-selftest` | The derivative's part of `make test` |
 
 Each stage reruns only when the content of its inputs changes. `build/` may be
 a link to a cache folder.
