@@ -264,7 +264,10 @@ row. Slack, clocks and electrical fail, all listed in signoff/pending:
          fail slew/func/typ_1p20V_25C: 283.75 ps (at most 150), u_core.u_reg_ring.shift_q[6]$_DFFE_PN0P_/CLK; 10 of 6459 pins over
    SIGNOFF FAIL amf_chip4 (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, record
 
-The pending rows were written after the run had started. Against run c4-signoff-01 the touch-up cleared the capacitance
+The pending rows were written after the run had started. A run of slack,
+clocks and electrical alone on the same layout afterwards (run pend-c4-01)
+marks all three open under those rows, so a whole run now ends in SIGNOFF
+OPEN. Against run c4-signoff-01 the touch-up cleared the capacitance
 miss and 31 of the 45 slew misses, and the test-mode gate simulation now
 passes. Setup lost endpoints (55 to 105) to the buffers of the touch-up's
 repair, at the same worst path.

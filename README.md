@@ -59,7 +59,9 @@ since it is built from the ECO's RTL with the define AMF_LANES=4
 includes the locked signoff/amf_chip4.limits.toml.
 
 **amf_chip4 is not signed off.** Its first full pass reached GDS and a whole
-sign-off run with the misses listed in signoff/pending. The pass leaves out
+sign-off run (SIGNOFF FAIL on slack, clocks and electrical, run
+c4-signoff-02), whose misses are listed in signoff/pending; a later run of
+those three checks reads them as open (run pend-c4-01). The pass leaves out
 the ECO and closing rounds, which a later pass adds. Its figures come from
 the runs of commit fbce951 and are recorded in runs/chip4-01-first-pass.rst.
 Release 1.1's figures above are unchanged: with the default lane count the
