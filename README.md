@@ -223,7 +223,8 @@ lock, design, bench, coverage and mutant checks on the RTL, the flow through
 global placement, the project's floorplan and scan check, and the sign-off
 command's early check of constraints on the placed database, then the ECO's
 bench and the derivative's model self-test, bench, flow through global
-placement, floorplan check and early check (`make chip4-ci`). Other targets:
+placement, floorplan check and early check (`make chip4-ci`). From a clean
+checkout it took 894 s at dc3e5b5. Other targets:
 
 | Target | Result |
 |---|---|
