@@ -100,7 +100,7 @@ Open for the derivative (signoff/pending, all from run c4-signoff-02):
 
 - amf_chip4:slack, the setup, hold and shift-hold misses above. The solver
   MAC's worst path ends in a nand3_1 driving a long net into eight product
-  bits; the hold and shift-hold misses are those that the base's ECO stage
+  bits; the hold and shift-hold misses are of the kind that the base's ECO stage
   and its shift session repair.
 - amf_chip4:electrical and amf_chip4:clocks, the slew, fanout and ring_clk
   slew misses above.
