@@ -53,7 +53,8 @@ counted in drop_count.
 3. Video Port
 =============
 
-vid_clk runs at half the core clock whenever the datapath is out of reset.
+vid_clk is held at 0 while rst_dp_n is low, first rises on the third falling
+clk edge after rst_dp_n is released, and then runs at half the core clock.
 vid_data and vid_valid change only while vid_clk is high, half a core period
 after its rising edge, and the receiver captures them on the rising edge of
 vid_clk. Each rising edge with vid_valid high carries one word, and there is
@@ -77,8 +78,8 @@ receiver can therefore take such a gap as the start of a sweep. A sweep that
 is cut short by a datapath reset or by MBIST ends with fewer than 2,048 words,
 and the next sweep still begins after a gap of at least 64 periods.
 
-A word is m 2^(15-E) (specification, section 3), so 32,768 is an echo equal to
-the replica and 65,535 is saturation. While rst_dp_n is low, vid_clk,
+A word is m 2^(15-E) (specification, section 3), so 32,768 is a filter output
+of 1 in true units (y 2^-E = 1) and 65,535 is saturation. While rst_dp_n is low, vid_clk,
 vid_valid and vid_data are held at 0.
 
 4. Register Ring
@@ -168,9 +169,11 @@ Bits     Field          Acc  Reset         Effect
 53:42    mbist_fail     ro   0             1 for a macro that failed, sticky, cleared at the start of MBIST.
 69:54    drop_count     ro   0             Dropped triggers, saturating at 65,535, cleared by rst_n or dp_reset.
 85:70    solve_cycles   ro   0             Cycles of the last solve, from the last replica sample written to the
-                                           last tap written, saturating at 65,535.
+                                           last tap written, saturating at 65,535, cleared by rst_n, dp_reset
+                                           or MBIST.
 102:86   sweep_cycles   ro   0             Cycles of the last sweep, from the first bank read to the write of the
-                                           last word into the video FIFO, both included, saturating at 131,071.
+                                           last word into the video FIFO, both included, saturating at 131,071,
+                                           cleared by rst_n, dp_reset or MBIST.
 103      video_overflow ro   0             ECO variant only: 1 after a word was offered to the full video FIFO,
                                            sticky, cleared by rst_n, dp_reset or MBIST (section 4.4). Reads 0
                                            in the base design, where a tie cell drives it.
@@ -227,7 +230,9 @@ the outcomes allowed.
 ==================================================== =========================================================================
 Case                                                 Outcome
 ==================================================== =========================================================================
-Trigger while a record is being captured             Dropped and counted. The DDC phase is not moved.
+Trigger while a record is being captured             Dropped and counted. The DDC phase is not moved. A mark is judged on
+                                                     the clk edge that would register output 0 of its record, and the
+                                                     trigger is dropped if the capture is busy then.
 Trigger within one DDC output period after the end   Order free. The trigger is accepted or dropped and counted, depending
 of a capture                                         on whether its mark was carried to a later output.
 Trigger while a solve runs                           Dropped and counted.
@@ -254,6 +259,8 @@ mbist_run set during traffic                         The datapath enters its sof
                                                      triggers that arrive. The march starts seven cycles later.
 mbist_run cleared during a march (abort)             The exit sequence runs in full. mbist_done stays 0, the fail flags
                                                      keep what was found, and the datapath restarts only after the exit.
+                                                     An abort loaded on E5125 or later is ignored, and the run ends as a
+                                                     full run with mbist_done 1 (specification, section 9.3).
 mbist_run set while dp_reset is 1                    MBIST runs. The datapath stays in reset until both are released.
 dp_reset set during MBIST                            MBIST goes on. The front end and ADC domain are reset as well.
 mbist_select written during a march                  Takes effect at the next start of MBIST. The select is latched at

@@ -196,16 +196,17 @@ anywhere in the passband stays inside 12 bits together with its image. Inputs
 outside the passband can reach the saturation limits, and the Q path does so
 on full-scale noise.
 
-A marked sample restarts the mixer and decimator phase unless the capture is
-busy (``capture_busy``), and output 0 of the new record is flagged
-``ddc_mark``. Output i of a record is centred on ADC sample m + 2i, where m
+A mark is judged on the clk edge that would register output 0 of its
+record, and the trigger is dropped if the capture is busy (``capture_busy``)
+then. Otherwise the marked sample restarts the mixer and decimator phase, and
+output 0 of the new record is flagged ``ddc_mark``. Output i of a record is centred on ADC sample m + 2i, where m
 is the marked sample, and reads
 eleven samples on each side of it, so a record's outputs depend only on the raw
 samples and their index relative to the mark, never on the state left by the
 previous record. The one exception is a mark less than 12 samples after the
 first sample written after a reset, whose record reads zeros in place of the
 missing history. Output i appears 7 clk cycles after the FIFO delivers sample
-m + 2i + 11. A mark that arrives while the capture is busy does not move the
+m + 2i + 11. A mark judged while the capture is busy does not move the
 phase. It is carried to the next output, and ``burst_capture``
 drops that trigger.
 
@@ -408,8 +409,8 @@ output in true units is y 2^-E. The video word fixes that output's scale at
 - v = m << -s for s < 0,
 
 and the result is saturated to 65,535. A right shift of more than 37 clears
-every magnitude and is capped there. A video word of 32,768 is an echo equal
-to the replica. The scale of the video does not depend on the pulse power,
+every magnitude and is capped there. A video word of 32,768 is a filter output
+of 1 in true units (y 2^-E = 1). The scale of the video does not depend on the pulse power,
 because the taps scale as 1/(N A) for a replica of amplitude A and the exponent
 carries that factor.
 
@@ -629,15 +630,19 @@ time C = 4 (range_start + 2048), a solve starting about 4 N cycles after the
 mark and a sweep time S, every trigger is accepted when
 
 - C < T and 4 N + solve_cycles < T,
+- S + 133 <= T, because sweeps run one at a time and consecutive sweeps start
+  S + 132 or S + 133 cycles apart,
 - max(C, 4 N + solve_cycles) + 128 + S < 2 T, where 128 cycles are the
   shortest start gap.
 
-At the largest range start C is 24,572 cycles. At 3 kHz and 24 taps the
-second condition gives 24,572 + 128 + 12,304 = 37,004 cycles against 76,800,
-and at 1 kHz and 64 taps 24,572 + 128 + 32,784 = 57,484 against 230,400. At
-four lanes even a 64-tap filter meets the 3 kHz interval (57,484 against
-76,800, and 256 + 14,400 cycles of replica and solve against 38,400), and the
-workload run of the four-lane derivative uses that interval (section 16.2).
+At the largest range start C is 24,572 cycles. At two lanes, 3 kHz and 24
+taps the third condition gives 24,572 + 128 + 24,590 = 49,290 cycles against
+76,800, and at 1 kHz and 64 taps 24,572 + 128 + 65,550 = 90,250 against
+230,400; the second gives 24,723 against 38,400 and 65,683 against 115,200.
+At four lanes even a 64-tap filter meets the 3 kHz interval (32,917 and
+24,572 + 128 + 32,784 = 57,484 cycles against 38,400 and 76,800, and 256 +
+14,400 cycles of replica and solve against 38,400), and the workload run of
+the four-lane derivative uses that interval (section 16.2).
 
 7. Clocks
 =========
@@ -714,9 +719,10 @@ All clock gates are ``sg13g2_slgcp_1``, 106 of them at two lanes and at
 four. They come from the ``clock_gate`` wrapper in the RTL (each SRAM
 wrapper, the lanes, each video FIFO entry, the solver and the MBIST
 controller) and from synthesis, which puts every group of four or more flops
-that share an enable behind one gate. The test enable of every gate is
-joined to test_mode before placement, so that each gate passes its clock in
-shift.
+that share an enable behind one gate. The test enables of the wrapper's
+gates take test_mode and those of the inferred gates take scan_en, so every
+gate passes its clock in shift, and in test_mode with scan_en low only the
+wrapper's gates are held open.
 
 7.5 Skew Budget
 ---------------
@@ -892,7 +898,9 @@ edge after rst_n rises. The ADC sample registered on the first adc_clk edge
 after rst_adc_n rises is the first one written to the FIFO. The capture copies
 the configuration one cycle after rst_dp_n rises, so a mark that reaches
 ``burst_capture`` in that first cycle is dropped and counted, and a mark in any
-later cycle is judged by the rules of section 5.2.
+later cycle is judged by the rules of section 5.2. vid_clk is held at 0 while
+rst_dp_n is low and first rises on the third falling clk edge after rst_dp_n
+is released.
 
 8.4 A Reset of One Domain
 -------------------------
@@ -1009,14 +1017,16 @@ shift          Setup and hold timed at 50 ns against the   Setup timed. Hold tim
                tester's 0 to 20 ns                         ports only
 ============== =========================================== ==============================================
 
-In test_mode every clock gate passes its clock, and every ``reset_sync`` takes
-rst_n both for its output and for the clear of its own two flops. The second
+In test_mode the gates of the ``clock_gate`` wrapper pass their clock, the
+gates that synthesis inferred pass it while scan_en is high (section 7.4),
+and every ``reset_sync`` takes rst_n both for its output and for the clear of its own two flops. The second
 bypass is needed because the clear also carries the dp_reset and
 mbist_active flops, which are scan flops themselves, and a 1 shifted through
 them would otherwise clear six flops of the chain.
 
-With test_mode high and scan_en low the chip runs as in func, with every clock
-gate open and every reset synchronizer bypassed, so dp_reset and mbist_active
+With test_mode high and scan_en low the chip runs as in func, with the
+wrapper's clock gates held open, the inferred gates following their enables
+and every reset synchronizer bypassed, so dp_reset and mbist_active
 do not reset the datapath. Apart from that, the only change seen at the ports
 is in the video FIFO. Each of its 16 entries then loads the FIFO's write word
 on every clk edge, so a load of the output registers returns the newest word
@@ -1083,7 +1093,8 @@ a run aborts it. If the abort reaches the controller at clk edge U, the last
 access is at U+1, A_BIST_EN falls at U+5 and ``mbist_active`` is cleared at
 U+7. The exit therefore always completes before the datapath leaves reset.
 mbist_done stays 0 after an abort, and the fail flags hold what was found up to
-it.
+it. An abort loaded on E5125 or later is ignored, and the run ends as a full
+run with mbist_done 1.
 
 A run starts once for each rise of mbist_run. After a completed run the
 datapath restarts although mbist_run is still 1, and another run needs
@@ -1512,8 +1523,11 @@ peak of 20, 300 and 2,047 LSB. It was made by ``make accuracy``
 (``python3 -m model.accuracy``, seed 2026), which uses the solver model and
 the double-precision solve of its own check. The replica kinds are the noise,
 chirp and magnetron-like pulses of that check and the model's transmit burst
-as the DDC delivers it (burst). The magnetron-like pulse and the burst have a
-nearly constant amplitude and a wandering phase.
+as the DDC delivers it (burst). A noise replica has Gaussian I and Q, scaled
+so that the largest part equals the peak. A chirp replica of N taps and peak A
+is A exp(j pi n^2 / N) for n = 0 to N - 1. Both are rounded to integers. The
+magnetron-like pulse and the burst have a nearly constant amplitude and a
+wandering phase.
 
 ========= == ======= ======= ======= ======= ======= ======= ======= =======
 Replica   N  L = 0   L = 1   L = 2   L = 4   L = 8   L = 16  L = 32  L = 64
@@ -1537,7 +1551,8 @@ burst     64 1.8e+00 4.5e+00 3.7e+00 2.8e+00 2.9e-02 5.2e-03 3.0e-03 2.0e-03
 ========= == ======= ======= ======= ======= ======= ======= ======= =======
 
 The solver is accurate to a relative tap error below 1% in the following
-range, which ``make accuracy`` checks:
+range, which ``make accuracy`` checks, for replicas whose peak is 20 to 2,047
+LSB (measured at 20, 300 and 2,047; smaller peaks are not covered):
 
 - noise and chirp replicas of every length, at every loading including 0,
 - every replica of at most 7 taps, at every loading,
@@ -1625,7 +1640,7 @@ match the model word by word. The peak window, in which the capture and solve
 of the second trigger overlap the 64-tap sweep of the first, runs from
 372,099 to 446,715 ns (74.6 us), and it is the power window of section 16.8.
 Section 6.2 shows that every trigger of this pattern is accepted with room to
-spare (57,484 cycles against 76,800).
+spare (32,917 cycles against 38,400 and 57,484 against 76,800).
 
 The FIGURE lines of the four-lane bench (run c4-bench) are listed below
 against the derivative's goals, with the two-lane figures of runs bench-ref

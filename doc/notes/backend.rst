@@ -77,9 +77,8 @@ the 512x32 read path leaves only about 1.3 ns after the macro.
 1.3 Timing repair
 -----------------
 
-After the tree the SDC is read again with ``::clock_tree_built`` set, so that
-port budgets count from the registers' mean clock arrival, and every clock is
-propagated. Both corners are loaded (setup at the slow corner, hold at the
+After the tree the SDC is read again and every clock is propagated. Every
+port is timed against its pin. Both corners are loaded (setup at the slow corner, hold at the
 fast one). Repair runs in this order:
 
 1. ``repair_design`` for slew, capacitance and fanout.
