@@ -65,7 +65,8 @@ export FLOW_DIR FLOW_HOME
 .PHONY: all test function synth floorplan pdn global place cts grt route eco touchup closure finish gds \
         picture check-floorplan check-layout early vectors model-selftest accuracy signoff handoff drop-maps \
         unit unit-frontend unit-solver unit-conv2 unit-conv3 unit-conv4 clean-flow FORCE \
-        eco-rtl eco-bench eco-model-selftest level-bench chip4-ci chip4-model-selftest place-picture lane-paths level-signoff
+        eco-rtl eco-bench eco-model-selftest level-bench chip4-ci chip4-model-selftest place-picture lane-paths level-signoff \
+        duty-sync-probe
 
 all: place
 
@@ -289,6 +290,15 @@ check-floorplan: $(CHECK_DB)
 check-layout: $(FLOW_DIR)/final.odb
 	CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_layout.tcl
 
+# The duty and synchronizer check must fail on constraints that time clk at
+# 50% only and false-path the synchronizers' second stages, and find neither
+# fault in the project's constraints: on the globally placed database with
+# placement estimates (CI), or on the final one (PROBE_STAGE=final)
+PROBE_STAGE ?= global
+duty-sync-probe: $(FLOW_DIR)/$(PROBE_STAGE).odb
+	tests/cases/duty_sync_probe.sh $(FLOW_DIR)/$(PROBE_STAGE).odb \
+	  $(if $(filter final,$(PROBE_STAGE)),$(FLOW_DIR)/final.spef,placement) $(SIGNOFF_DIR)/duty_sync_probe
+
 # Constraints and taps of every mode before routing
 early: $(FLOW_DIR)/global.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/global.odb -j $(THREADS) --out $(SIGNOFF_DIR)/early
@@ -394,7 +404,7 @@ chip4-ci: eco-rtl chip4-model-selftest
 	$(MAKE) LEVEL=amf_chip4 level-bench global check-floorplan early
 
 # The README's test command
-test: model-selftest unit function global check-floorplan early eco-model-selftest eco-bench chip4-ci
+test: model-selftest unit function global check-floorplan early duty-sync-probe eco-model-selftest eco-bench chip4-ci
 
 # ============================================================================
 # Metal-only ECO

@@ -110,7 +110,8 @@ listed below.
 Clock      Frequency    Pad side   Requirement
 ========== ============ ========== =========================================================
 clk        115.2 MHz    East       Duty cycle 45% to 55%. The video phase uses its falling
-                                   edge.
+                                   edge, and sign-off times every path between its edges
+                                   at both ends of the range.
 adc_clk    57.6 MHz     West       The ADC's forwarded data clock, asynchronous to clk
 ring_clk   10 MHz max   East       Asynchronous to clk
 vid_clk    57.6 MHz     South      Output, clk divided by two, forwarded with the video bus

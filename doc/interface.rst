@@ -71,6 +71,9 @@ Setup available against the 7.8 ns budget     5.2 ns
 Hold available against the 0 ns budget        4.3 ns
 ============================================= ===========
 
+Sign-off times the port at both ends of the duty cycle range: at 45% the
+setup available is 4.8 ns, and at 55% the hold available is 3.9 ns.
+
 Each sweep is 2,048 words in bin order, from bin 0 at range_start. The first
 word of a sweep follows a gap of at least 64 vid_clk periods with vid_valid
 low, and within a sweep vid_valid is never low for 64 periods or more. A

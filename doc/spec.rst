@@ -663,6 +663,11 @@ vid_clk   clk divided by two, pad      17.36 ns      none      Output timing onl
 ========= ============================ ============= ========= ===================================================
 
 The clock uncertainty is 0.26 ns for setup and 50 ps for hold in every mode.
+clk may have a duty cycle of 45% to 55%, so every transfer between a rising
+and a falling edge of clk, and from clk to vid_clk, carries another 5% of the
+clk period for setup and for hold (0.434 ns in func and mbist, 2.5 ns in
+shift). The half-cycle paths in ``video_out``, from the falling-edge vid_clk
+divider to the rising-edge FIFO and output logic, are timed with that margin.
 adc_clk and ring_clk are asynchronous to clk and run continuously. The shift
 mode drives clk, adc_clk and ring_clk in phase at 20 MHz. vid_clk is not a
 clock in shift, because its divider is a scan flop and its pad carries chain
@@ -674,7 +679,11 @@ data.
 Every signal that crosses between clocks does so by one of the schemes below.
 Each crossing path has a maximum delay of one core period (8.68 ns), with
 clock latency ignored and its hold check removed. The same bound applies from
-the trig and rst_n pads to their synchronizers.
+the trig and rst_n pads to their synchronizers. The exceptions name each
+synchronizer's first stage, or for the asynchronous clears of ``reset_sync``
+and of the vid_clk divider's two release stages only the stages' clear pins,
+so the hop from every first stage to its second keeps its setup and hold
+checks.
 
 ==================================== ====================================================================
 Crossing                             Scheme
@@ -702,7 +711,8 @@ before OCV. vid_clk and the data leave through the same pad type with the same
 load, so the pad delays cancel. The path is timed as a multicycle path of 2 for
 setup and 1 for hold, both with -start. These margins assume a clk duty cycle
 of 50%. At a duty cycle d the setup margin is 0.88 + 8.68 d ns and the hold
-margin 8.68 (1 - d) ns.
+margin 8.68 (1 - d) ns, and sign-off times the path at 45% for setup and 55%
+for hold (section 7.1).
 
 7.4 Clock Structure
 -------------------

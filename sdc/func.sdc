@@ -141,19 +141,19 @@ set_false_path -hold \
 # dp_reset and mbist_active clear the front-end and datapath reset
 # synchronizers asynchronously, and the synchronizers release on clk. The
 # clear is bounded to one period, and its removal check is replaced by the
-# two-flop release.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] \
-  -to [get_cells {u_core.u_reset_fe.stage*_q* u_core.u_reset_dp.stage*_q*}]
-set_false_path -hold -from [get_clocks clk] \
-  -to [get_cells {u_core.u_reset_fe.stage*_q* u_core.u_reset_dp.stage*_q*}]
+# two-flop release. Only the stages' clear pins are named, so the hop from
+# the first stage to the second keeps its setup and hold checks.
+set soft_reset_clears [get_pins {u_core.u_reset_fe.stage*_q*/RESET_B u_core.u_reset_dp.stage*_q*/RESET_B}]
+set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] -to $soft_reset_clears
+set_false_path -hold -from [get_clocks clk] -to $soft_reset_clears
 
 # The vid_clk divider is released by two falling-edge stages of its own.
-# The release into them is resynchronized, so it is bounded to one period
-# instead of the half period between the clk edges.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] \
-  -to [get_cells u_core.u_video_out.divider_stage*_q*]
-set_false_path -hold -from [get_clocks clk] \
-  -to [get_cells u_core.u_video_out.divider_stage*_q*]
+# The release into their clear pins is resynchronized, so it is bounded to
+# one period instead of the half period between the clk edges. The hop
+# between the stages keeps its checks.
+set divider_clears [get_pins u_core.u_video_out.divider_stage*_q*/RESET_B]
+set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] -to $divider_clears
+set_false_path -hold -from [get_clocks clk] -to $divider_clears
 
 # ============================================================================
 # Scan data pins
