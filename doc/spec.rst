@@ -723,7 +723,10 @@ delay is balanced to the register banks at the macro pin edges and to the
 video output registers. The adc_clk tree is short and local to the west end of
 the lane channel, and the ring_clk tree serves the ring side of ``reg_ring``
 at the east end. vid_clk is defined as a generated clock on its output port,
-because the receiver times the video bus against the clock at that pin.
+because the receiver times the video bus against the clock at that pin. The
+falling-edge vid_clk divider takes its clock from the root of the clk tree
+through repeaters, so that it is clocked before the video logic that its
+half-cycle paths reach.
 
 All clock gates are ``sg13g2_slgcp_1``, 106 of them at two lanes and at
 four. They come from the ``clock_gate`` wrapper in the RTL (each SRAM

@@ -246,6 +246,84 @@ foreach pass {1 2} {
 }
 
 # ============================================================================
+# vid_clk divider
+# ============================================================================
+
+# The falling-edge divider launches half-cycle paths into the rising-edge
+# video logic. clk's falling edge leaves the clock pad about 0.7 ns after its
+# rising edge at the slow corner, and at a duty cycle of 55% the half period
+# is 3.906 ns, so a divider clocked at a leaf like its loads misses setup on
+# them (-0.33 ns at this stage with it there). Its inverter takes the clock
+# from the root net of the clk tree instead, through sg13g2_buf_8 repeaters
+# at most 400 um apart on the line from the root buffer, so that the divider
+# is clocked before the registers and gates whose data or enable it drives.
+# The forwarded vid_clk then leads the video data by more, which the video
+# window of specification 7.5 has room for.
+set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+set divider ""
+foreach cell [get_cells -quiet u_core.u_video_out.vid_clk*] {
+  if {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]]} {
+    set divider $cell
+  }
+}
+if {$divider eq ""} {
+  error "vid_clk divider: no register named u_core.u_video_out.vid_clk*"
+}
+set divider_clock [get_pins -of_objects $divider -filter "lib_pin_name == CLK"]
+set inverter ""
+foreach iterm [[[sta::sta_to_db_pin $divider_clock] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set inverter [$iterm getInst]
+  }
+}
+if {$inverter eq "" || ![string match {sg13g2_inv_*} [[$inverter getMaster] getName]]} {
+  error "vid_clk divider: its clock pin is not driven by an inverter"
+}
+set inverter_input [$inverter findITerm A]
+
+set clock_root  [branching_net [[$block findITerm u_pad_clk/p2c] getNet]]
+set root_buffer ""
+foreach iterm [$clock_root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+$inverter_input disconnect
+$inverter_input connect $clock_root
+estimate_parasitics -placement
+
+set repeater_pitch 400.0
+lassign [$root_buffer getLocation] root_x root_y
+lassign [$inverter getLocation] inverter_x inverter_y
+set distance  [expr {(abs($root_x - $inverter_x) + abs($root_y - $inverter_y)) / double($dbu)}]
+set repeaters [expr {int(ceil($distance / $repeater_pitch)) - 1}]
+set load_pin  [get_pins [$inverter_input getName]]
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set fraction [expr {double($index) / ($repeaters + 1)}]
+  set x [expr {($inverter_x + $fraction * ($root_x - $inverter_x)) / double($dbu)}]
+  set y [expr {($inverter_y + $fraction * ($root_y - $inverter_y)) / double($dbu)}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load_pin -location [list $x $y] \
+    -buffer_name vidclk_tap_$index -net_name vidclk_tap_net_$index
+  set load_pin [get_pins vidclk_tap_$index/A]
+}
+detailed_placement
+estimate_parasitics -placement
+
+set load_clocks {}
+foreach pin [get_fanout -from [get_pins -of_objects $divider -filter "direction == output"] -endpoints_only -flat] {
+  if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ni {D GATE}} continue
+  foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
+    lappend load_clocks [get_property $clock_pin arrival_max_rise]
+  }
+}
+if {[llength $load_clocks] == 0} {
+  error "vid_clk divider: it drives no register or clock gate"
+}
+puts [format "vid_clk divider: clock from %s over %.0f um with %d repeaters, %.3f ns after the falling edge; its %d loads clocked %.3f to %.3f ns" \
+  [$clock_root getName] $distance $repeaters [expr {[get_property $divider_clock arrival_max_rise] - $half_period}] \
+  [llength $load_clocks] [tcl::mathfunc::min {*}$load_clocks] [tcl::mathfunc::max {*}$load_clocks]]
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 

@@ -70,6 +70,14 @@ Each load that is more than 80 ps shallower than the deepest one gets a chain
 of sg13g2_buf_2 (``clkdly_<n>``, about 0.11 ns a stage at the slow corner) in
 front of it. A second pass corrects what the placed chains really give.
 
+After levelling, the inverter of the falling-edge vid_clk divider takes its
+clock from the root net of the clk tree, through sg13g2_buf_8 repeaters
+(``vidclk_tap_<n>``) at most 400 um apart. clk's falling edge leaves the pad
+about 0.7 ns after its rising edge at the slow corner, and at 55% duty the
+divider's half-cycle paths into the video logic have 3.906 ns, so clocked at
+a leaf the divider missed setup on them by 0.33 ns. From the root it is
+clocked before every register and gate that it drives.
+
 Because the SRAM clock pins are sinks like the registers, each macro ends up
 clocked with the registers that capture its read data, which matters since
 the 512x32 read path leaves only about 1.3 ns after the macro.
