@@ -112,16 +112,19 @@ set period       [get_property $clk period]
 set base_setup   0.26
 set duty_shift   [expr {0.05 * $period}]
 
-# worst_half FROM_FLAG TO_FLAG: the worst constrained setup check between the
-# two edges of clk, as a path end, or an empty string
+# worst_half FROM_FLAG TO_FLAG: the worst setup or recovery check between the
+# two edges of clk over every path group, as a path end, or an empty string.
+# A path bounded by an exception is not a clock check and is left out.
 proc worst_half {from_flag to_flag} {
   global clk
+  set worst ""
   foreach path_end [find_timing_paths $from_flag $clk $to_flag $clk -path_delay max -group_path_count 1] {
-    if {[$path_end is_check]} {
-      return $path_end
+    if {[$path_end is_check] && ![$path_end is_path_delay]
+        && ($worst eq "" || [$path_end slack] < [$worst slack])} {
+      set worst $path_end
     }
   }
-  return ""
+  return $worst
 }
 
 foreach {name from_flag to_flag duty} {
