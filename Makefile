@@ -45,6 +45,10 @@ $(error LEVEL is amf_chip or amf_chip4)
 endif
 FINISH_FROM ?= closure
 export FINISH_FROM
+# After the closing rounds the finish reads the vid_clk divider's delay
+# stage; in a first pass it reads FINISH_FROM itself.
+FINISH_INPUT := $(if $(filter closure,$(FINISH_FROM)),vidclk,$(FINISH_FROM))
+export FINISH_INPUT
 THREADS     ?= 4
 # The sign-off command's own jobs for each of the two levels run side by side
 SIGNOFF_JOBS ?= 6
@@ -62,7 +66,7 @@ PICTURE   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/p
 
 export FLOW_DIR FLOW_HOME
 
-.PHONY: all test function synth floorplan pdn global place cts grt route eco touchup closure finish gds \
+.PHONY: all test function synth floorplan pdn global place cts grt route eco touchup closure vidclk finish gds \
         picture check-floorplan check-layout early vectors model-selftest accuracy signoff handoff drop-maps \
         unit unit-frontend unit-solver unit-conv2 unit-conv3 unit-conv4 clean-flow FORCE \
         eco-rtl eco-bench eco-model-selftest level-bench chip4-ci chip4-model-selftest place-picture lane-paths level-signoff \
@@ -125,6 +129,8 @@ $(FLOW_DIR)/touchup.sum:   $(FLOW_DIR)/passes.txt flow/touchup.tcl flow/setup.tc
 	$(stamp)
 $(FLOW_DIR)/closure.sum:   flow/closure.sh flow/closure.tcl flow/eco.tcl flow/setup.tcl $(SDC) FORCE
 	$(stamp)
+$(FLOW_DIR)/vidclk.sum:    flow/vidclk.sh flow/vidclk.tcl flow/setup.tcl sdc/shift.sdc sdc/common.sdc FORCE
+	$(stamp)
 $(FLOW_DIR)/finish.sum:    $(FLOW_DIR)/passes.txt flow/finish.tcl flow/setup.tcl FORCE
 	$(stamp)
 $(FLOW_DIR)/gds.sum:       flow/gds.py FORCE
@@ -165,6 +171,7 @@ route:     $(FLOW_DIR)/route.odb
 eco:       $(FLOW_DIR)/eco.odb
 touchup:   $(FLOW_DIR)/touchup.odb
 closure:   $(FLOW_DIR)/closure.odb
+vidclk:    $(FLOW_DIR)/vidclk.odb
 finish:    $(FLOW_DIR)/final.odb
 gds:       $(FLOW_DIR)/final.gds
 
@@ -244,10 +251,18 @@ $(FLOW_DIR)/closure.odb: $(FLOW_DIR)/touchup.odb $(FLOW_DIR)/closure.sum
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/touchup.odb
 	$(stage_end)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINISH_FROM).odb $(FLOW_DIR)/finish.sum
+# The vid_clk divider's clock delay for the shift port skew, on the closed
+# database
+$(FLOW_DIR)/vidclk.odb: $(FLOW_DIR)/closure.odb $(FLOW_DIR)/vidclk.sum
+	$(stage_begin)
+	flow/vidclk.sh
+	@test -s $@ -a $@ -nt $(FLOW_DIR)/closure.odb
+	$(stage_end)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINISH_INPUT).odb $(FLOW_DIR)/finish.sum
 	$(stage_begin)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
-	@test -s $@ -a $@ -nt $(FLOW_DIR)/$(FINISH_FROM).odb
+	@test -s $@ -a $@ -nt $(FLOW_DIR)/$(FINISH_INPUT).odb
 	$(stage_end)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.sum

@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
-# The stage that the finish starts from: the closing rounds' result, or the
-# routed database in a first pass (FINISH_FROM=route).
-read_db $flow_dir/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "closure"}].odb
+# The stage that the finish starts from: the vid_clk divider's delay stage
+# after the closing rounds, or the touched-up or routed database in a first
+# pass (FINISH_INPUT, set by the Makefile).
+read_db $flow_dir/$::env(FINISH_INPUT).odb
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]
