@@ -9,8 +9,8 @@ dassie-amf Integration Notes
 ring, seal ring and fill, placed and routed flat. Chip assembly adds a process
 monitor and a fuse bank in a 300 x 300 um keep-out at the northeast corner of
 the core, and nothing else. The outline is given below, from the DEF and
-``keepout.csv`` of ``make handoff`` (run handoff-02) on the layout of run
-rel-03.
+``keepout.csv`` of ``make handoff`` (run handoff-03) on the layout of run
+rel-04.
 
 ============ ====================== ==========================
 Box          Lower left (um)        Upper right (um)
@@ -23,26 +23,27 @@ Keep-out     2,232.00, 1,654.26     2,532.00, 1,954.26
 All coordinates in these notes are die coordinates in micrometres. The
 floorplan and pad order follow from the specification, sections 10 and 11.
 
-Two layouts are handed off, both of release 1.1. The base layout is that of
-the release build, run rel-03, signed off in run signoff-07. The ECO layout of
-run signoff-eco-04 is the metal-only stage of the same build, which applies
-the metal-only change of the specification, section 13, to the base layout.
-Both share the outline, pads, keep-out and power grid, and their GDS files are
-identified by the checksums below (``inputs.sha256`` of ``make handoff``, run
-handoff-02).
+Two layouts are handed off, both of release 1.2. The base layout is that of
+the release build, run rel-04 with its vid_clk delay stage (run vidclk-01),
+signed off in run release-05. The ECO layout of run release-eco-04 is the
+metal-only stage of the same build, which applies the metal-only change of
+the specification, section 13, to the base layout. Both share the outline,
+pads, keep-out and power grid, and their GDS files are identified by the
+checksums below (``inputs.sha256`` of ``make handoff``, run handoff-03).
 
 =========== ============== ================================================================
 Layout      Sign-off run   SHA-256 of the GDS
 =========== ============== ================================================================
-Base        signoff-07     eb90fea8a444f2a3898531ae1d84aa6a0346eff7fd7c8c91a610482bdc6ebf5a
-ECO         signoff-eco-04 32a9bc255073685a8ffda8c8c8fc46c402c241ca14e5c6aa58ee2d4dde0aaa9f
+Base        release-05     e31e4f426ba817336639b24f3a113cc3331a3c00d5854f14bf27c67de5b2643e
+ECO         release-eco-04 16317c11f8dd1709181c6488e91627b66e21786ad30f9c979374151e29f0c459
 =========== ============== ================================================================
 
-Outline, pads, keep-out and supply wires of the release 1.1 layouts equal
-those of release 1.0, and the scan chains have the same lengths and domains.
-The core cells and wires differ, because
-the decap seeds are now fixed on a 25 um grid at global placement and the
-closure stage takes SRAM clock delay buffers out.
+Outline, pads, keep-out, supply wires, global placement and scan chains of
+the release 1.2 layouts equal those of release 1.1. The core cells and wires
+differ, because every stage from the clock tree on ran under constraints
+that time clk's half-cycle paths at the duty extremes and the hop between
+the stages of every synchronizer, and the vid_clk divider now takes its
+clock from the root of the clk tree.
 
 2. Bond List and Supplies
 =========================
@@ -94,9 +95,9 @@ VDD and VSS pads, each through one strap of up to 28 um, so every one of them
 must be bonded. The I/O supply pads are grouped on the south side, where the
 eighteen 16 mA outputs switch together.
 
-The static IR drop at the peak workload's 83.2 mW is 4.59 mV (0.38%) on VDD
-and 5.73 mV (0.48%) on VSS, against the sign-off limit of 1.6% (run
-signoff-07, and the same in run signoff-eco-04). The analysis feeds each rail
+The static IR drop at the peak workload's 83.3 mW is 4.51 mV (0.38%) on VDD
+and 5.51 mV (0.46%) on VSS, against the sign-off limit of 1.6% (run
+release-05, and the same in run release-eco-04). The analysis feeds each rail
 at its five pad pins as ideal sources, and leaves out the pads' own current
 and the I/O supplies.
 
@@ -223,13 +224,13 @@ video_overflow  0              Cleared by the run (ECO layout)
 
 A 1 in bit n of mbist_fail names the macro of bit n. An unselected macro
 reads 0. mbist_done reads 0 after an abort, and the fail flags then hold what
-was found up to the abort. In run signoff-07 the testbench passed MBIST on
+was found up to the abort. In run release-05 the testbench passed MBIST on
 all twelve macros on the RTL, on the synthesized netlist and on the netlist
 of the final layout, the netlists from four initial states each (gate
 simulation, 22 of 22 items). On each of them a stuck bit in ``u_taps1`` set
-bit 9 alone and one in ``u_taps0`` set bit 8 alone. Run signoff-eco-04 gave
+bit 9 alone and one in ``u_taps0`` set bit 8 alone. Run release-eco-04 gave
 the same results on the ECO layout. The netlist simulations of section 10.5
-also pass on both final netlists (run handoff-02), and there a stuck bit of
+also pass on both final netlists (run handoff-03), and there a stuck bit of
 ``u_bank_a2`` sets bit 2 alone.
 
 7. Scan
@@ -269,10 +270,10 @@ or ATPG pattern set comes with the design.
 ----------
 
 The chains of the final layout are listed below, from the stitch report
-``scan_chains.rpt`` of the flow of run rel-03. Every chain is headed by a
-segment of the adc_clk flops, because the adc_clk tree (latency 1.304 to
-1.479 ns, mean 1.369 ns, at the slow corner in the layout check of ``make
-signoff``, run own-07) is short enough for the hold delay on the scan inputs
+``scan_chains.rpt`` of the flow of run rel-04. Every chain is headed by a
+segment of the adc_clk flops, because the adc_clk tree (latency 1.307 to
+1.481 ns, mean 1.372 ns, at the slow corner in the layout check of ``make
+signoff``, run own-10) is short enough for the hold delay on the scan inputs
 to fit.
 The lockup latches are ``sg13g2_dllrq_1`` cells, clocked by the launching
 domain and transparent while its clock is low, so they add no shift cycle.
@@ -291,10 +292,10 @@ Chain  Scan in      Scan out      Flops  Cycles Domains in order            Lock
 
 The chains hold 5,142 clk flops, 215 ring_clk flops, 171 adc_clk flops and
 the three clk_fall flops. The scan flush (``scripts/scan_flush``) of
-``make signoff`` passes on all four chains of the netlist of run rel-03
-(``SCAN FLUSH PASS``, run own-07). In the hand-off it passes on the base and
+``make signoff`` passes on all four chains of the netlist of run rel-04
+(``SCAN FLUSH PASS``, run own-10). In the hand-off it passes on the base and
 ECO netlists with 512 bits through each of chains 0 to 2 and 514 through
-chain 3 (run handoff-02). The metal-only change restitches nothing, so the
+chain 3 (run handoff-03). The metal-only change restitches nothing, so the
 chains of the ECO layout are the same, and its sticky flop is on no chain.
 
 8. Keep-Out for Assembly
@@ -319,8 +320,8 @@ that these notes give near the box, and ``keepout_gds.csv`` and
 
 The design's shapes stop close to the box. The nearest drawn shape and the
 nearest fill shape of each metal layer are given below, from
-``keepout_gds.csv`` of ``make handoff`` (run handoff-02) on the layout of run
-rel-03, with
+``keepout_gds.csv`` of ``make handoff`` (run handoff-03) on the layout of run
+rel-04, with
 the rules of the SG13G2 layout rules that bind a new drawn shape against them.
 The margin is the distance that a new drawn shape must keep inside the box
 edge. Distances are taken between bounding boxes, which errs short for shapes
@@ -406,7 +407,7 @@ fuse bank current is not in the IR figures of section 2.2, which leave
 --------
 
 The box carries no fill, and the design alone passes the kit's density rules
-with it empty (DRC with density, runs signoff-07 and signoff-eco-04). Assembly
+with it empty (DRC with density, runs release-05 and release-eco-04). Assembly
 must fill every part of the box that the monitor and fuse bank leave free, on
 Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, after its blocks
 are placed, with the margins of section 8.2. The design's own fill patterns
@@ -438,13 +439,13 @@ clk tree, two each of and2, or2, nand2, nor2 and inv, one mux2 and two
 centre and the count of its cells in use. In the base layout no group is in
 use.
 
-The metal-only change in the ECO layout of run signoff-eco-04 uses the spare
+The metal-only change in the ECO layout of run release-eco-04 uses the spare
 cells below. It rewires seven nets and adds four (eco_sticky_q,
 eco_sticky_set, eco_sticky_next and eco_sticky_status), with no antenna or
 routing violation left and no spare diode used. The group of the flop is
 chosen so that every flop stays within 150 um of a group with every kind
 free, and in the ECO layout the farthest lies 146 um from one (layout check,
-run own-07b).
+run own-10b).
 
 ============ ====================== ==================== ====================================================
 Group        Centre (um)            Cells used           Purpose
@@ -474,8 +475,8 @@ skipped with a message when none of its five inputs exists, and fails when
 only some do. The small text views are copied to ``handoff/`` and committed,
 with a README that gives the commit they were made at, and ``SHA256SUMS``
 lists every file of ``build/handoff``. The figures of these notes come from
-run handoff-02, ``make handoff`` on the base layout of run rel-03 and the ECO
-layout of run signoff-eco-04.
+run handoff-03, ``make handoff`` on the base layout of run rel-04 and the ECO
+layout of run release-eco-04.
 
 ====================== =====================================================================
 File                   Content
@@ -510,8 +511,9 @@ The SPEF of each corner is copied from the sign-off run when that run read
 the same ``final.odb`` (checked byte for byte). Otherwise it is extracted
 with OpenRCX and the flow's rules, and the slow and fast files scale every
 capacitance by 1.12 and 0.88, as the sign-off command does with the kit's
-single typical model. The base SPEF comes from run signoff-07 and the ECO
-SPEF from run signoff-eco-04, both copied.
+single typical model. The base SPEF comes from run release-04 and the ECO
+SPEF from run release-eco-03, the first sign-off runs of the same layouts,
+both copied.
 
 10.2 Timing
 -----------
@@ -521,41 +523,41 @@ Liberty, the SPEF of section 10.1, the handed-off SDC and propagated clocks.
 Setup includes recovery and clock gating checks, hold includes removal.
 Figures that rest on the kit's SRAM models are estimates, because those
 models are abstract. The results for the base layout are listed below
-(``timing.txt`` of run handoff-02). They agree with run release-02 at every
-mode and corner, and with the worst setup and hold slack of run signoff-07.
+(``timing.txt`` of run handoff-03). They agree with runs release-04 and
+release-05 at every mode and corner.
 
 ====== ================ ============ ========= ======= =========== ========== =======
 Mode   Corner           Setup worst  Setup TNS Failing Hold worst  Hold TNS   Failing
                         (ns)         (ns)              (ns)        (ns)
 ====== ================ ============ ========= ======= =========== ========== =======
-func   slow_1p08V_125C  0.078        0         0       0.203       0          0
-func   typ_1p20V_25C    1.715        0         0       0.114       0          0
-func   fast_1p32V_m40C  2.542        0         0       0.039       0          0
-shift  slow_1p08V_125C  20.514       0         0       0.159       0          0
-shift  typ_1p20V_25C    22.086       0         0       0.090       0          0
-shift  fast_1p32V_m40C  22.998       0         0       0.050       0          0
-mbist  slow_1p08V_125C  0.078        0         0       0.203       0          0
-mbist  typ_1p20V_25C    1.715        0         0       0.114       0          0
-mbist  fast_1p32V_m40C  2.542        0         0       0.039       0          0
+func   slow_1p08V_125C  0.082        0         0       0.200       0          0
+func   typ_1p20V_25C    1.883        0         0       0.110       0          0
+func   fast_1p32V_m40C  2.537        0         0       0.043       0          0
+shift  slow_1p08V_125C  19.380       0         0       0.173       0          0
+shift  typ_1p20V_25C    20.477       0         0       0.098       0          0
+shift  fast_1p32V_m40C  21.131       0         0       0.051       0          0
+mbist  slow_1p08V_125C  0.082        0         0       0.200       0          0
+mbist  typ_1p20V_25C    1.883        0         0       0.110       0          0
+mbist  fast_1p32V_m40C  2.537        0         0       0.043       0          0
 ====== ================ ============ ========= ======= =========== ========== =======
 
 The results for the ECO layout are listed below (``timing.txt`` of the ECO
-views, run handoff-02). They agree with run release-eco-01 at every mode and
-corner, and with the worst setup and hold slack of run signoff-eco-04.
+views, run handoff-03). They agree with runs release-eco-03 and
+release-eco-04 at every mode and corner.
 
 ====== ================ ============ ========= ======= =========== ========== =======
 Mode   Corner           Setup worst  Setup TNS Failing Hold worst  Hold TNS   Failing
                         (ns)         (ns)              (ns)        (ns)
 ====== ================ ============ ========= ======= =========== ========== =======
-func   slow_1p08V_125C  0.075        0         0       0.203       0          0
-func   typ_1p20V_25C    1.704        0         0       0.107       0          0
-func   fast_1p32V_m40C  2.536        0         0       0.033       0          0
-shift  slow_1p08V_125C  20.514       0         0       0.159       0          0
-shift  typ_1p20V_25C    22.086       0         0       0.090       0          0
-shift  fast_1p32V_m40C  22.998       0         0       0.045       0          0
-mbist  slow_1p08V_125C  0.075        0         0       0.203       0          0
-mbist  typ_1p20V_25C    1.704        0         0       0.107       0          0
-mbist  fast_1p32V_m40C  2.536        0         0       0.033       0          0
+func   slow_1p08V_125C  0.082        0         0       0.200       0          0
+func   typ_1p20V_25C    1.881        0         0       0.108       0          0
+func   fast_1p32V_m40C  2.536        0         0       0.041       0          0
+shift  slow_1p08V_125C  19.374       0         0       0.173       0          0
+shift  typ_1p20V_25C    20.475       0         0       0.098       0          0
+shift  fast_1p32V_m40C  21.130       0         0       0.049       0          0
+mbist  slow_1p08V_125C  0.082        0         0       0.200       0          0
+mbist  typ_1p20V_25C    1.881        0         0       0.108       0          0
+mbist  fast_1p32V_m40C  2.536        0         0       0.041       0          0
 ====== ================ ============ ========= ======= =========== ========== =======
 
 10.3 Abstract LEF
@@ -686,7 +688,7 @@ lengths of ``scan_chains.rpt``. The ECO netlist is flushed against the base
 chains, since the change is metal-only. ``make handoff`` runs both on the
 base and ECO netlists through ``scripts/handoff_sims``, keeps the logs in
 ``sims/`` of each view folder and writes ``sims.txt``, which is committed. In
-run handoff-02 both simulations and the fault run pass on both netlists.
+run handoff-03 both simulations and the fault run pass on both netlists.
 Both simulations are two-state and zero-delay on the Liberty functions, so
 they show logic and connections but not timing or unknown states. The
 four-state reset check of ``make signoff`` covers the latter.
@@ -694,39 +696,36 @@ four-state reset check of ``make signoff`` covers the latter.
 11. Known Limits
 ================
 
-Both layouts of release 1.1 are signed off. The sign-off and release runs
-ended as listed below.
+Both layouts of release 1.2 are signed off. The release runs ended as
+listed below.
 
 =============== ========== ============== ==========================================================
 Run             Layout     Verdict        Checks
 =============== ========== ============== ==========================================================
-signoff-07      Base       SIGNOFF PASS   29 pass, frozen, rebuilt, levels, faults and record N/A
-release-02      Base       SIGNOFF PASS   release bars, 30 pass, the record of signoff-07 among them
-signoff-eco-04  ECO        SIGNOFF PASS   31 pass, the frozen-layout check and the ECO's fault
-                                          among them, rebuilt, levels and record N/A
-release-eco-01  ECO        SIGNOFF PASS   release bars, 32 pass, the record of signoff-eco-04
-                                          among them
+release-05      Base       SIGNOFF PASS   release bars, 30 pass, the record among them
+release-eco-04  ECO        SIGNOFF PASS   release bars, 32 pass, the frozen-layout check, the
+                                          ECO's fault and the record among them
 =============== ========== ============== ==========================================================
 
-In run signoff-07 setup is met by 0.078 ns at the slow corner in func and
-mbist, and hold by 0.039 ns (func, fast corner). The ECO layout meets them by
-0.075 ns and 0.033 ns (run signoff-eco-04). The sign-off pending list is empty
-for release 1.1, and the limits below are stated here.
+In run release-05 setup is met by 0.082 ns at the slow corner in func and
+mbist, and hold by 0.043 ns (func, fast corner). The ECO layout meets them by
+0.082 ns and 0.041 ns (run release-eco-04). The sign-off pending list
+is empty for release 1.2, and the limits below are stated here.
 
 - The sticky overflow bit is not on a scan chain, so scan does not test it.
-  In func its own paths meet setup by 6.151 ns into D at the slow corner, and
-  hold by 0.357 ns into D and 0.131 ns from Q at the fast corner
-  (``sticky.txt`` of run handoff-02). Its hold paths are untimed in shift.
+  In func its own paths meet setup by 6.214 ns into D at the slow corner, and
+  hold by 0.350 ns into D and 0.117 ns from Q at the fast corner
+  (``sticky.txt`` of run handoff-03). Its hold paths are untimed in shift.
 - The sign-off DRC treats the SRAMs, pad cells and bond pads as black boxes,
   and did not count 759 markers where a bond pad meets its pad cell (rules
-  Pad.fR_M2 to Pad.fR_TM2, runs signoff-07, release-02 and release-eco-01).
+  Pad.fR_M2 to Pad.fR_TM2, runs release-05, release-05 and release-eco-04).
   The antenna check skips the inputs of the bond pad and output pad cells,
   whose LEF has no gate area.
 - At loading factors below 32, long replicas of nearly constant amplitude
   (24 and 64 taps) depart from a double-precision solve, as given in the
   specification, section 15.1, although model and RTL agree bit for bit.
 - One control mutant survives, the missing reset of ``u_conv_array.in_valid``
-  (run signoff-07, and the same in runs release-02 and release-eco-01).
+  (run release-05, and the same in runs release-05 and release-eco-04).
 
 12. Four-Lane Derivative
 ========================
@@ -756,9 +755,10 @@ pitches of section 2.1 do not apply to it. They will be given by the
 derivative's hand-off views.
 
 The derivative is not signed off, and none of its hand-off views has been
-made. Its first full pass reached GDS and a whole sign-off run (run
-c4-signoff-02) with DRC, LVS and IR drop clean (0.49% at 95.93 mW on the peak
-workload), and with setup, hold and electrical misses that its closing rounds
-still have to repair. It routed 1,053,259 um2 of cells at 51.8%, from which
-53% gives a die of 2,999 x 2,399 um (run c4-finish-02). The die area joins
+made. Its first full pass, built again under the constraints of release
+1.2, reached GDS and a whole sign-off run (run c4-signoff-03) with DRC, LVS
+and IR drop clean (0.49% at 95.96 mW on the peak workload), and with setup,
+hold, clock and electrical misses that its closing rounds and the vid_clk
+delay stage still have to repair. It routed 1,054,339 um2 of cells at 51.8%,
+from which 53% gives a die of about 3,000 x 2,400 um (run c4-finish-03). The die area joins
 its limits at its RTL freeze, so the outline above can still change.

@@ -726,7 +726,9 @@ at the east end. vid_clk is defined as a generated clock on its output port,
 because the receiver times the video bus against the clock at that pin. The
 falling-edge vid_clk divider takes its clock from the root of the clk tree
 through repeaters, so that it is clocked before the video logic that its
-half-cycle paths reach.
+half-cycle paths reach, and a delay chain added after the closing rounds
+keeps it within 1.1 ns of the mean clock latency of the clk registers on
+port paths in shift, where its pad carries chain data.
 
 All clock gates are ``sg13g2_slgcp_1``, 106 of them at two lanes and at
 four. They come from the ``clock_gate`` wrapper in the RTL (each SRAM

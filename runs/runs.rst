@@ -88,6 +88,20 @@ c4-finish-01   13b6866    routed    -0.842   -7.55    -0.075   0         0     1
 c4-signoff-01  849cd5d    sign-off  -1.186   -18.90   -0.761   0         0     1,052,956    chip4-01-first-pass.rst
 c4-finish-02   fbce951    routed    -0.842   -11.03   -0.076   0         0     1,053,259    chip4-01-first-pass.rst
 c4-signoff-02  fbce951    sign-off  -1.186   -31.46   -0.760   0         0     1,053,259    chip4-01-first-pass.rst
+cts-07         8c98684    clock     -0.329   -1.16    +0.030   not run   -     not read     duty-01-duty-and-synchronizers.rst
+cts-08         fa04351    clock     +0.036   0        +0.029   not run   -     not read     duty-01-duty-and-synchronizers.rst
+grt-04         fa04351    global    -0.027   -0.05    +0.030   0         -     not read     duty-01-duty-and-synchronizers.rst
+route-03       fa04351    routed    not read not read not read 0         0     not read     duty-01-duty-and-synchronizers.rst
+eco-09         fa04351    routed    -0.011   -0.01    +0.047   0         0     not read     duty-01-duty-and-synchronizers.rst
+rel-04         fa04351    routed    +0.083   0        +0.043   0         0     887,142      duty-01-duty-and-synchronizers.rst
+release-03     fa04351    sign-off  +0.082   0        not read 0         -     887,142      duty-01-duty-and-synchronizers.rst
+vidclk-01      1d7ba87    routed    not read not read not read 0         0     887,187      duty-01-duty-and-synchronizers.rst
+release-04     1d7ba87    sign-off  +0.082   0        +0.043   0         0     887,187      duty-01-duty-and-synchronizers.rst
+release-05     1d7ba87    sign-off  +0.082   0        +0.043   0         0     887,187      duty-01-duty-and-synchronizers.rst
+c4-cts-02      fa04351    clock     -0.541   -8.25    +0.029   not run   -     not read     duty-01-duty-and-synchronizers.rst
+c4-grt-02      fa04351    global    -1.084   -23.66   +0.024   0         -     not read     duty-01-duty-and-synchronizers.rst
+c4-finish-03   fa04351    routed    -0.765   -11.17   -0.056   0         0     1,054,339    duty-01-duty-and-synchronizers.rst
+c4-signoff-03  fa04351    sign-off  -1.111   -33.64   -0.760   0         0     1,054,339    duty-01-duty-and-synchronizers.rst
 ============== ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
@@ -163,3 +177,21 @@ figures (its hold column is the worst of every mode, from shift). Runs
 rebuild-01 (released netlists and bench figures unchanged by the lane define)
 and the four-lane bench runs c4-bench and c4-faults are not flow runs and are
 recorded in rebuild-01-base-unchanged.rst and chip4-01-first-pass.rst.
+
+Rows from cts-07 on were made under the constraints that time clk's
+half-cycle paths at the duty extremes and keep the synchronizer hops timed
+(8c98684). Run cts-07 had the divider at its leaf and was stopped at global
+route; cts-08 on clocks the divider from the root of the tree, and the rows
+after it are the stages of run rel-04, a build from an empty folder. Row
+eco-09 gives the ECO stage's final report, rel-04 the closure stage's own
+figures on the sign-off parasitics, and the release rows the sign-off
+command's (their hold column is the worst of every mode). Run release-03 was
+stopped after its clocks check failed, before DRC, so its hold column is not
+read. Row vidclk-01 is the delay stage in front of the vid_clk divider on
+rel-04's closed database, with its finish and GDS; release-04 failed only
+the record and release-05 ran after record-02. The c4 rows of fa04351 are the
+derivative's first pass run again under the same constraints, with the c4
+area from the layout check. Run rebuild-02 (release 1.1's layout rebuilt and
+re-timed by the own check), the probes duty-probe-01 and -02, the own
+checks own-09 and own-10, the renewal record-02 and the hand-off run
+handoff-03 are recorded in duty-01-duty-and-synchronizers.rst.

@@ -76,7 +76,14 @@ clock from the root net of the clk tree, through sg13g2_buf_8 repeaters
 about 0.7 ns after its rising edge at the slow corner, and at 55% duty the
 divider's half-cycle paths into the video logic have 3.906 ns, so clocked at
 a leaf the divider missed setup on them by 0.33 ns. From the root it is
-clocked before every register and gate that it drives.
+clocked before every register and gate that it drives. In shift the divider
+drives its pad with chain data and counts as a register on a port path,
+which the sign-off command holds within 1.5 ns of the mean clock latency of
+those registers; from the root it was 1.55 ns before them. After the closing
+rounds, ``flow/vidclk.tcl`` therefore measures that offset on an extraction
+and puts sg13g2_buf_2 stages (``vidclk_delay_<n>``, 0.11 ns each at the slow
+corner) in front of the divider's inverter until it is within 1.1 ns, and
+routes the touched nets again. The finish stage starts from its result.
 
 Because the SRAM clock pins are sinks like the registers, each macro ends up
 clocked with the registers that capture its read data, which matters since
@@ -314,6 +321,25 @@ sram_clock        Each SRAM's clock arrival against the mean of its read        
                   registers, found from A_DOUT through at most three gates
 ================  ===============================================================  ==================
 
+``scripts/check_duty_sync.tcl`` runs beside it in the own checks, once for
+each of func and mbist at the slow and the fast corner, each in a session of
+its own with that corner's views and the SPEF beside the database.
+
+================  ===============================================================  ==================
+Check             Measure                                                          Limit
+================  ===============================================================  ==================
+halfcycle_fr      Worst setup path from a falling to a rising edge of clk, as      no more time than
+                  constrained and with the falling edge at 55% of the period       at 55%; slack >= 0
+halfcycle_rf      The same from a rising to a falling edge, at 45%                 as above, if any
+sync_hops         Setup and hold of every hop from a register named stage1_q to    a clock check
+                  each register whose D pin it reaches                             each; slack >= 0
+================  ===============================================================  ==================
+
+``tests/cases/duty_sync_probe.sh`` runs the check on the project's
+constraints and on a copy without the duty allowance and with the
+synchronizer exceptions on every pin of the stages, and passes only when the
+check finds neither fault in the first and fails on both in the second.
+
 7.1 Results
 -----------
 
@@ -348,6 +374,18 @@ run signoff-07)                                          windows, sram_clock -0.
 ECO final.odb of run signoff-eco-04 on its own            PASS every item: spare_3_7 in use, 95 of 96
 extraction                                               groups with every kind free, reach 146 um
 ECO layout with both inverters of spare_2_4 deleted      FAIL spare_groups, spare_reach 165 um, exit 1
+final.odb of run rel-04 after its delay stage, with its  PASS every item: decap coverage 0 of 4,370
+SPEF (own checks own-10)                                 windows, sram_clock -0.108 ns, insertion
+                                                         3.994 ns without offsets, spread 1.069 ns
+                                                         (0.616 ns without offsets), local skew 0
+                                                         paths beyond their room, port_video +0.407
+                                                         to +1.358 ns; duty_sync PASS in func and
+                                                         mbist at both corners (+0.864 ns at 55%
+                                                         duty, slow; 17 hops, worst hold +0.141 ns)
+final.odb of release 1.1 (run rebuild-02), duty_sync     FAIL halfcycle_fr -0.061 ns at 55% duty
+with the constraints of release 1.2                      (slow); sync_hops PASS
+The same with the constraints of release 1.1             FAIL halfcycle_fr 0.434 ns optimistic,
+                                                         sync_hops 6 checks not made by a clock
 =======================================================  =============================================
 
 The keep-out part of the check walks every routed wire, since the wire's

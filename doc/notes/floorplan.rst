@@ -304,11 +304,13 @@ Config shadow, ring_clk to clk      max delay, no hold  Held from the request to
                                                         side has loaded it.
 Status snapshot, clk to ring_clk    max delay, no hold  Held from the acknowledge toggle until the
                                                         ring side has loaded it.
-dp_reset, mbist_active to           max delay, no hold  Clears the synchronizers asynchronously, which
-u_reset_fe, u_reset_dp                                  then release on clk.
-rst_dp_n to the divider's reset     max delay, no hold  Two falling-edge stages release the vid_clk
-stages                                                  divider, so the release needs a full period
-                                                        and not the half between clk edges.
+dp_reset, mbist_active to the       max delay, no hold  Clears the synchronizers asynchronously, which
+RESET_B pins of u_reset_fe,                             then release on clk. The hop between the
+u_reset_dp                                              stages keeps its checks.
+rst_dp_n to the RESET_B pins of     max delay, no hold  Two falling-edge stages release the vid_clk
+the divider's release stages                            divider, so the release needs a full period
+                                                        and not the half between clk edges. The hop
+                                                        between the stages keeps its checks.
 Every SCD pin                       max delay, no hold  SCD is selected only in shift, and the kit's
                                                         Liberty puts no SCE condition on its checks.
                                                         Hold is checked in the shift mode.
@@ -323,11 +325,11 @@ Exception inside clk                Proof or assertion
 Video multicycle (func.sdc, video   The bench asserts on every run that vid_data and vid_valid
 output section)                     change only while vid_clk is high, so they are stable from
                                     one clk rise in the high phase to the next vid_clk rise.
-Reset synchronizer clears, hold     The stages' D inputs are constants or the previous stage,
-                                    so a clear removed near a clk edge can only delay the
+Reset synchronizer clears (RESET_B  The stages' D inputs are constants or the previous stage,
+pins), hold                         so a clear removed near a clk edge can only delay the
                                     release by one cycle, which the two stages absorb.
-Divider reset stages, hold and      As above, on the falling edge. The bench's resets run
-half period                         checks the video port after every reset.
+Divider release stages (RESET_B     As above, on the falling edge. The bench's resets run
+pins), hold and half period         checks the video port after every reset.
 SCD hold in func                    The flop's next state is SCD only while SCE is high, and
                                     func holds scan_en low by case analysis. The bench keeps
                                     scan_en at 0 in every run.

@@ -1,5 +1,5 @@
-a7d938f58cdf7ee25dd5f543183c1a0a60da7908f6d0d81197dbfe01e31b8059  final.odb
-c4630721d0b7af804a66bed9854601a444b7b3b8487da9d8a29331e436abd2fb  final.def
-46ddfd64b4bcf3d78b2309b4254289e2917fa66186b57d8cbaaef023237dbc1a  final.v
-a4b87cd2ef9d6861a558bcc377556dc595267fb06d4a73c46c0a645d124f98a7  final_pg.v
-32a9bc255073685a8ffda8c8c8fc46c402c241ca14e5c6aa58ee2d4dde0aaa9f  final.gds
+d85f2766f2aed3f06e9255dc72a36d311f20bcc59069ad38567942dd227ea05b  final.odb
+ae9ae949e2145c6cbf92bba274d9f4d711ad96572e13f1e7d74550861f7fa1c2  final.def
+d041725e6b1446ac83f10c63f1ea8fb6069f25c19a47e07586b89c6cfa92b22b  final.v
+a6fc1cd67a6cc86bf6a1dee562e37ffbf392a855be7038e87ba78ed1cff87f3e  final_pg.v
+16317c11f8dd1709181c6488e91627b66e21786ad30f9c979374151e29f0c459  final.gds

@@ -42,7 +42,7 @@ spare_3_3,1007.520,1064.070,18,0
 spare_3_4,1189.920,1064.070,18,0
 spare_3_5,1371.600,1064.070,18,0
 spare_3_6,1552.080,1062.180,18,0
-spare_3_7,1733.520,1062.180,18,3
+spare_3_7,1733.520,1062.180,18,4
 spare_3_8,1915.440,1062.180,18,0
 spare_3_9,2095.440,1065.960,18,1
 spare_3_10,2275.680,1062.180,18,0
