@@ -193,10 +193,11 @@ Closed in release 1.2:
 
 - clk's half-cycle paths are timed at both ends of the 45% to 55% duty range
   in every mode, and the falling-edge vid_clk divider is clocked from the root
-  of the clk tree, so that they meet it (+1.397 ns at 55%, own-09).
+  of the clk tree, with a delay stage that keeps it within the shift port
+  skew, so that they meet it (+0.864 ns at 55%, own-10).
 - The hop from the first to the second stage of every synchronizer keeps its
   setup and hold checks in every mode (17 hops, worst hold +0.141 ns at the
-  fast corner, own-09).
+  fast corner, own-10).
 - The own checks cover both (scripts/check_duty_sync.tcl), and their probe
   in `make test` fails them on release 1.1's constraints.
 - The lane count is the design file's define AMF_LANES (2 by default), which
