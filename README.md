@@ -258,7 +258,7 @@ command's early check of constraints on the placed database and the probe of
 the duty and synchronizer check (`make duty-sync-probe`), then the ECO's
 bench and the derivative's model self-test, bench, flow through global
 placement, floorplan check and early check (`make chip4-ci`). From a clean
-checkout it took 1,006 s at d62de92. Other targets:
+checkout it took 855 s at 175eaf2. Other targets:
 
 | Target | Result |
 |---|---|
