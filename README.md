@@ -51,9 +51,9 @@ rel-04, commit fa04351), and the delay stage and the finish then ran on its
 closed database (commit 1d7ba87). The synthesized netlists are those of v1.1. The
 metal-only ECO of the sticky overflow bit (eco/sticky_overflow.patch,
 flow/eco_metal.tcl) is applied again on the new base layout; no earlier ECO
-script or patch is left unused. No stage input has changed since 1d7ba87,
-so a clean checkout of the release rebuilds the same layouts at the pinned
-thread counts. The figures below come from the layouts built from that
+script or patch is left unused. No stage input has changed since 1d7ba87.
+A clean build of this release was not repeated here; rebuild-02 repeated
+release 1.1's layout exactly at the pinned thread counts. The figures below come from the layouts built from that
 commit and from these runs; their record is
 runs/duty-01-duty-and-synchronizers.rst:
 
