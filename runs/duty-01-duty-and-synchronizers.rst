@@ -113,7 +113,9 @@ Release 1.1's layout under both constraint sets: rebuild-02
 Run rebuild-02 is ``make finish`` on a checkout of v1.1 (5b43959) with
 build/ linked to an empty folder, at the release's pinned thread counts. It
 gave the closure figures of rel-03 (+0.065 ns, then +0.078 ns, then nothing to
-repair), so it is the released layout. The own check then ran on its final
+repair), and its final.odb, final.def and final.v have the SHA-256 that
+v1.1's handoff/base/inputs.sha256 lists (0f042752..., 42c0f399...,
+4046287c...), so it is the released layout. The own check then ran on its final
 database and the finish stage's extraction, in func, with the constraints of
 v1.1 (before) and of 8c98684 (after):
 

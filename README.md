@@ -53,7 +53,8 @@ metal-only ECO of the sticky overflow bit (eco/sticky_overflow.patch,
 flow/eco_metal.tcl) is applied again on the new base layout; no earlier ECO
 script or patch is left unused. No stage input has changed since 1d7ba87.
 A clean build of this release was not repeated here; rebuild-02 repeated
-release 1.1's layout exactly at the pinned thread counts. The figures below come from the layouts built from that
+release 1.1's final database, DEF and netlist byte for byte at the pinned
+thread counts (SHA-256 equal to v1.1's handoff/base/inputs.sha256). The figures below come from the layouts built from that
 commit and from these runs; their record is
 runs/duty-01-duty-and-synchronizers.rst:
 
