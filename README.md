@@ -106,7 +106,7 @@ FIGURE lines (run rebuild-01).
 The placed derivative is shown above (run c4-place-01). The bands follow
 release 1.1, and the extra height of the 3,023 x 2,418 um die goes to the lane
 channel between the bank rows; flow/amf_chip4_routed.png shows the routed
-first pass.
+first pass as built at fbce951 (run c4-finish-02).
 
 | Target | Required | amf_chip4 (run) |
 |---|---|---|
