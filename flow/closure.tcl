@@ -11,6 +11,7 @@
 # setup and 15 slew misses up to 3.213 ns (run signoff-05).
 
 source flow/setup.tcl
+source flow/macro_diodes.tcl
 read_db $::env(CLOSURE_IN)
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
@@ -380,6 +381,7 @@ if {[worst_slack -min -corner fast] < 0.02} {
     puts "closure: hold repair stopped: $message"
   }
 }
+macro_diodes
 global_connect
 summary repaired
 

@@ -9,6 +9,7 @@
 # with the flow's own extraction, -0.775 ns at sign-off on the same layout).
 
 source flow/setup.tcl
+source flow/macro_diodes.tcl
 set step $::env(ECO_STEP)
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
 if {[info exists ::env(ECO_MODE)]} {
@@ -388,6 +389,7 @@ if {$step eq "clock"} {
   global_route -start_incremental
   split_clock_fanout 8
   level_leaves 0.11 0.22 0.05 10
+  macro_diodes
   global_connect
   detailed_placement
   reroute_changed $before
@@ -418,6 +420,8 @@ if {$step eq "clock"} {
   } message]} {
     puts "eco: repair stopped: $message"
   }
+  macro_diodes
+  global_connect
   detailed_placement
   check_placement -verbose
   set changed [reroute_changed $before]
@@ -442,6 +446,8 @@ if {$step eq "clock"} {
   } message]} {
     puts "eco: repair stopped: $message"
   }
+  macro_diodes
+  global_connect
   detailed_placement
   check_placement -verbose
   set changed [reroute_changed $before]
@@ -459,6 +465,7 @@ if {$step eq "clock"} {
   set before [net_signatures]
   global_route -start_incremental
   if {[split_clock_fanout 8] > 0} {
+    macro_diodes
     global_connect
     detailed_placement
   }

@@ -44,6 +44,14 @@ if {[llength $chained]} {
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
 }
 
+# ============================================================================
+# SRAM diodes
+# ============================================================================
+
+source flow/macro_diodes.tcl
+macro_diodes 0
+global_connect
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

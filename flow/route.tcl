@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
+source flow/macro_diodes.tcl
 
 set route_stage global
 if {[info exists ::env(ROUTE_STAGE)]} {
@@ -65,6 +66,8 @@ if {$route_stage ne "detailed"} {
   repair_design -max_wire_length 1000 -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+  macro_diodes
+  global_connect
   detailed_placement
   global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_repair.rpt
 

@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
+source flow/macro_diodes.tcl
+
 # The ECO rounds' result, or the routed database in a first pass
 # (TOUCHUP_FROM=route)
 read_db $flow_dir/[expr {[info exists ::env(TOUCHUP_FROM)] ? $::env(TOUCHUP_FROM) : "eco"}].odb
@@ -93,6 +95,8 @@ puts "touchup: $moved inferred clock gates take scan_en"
 # Hold buffers and antenna diodes of the last ECO session load nets after
 # their last electrical repair (run signoff-04: 18 slew misses up to 3.27 ns).
 repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 20
+macro_diodes
+global_connect
 detailed_placement
 check_placement -verbose
 
