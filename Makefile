@@ -70,7 +70,7 @@ export FLOW_DIR FLOW_HOME
         picture check-floorplan check-layout early vectors model-selftest accuracy signoff handoff drop-maps \
         unit unit-frontend unit-solver unit-conv2 unit-conv3 unit-conv4 clean-flow FORCE \
         eco-rtl eco-bench eco-model-selftest level-bench chip4-ci chip4-model-selftest place-picture lane-paths level-signoff \
-        duty-sync-probe
+        duty-sync-probe antenna-probe
 
 all: place
 
@@ -314,6 +314,11 @@ duty-sync-probe: $(FLOW_DIR)/$(PROBE_STAGE).odb
 	tests/cases/duty_sync_probe.sh $(FLOW_DIR)/$(PROBE_STAGE).odb \
 	  $(if $(filter final,$(PROBE_STAGE)),$(FLOW_DIR)/final.spef,placement) $(SIGNOFF_DIR)/duty_sync_probe
 
+# The strict antenna check must flag a bare gate and one whose only
+# diffusion is joined over Metal2, and pass one with a diode
+antenna-probe:
+	tests/cases/antenna_strict_probe.sh $(SIGNOFF_DIR)/antenna_probe
+
 # Constraints and taps of every mode before routing
 early: $(FLOW_DIR)/global.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/global.odb -j $(THREADS) --out $(SIGNOFF_DIR)/early
@@ -419,7 +424,7 @@ chip4-ci: eco-rtl chip4-model-selftest
 	$(MAKE) LEVEL=amf_chip4 level-bench global check-floorplan early
 
 # The README's test command
-test: model-selftest unit function global check-floorplan early duty-sync-probe eco-model-selftest eco-bench chip4-ci
+test: model-selftest unit function global check-floorplan early duty-sync-probe antenna-probe eco-model-selftest eco-bench chip4-ci
 
 # ============================================================================
 # Metal-only ECO
