@@ -96,7 +96,8 @@ def main():
     if len(sys.argv) not in (4, 5):
         print(__doc__)
         sys.exit(2)
-    gds, top, out_dir = sys.argv[1:4]
+    # KLayout takes a relative report path from the layout's folder.
+    gds, top, out_dir = os.path.abspath(sys.argv[1]), sys.argv[2], os.path.abspath(sys.argv[3])
     threads = sys.argv[4] if len(sys.argv) == 5 else "4"
     if not os.path.isfile(gds):
         fail(f"no GDS at {gds}")

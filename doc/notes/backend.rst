@@ -177,6 +177,19 @@ Metal5 runs of the bank buses are the usual offenders. After detailed routing
 ``check_antennas`` runs again, and up to two more rounds of repair and
 rerouting follow if it finds anything.
 
+The SRAMs' LEF abstracts give only part of each input's wiring inside the
+macro and nothing of the wire behind an output, so ``check_antennas`` passes
+nets that break the ratio in the GDS once the macros' own metal is counted
+and a diode or driver counts only from the layer that joins it. An SRAM's own
+wire takes up to 41% of the limit. Every SRAM input, and every cell input
+that an SRAM output drives, therefore has an sg13g2_antennanp on its net
+within 25 um (``flow/macro_diodes.tcl``). The placement stage adds them
+before legalization, set out in rows from the macro edge under the pins.
+The clock pins get theirs at global route, because the tree builder would
+leave a diode on the root net. Each later stage that buffers or moves cells
+(global-route repair, the ECO sessions, the touch-up and the closure) adds
+the diodes that a new net lacks before it routes.
+
 4. Decap
 ========
 
@@ -339,6 +352,19 @@ sync_hops         Setup and hold of every hop from a register named stage1_q to 
 constraints and on a copy without the duty allowance and with the
 synchronizer exceptions on every pin of the stages, and passes only when the
 check finds neither fault in the first and fails on both in the second.
+
+``scripts/check_antenna_strict.py`` runs the kit's antenna deck in KLayout
+on each final GDS, with the SRAMs' and pads' own layout in place, from a
+copy made at run time in which a diffusion protects a gate only from the
+layer that joins it. The kit's deck takes any diffusion on the net as a diode
+on every layer, including a driver that only a higher metal reaches, and so
+passes most of these gates. The limits are the deck's (cumulative metal 200
+times the gate area). The check prints a FAIL line with the ratio for each
+flagged gate and exits with 1, and with 2 when the deck can't be edited, run
+or read. ``tests/cases/antenna_strict_probe.sh`` (``make antenna-probe``)
+draws three 0.13 um2 gates on 60 um2 Metal1 plates, one bare, one with a
+diode and one whose only diffusion is joined over Metal2, and passes when
+the check flags the first and third alone.
 
 7.1 Results
 -----------
