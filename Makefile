@@ -115,19 +115,19 @@ $(FLOW_DIR)/pdn.sum:       flow/pdn.tcl flow/setup.tcl FORCE
 	$(stamp)
 $(FLOW_DIR)/global.sum:    flow/place_global.tcl flow/scan_stitch.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
-$(FLOW_DIR)/place.sum:     flow/place.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+$(FLOW_DIR)/place.sum:     flow/place.tcl flow/macro_diodes.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/cts.sum:       flow/cts.tcl flow/spares.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
-$(FLOW_DIR)/grt.sum:       flow/route.tcl flow/decap.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+$(FLOW_DIR)/grt.sum:       flow/route.tcl flow/decap.tcl flow/macro_diodes.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/route.sum:     flow/route.tcl flow/setup.tcl FORCE
 	$(stamp)
-$(FLOW_DIR)/eco.sum:       flow/eco.sh flow/eco.tcl flow/setup.tcl $(SDC) FORCE
+$(FLOW_DIR)/eco.sum:       flow/eco.sh flow/eco.tcl flow/macro_diodes.tcl flow/setup.tcl $(SDC) FORCE
 	$(stamp)
-$(FLOW_DIR)/touchup.sum:   $(FLOW_DIR)/passes.txt flow/touchup.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+$(FLOW_DIR)/touchup.sum:   $(FLOW_DIR)/passes.txt flow/touchup.tcl flow/macro_diodes.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(stamp)
-$(FLOW_DIR)/closure.sum:   flow/closure.sh flow/closure.tcl flow/eco.tcl flow/setup.tcl $(SDC) FORCE
+$(FLOW_DIR)/closure.sum:   flow/closure.sh flow/closure.tcl flow/eco.tcl flow/macro_diodes.tcl flow/setup.tcl $(SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/vidclk.sum:    flow/vidclk.sh flow/vidclk.tcl flow/setup.tcl sdc/shift.sdc sdc/common.sdc FORCE
 	$(stamp)
@@ -503,17 +503,17 @@ eco-signoff: eco-synth eco-layout xor-frontend
 # ============================================================================
 
 # Both levels are signed off side by side while the project's own checks run
-# on each final layout. Every run and check goes to its end, the summary gives
-# one line for each, and the target fails after it on any failure.
+# on each final layout, also side by side. Every run and check goes to its
+# end, the summary gives one line for each, and the target fails after it on
+# any failure.
 signoff: gds eco-synth eco-layout
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
 	  signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/amf_chip.log 2>&1 & base=$$!; \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/amf_chip-eco.log 2>&1 & eco=$$!; \
-	  scripts/own_checks amf_chip > $(SIGNOFF_DIR)/own_amf_chip.log 2>&1 || status=1; \
-	  scripts/own_checks amf_chip-eco > $(SIGNOFF_DIR)/own_amf_chip-eco.log 2>&1 || status=1; \
-	  wait $$base || status=1; \
-	  wait $$eco || status=1; \
+	  scripts/own_checks amf_chip > $(SIGNOFF_DIR)/own_amf_chip.log 2>&1 & own=$$!; \
+	  scripts/own_checks amf_chip-eco > $(SIGNOFF_DIR)/own_amf_chip-eco.log 2>&1 & own_eco=$$!; \
+	  for job in $$base $$eco $$own $$own_eco; do wait $$job || status=1; done; \
 	  for level in amf_chip amf_chip-eco; do \
 	    echo "== $$level"; \
 	    grep -E "^ *(PASS|FAIL|SKIP|WAIVE)|^SIGNOFF" $(SIGNOFF_DIR)/$$level.log || echo "SIGNOFF FAIL $$level: no verdict"; \

@@ -381,7 +381,9 @@ if {[worst_slack -min -corner fast] < 0.02} {
     puts "closure: hold repair stopped: $message"
   }
 }
-macro_diodes
+
+# A diode within 150 um counts, as in the ECO sessions.
+macro_diodes 1 150.0
 global_connect
 summary repaired
 

@@ -23,7 +23,7 @@ openroad="openroad -no_init -exit"
 # ran is not run again, so that a stopped stage resumes where it stopped.
 inputs_key() {
   local file
-  { for file in flow/eco.tcl flow/setup.tcl sdc/*.sdc "$@"; do
+  { for file in flow/eco.tcl flow/macro_diodes.tcl flow/setup.tcl sdc/*.sdc "$@"; do
       if [ -f "$file" ]; then
         sha256sum "$file" | awk '{print $1}'
       fi

@@ -10,6 +10,12 @@
 
 source flow/setup.tcl
 source flow/macro_diodes.tcl
+
+# Where the rows beside an SRAM are full, the legalizer puts a new diode up
+# to 100 um from its pin. A diode within 150 um therefore counts from here on,
+# or every session would add another to the same pin (run eco-10: 1,335 in
+# one shift session).
+set diode_reach 150.0
 set step $::env(ECO_STEP)
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
 if {[info exists ::env(ECO_MODE)]} {
@@ -389,7 +395,7 @@ if {$step eq "clock"} {
   global_route -start_incremental
   split_clock_fanout 8
   level_leaves 0.11 0.22 0.05 10
-  macro_diodes
+  macro_diodes 1 $diode_reach
   global_connect
   detailed_placement
   reroute_changed $before
@@ -420,7 +426,7 @@ if {$step eq "clock"} {
   } message]} {
     puts "eco: repair stopped: $message"
   }
-  macro_diodes
+  macro_diodes 1 $diode_reach
   global_connect
   detailed_placement
   check_placement -verbose
@@ -446,7 +452,7 @@ if {$step eq "clock"} {
   } message]} {
     puts "eco: repair stopped: $message"
   }
-  macro_diodes
+  macro_diodes 1 $diode_reach
   global_connect
   detailed_placement
   check_placement -verbose
@@ -465,7 +471,7 @@ if {$step eq "clock"} {
   set before [net_signatures]
   global_route -start_incremental
   if {[split_clock_fanout 8] > 0} {
-    macro_diodes
+    macro_diodes 1 $diode_reach
     global_connect
     detailed_placement
   }

@@ -95,7 +95,9 @@ puts "touchup: $moved inferred clock gates take scan_en"
 # Hold buffers and antenna diodes of the last ECO session load nets after
 # their last electrical repair (run signoff-04: 18 slew misses up to 3.27 ns).
 repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 20
-macro_diodes
+
+# A diode within 150 um counts, as in the ECO sessions.
+macro_diodes 1 150.0
 global_connect
 detailed_placement
 check_placement -verbose
