@@ -102,6 +102,12 @@ c4-cts-02      fa04351    clock     -0.541   -8.25    +0.029   not run   -     n
 c4-grt-02      fa04351    global    -1.084   -23.66   +0.024   0         -     not read     duty-01-duty-and-synchronizers.rst
 c4-finish-03   fa04351    routed    -0.765   -11.17   -0.056   0         0     1,054,339    duty-01-duty-and-synchronizers.rst
 c4-signoff-03  fa04351    sign-off  -1.111   -33.64   -0.760   0         0     1,054,339    duty-01-duty-and-synchronizers.rst
+place-09       b538951    placement -0.788   -1.69    -0.166   not run   -     790,120      antenna-01-sram-diodes.rst
+cts-10         b538951    clock     +0.036   0        +0.031   not run   -     not read     antenna-01-sram-diodes.rst
+grt-07         b538951    global    -0.006   -0.01    +0.029   0         -     not read     antenna-01-sram-diodes.rst
+route-05       b538951    routed    not read not read not read 0         0     not read     antenna-01-sram-diodes.rst
+eco-10         b538951    routed    -0.225   -1.10    +0.025   -         -     not read     antenna-01-sram-diodes.rst
+eco-11         e003a97    routed    -0.536   -0.61    +0.003   0         0     not read     antenna-01-sram-diodes.rst
 ============== ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
@@ -195,3 +201,12 @@ area from the layout check. Run rebuild-02 (release 1.1's layout rebuilt and
 re-timed by the own check), the probes duty-probe-01 and -02, the own
 checks own-09 and own-10, the renewal record-02 and the hand-off run
 handoff-03 are recorded in duty-01-duty-and-synchronizers.rst.
+
+Rows from place-09 on were built with the diodes at the SRAMs
+(flow/macro_diodes.tcl), from an empty build folder; their record is
+antenna-01-sram-diodes.rst. Row eco-10 is the ECO stage's first round, which
+was stopped in round 3 because each session added diodes to the same pins.
+Row eco-11 is the ECO stage run again at e003a97 on the same routed database,
+with its final report. The strict antenna runs (ant-01 and later), their
+probes and the CI runs of these commits are not flow runs and are recorded
+there too.

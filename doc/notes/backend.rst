@@ -188,7 +188,10 @@ before legalization, set out in rows from the macro edge under the pins.
 The clock pins get theirs at global route, because the tree builder would
 leave a diode on the root net. Each later stage that buffers or moves cells
 (global-route repair, the ECO sessions, the touch-up and the closure) adds
-the diodes that a new net lacks before it routes.
+the diodes that a new net lacks before it routes. From the ECO sessions on,
+a diode within 150 um counts, because the rows beside an SRAM are full by
+then and the legalizer puts a new diode up to 100 um from its pin. With 25
+um there, each session added another diode to the same pins (run eco-10).
 
 4. Decap
 ========

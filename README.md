@@ -17,6 +17,47 @@ and the vector memories at the top, with the empty keep-out at the northeast
 core corner. `make picture` writes it and the placement picture,
 flow/amf_chip_place.png.
 
+## Antenna diodes at the SRAMs
+
+The final GDS of release 1.2, checked with the kit's antenna deck counting a
+diode or driver only from the metal layer that joins it to the gate, has one
+gate over the limit: u_core.u_vec1.u_macro/A_BIST_ADDR[5] (net net7353), 233
+on Metal4 against 200, in the base and the ECO layout alike. Sign-off and
+`check_antennas` pass it, because the SRAM's LEF gives only part of the
+macro's own wiring to the gate (up to 41% of the limit), and the kit's deck
+counts any diffusion on the net as a diode on every layer.
+
+- flow/macro_diodes.tcl puts an sg13g2_antennanp on the net of every SRAM
+  input and of every cell input that an SRAM output drives. Placement adds
+  them before legalization, set out in rows from the macro edge under the
+  pins, and the clock pins get theirs after the tree. Global-route repair,
+  the ECO sessions, the touch-up and the closure add the diodes that a new
+  net lacks before they route (within 25 um at placement and global route,
+  150 um later, since the rows beside an SRAM are full by then).
+- The own checks add scripts/check_antenna_strict.py, the kit's deck from a
+  copy edited at run time so that a diffusion protects a gate only from the
+  layer that joins it, on each final GDS. Its probe in `make test` draws three
+  gates on 60 um2 Metal1 plates and fails the check unless it flags the bare
+  gate and the one whose diffusion is joined over Metal2 alone; with the deck
+  unedited the probe fails.
+
+The layout with the diodes is being built and judged from commit e003a97
+(run rel-05, every stage from synthesis on in an empty build folder; record
+runs/antenna-01-sram-diodes.rst). Until its sign-off runs and strict checks
+are recorded here, the signed-off layout remains that of release 1.2, which
+has the antenna fault above.
+
+| Run | What was run | Result |
+|---|---|---|
+| ant-probe-01, ant-probe-02 | the probe with the project's check, and with the deck unedited | 2 gates flagged, probe passes; 1 gate flagged, probe fails |
+| place-09 | placement with the diodes | 2,590 diodes; setup -0.788 ns, hold -0.166 ns before the tree |
+| grt-07 | global route | 478 more diodes; 0 overflow; setup -0.006 ns, hold +0.029 ns after repair |
+| route-05 | detailed route | 0 violations, 0 antenna violations (check_antennas) |
+| ant-01 | strict check on a stream of route-05 | 0 gates flagged (37 min) |
+| eco-10 | ECO stage with a reach of 25 um throughout | stopped in round 3: each session added diodes to the same pins (1,335 in one), up to 8 on a net |
+| eco-11 | ECO stage at e003a97 | 40 diodes added; setup -0.536 ns (tap_rd_buf to A_REN of u_taps0), hold +0.003 ns, shift hold -0.049 ns |
+| closure round 1 | closure on the sign-off parasitics | setup -0.719 ns before, +0.052 ns repaired, hold +0.051 ns |
+
 ## Release 1.2
 
 Release 1.2 is tag v1.2. It corrects two timing checks
@@ -256,10 +297,12 @@ It runs the model's self-test, the unit testbenches, the sign-off command's
 lock, design, bench, coverage and mutant checks on the RTL, the flow through
 global placement, the project's floorplan and scan check, the sign-off
 command's early check of constraints on the placed database and the probe of
-the duty and synchronizer check (`make duty-sync-probe`), then the ECO's
-bench and the derivative's model self-test, bench, flow through global
-placement, floorplan check and early check (`make chip4-ci`). From a clean
-checkout it took 855 s at 175eaf2. Other targets:
+the duty and synchronizer check (`make duty-sync-probe`) and of the strict
+antenna check (`make antenna-probe`), then the ECO's bench and the
+derivative's model self-test, bench, flow through global placement,
+floorplan check and early check (`make chip4-ci`). From a clean checkout it
+took 1,487 s at e003a97, on a machine that was also running the flow. Other
+targets:
 
 | Target | Result |
 |---|---|
@@ -268,11 +311,12 @@ checkout it took 855 s at 175eaf2. Other targets:
 | `make cts`, `grt`, `route`, `eco`, `touchup`, `closure`, `vidclk`, `finish`, `gds` | Clock tree, global and detailed routing, repair rounds on the sign-off parasitics, the touch-up and closure stages, the vid_clk divider's clock delay, final views and the GDS with seal ring and fill |
 | `make check-layout` | Decap, spare cells, keep-out, skew and insertion on the final database |
 | `make duty-sync-probe` | scripts/check_duty_sync.tcl on the project's constraints and on constraints that time clk at 50% only and leave the soft-reset and divider synchronizer hops untimed: it must find neither fault in the first and fail on both in the second (globally placed database; PROBE_STAGE=final for the final one) |
+| `make antenna-probe` | scripts/check_antenna_strict.py on a drawn GDS of three gates on large Metal1 plates: it must flag the bare gate and the one whose only diffusion is joined over Metal2, and pass the one with a diode |
 | `make check-floorplan CHECK_DB=...` | Floorplan and scan targets on a database |
 | `make vectors` | Bench and unit testbench vectors from the reference model, for two lanes (tests/cases) and four (tests/cases/lanes4) |
 | `make unit` | Unit testbenches of the front end, the solver and the convolution array at 2, 3 and 4 lanes (build/units) |
 | `make accuracy` | Solver taps against a double-precision solve, by loading and replica kind |
-| `make signoff` | Base and ECO layouts, both sign-off runs side by side (SIGNOFF_JOBS each, SIGNOFF_ARGS=--record or --release passed on), and on each final layout the project's own checks (scripts/own_checks: layout check on an extraction, the duty and synchronizer check in func and mbist at the slow and fast corners, scan flush through every chain, four-state reset simulation of RTL and netlist, and the ECO's front-end XOR); every run and check goes to its end, one summary line each, and the target fails after them on any failure |
+| `make signoff` | Base and ECO layouts, both sign-off runs side by side (SIGNOFF_JOBS each, SIGNOFF_ARGS=--record or --release passed on), and on each final layout the project's own checks (scripts/own_checks: layout check on an extraction, the duty and synchronizer check in func and mbist at the slow and fast corners, the strict antenna check on the GDS, scan flush through every chain, four-state reset simulation of RTL and netlist, and the ECO's front-end XOR), the two levels' checks side by side; every run and check goes to its end, one summary line each, and the target fails after them on any failure |
 | `make handoff` | Hand-off views of the base and the ECO in build/handoff: GDS, DEF, netlists, SPEF, SDC, abstract LEF, Liberty models by mode and corner, timing, and the MBIST and scan netlist simulations |
 | `make picture` | The README's placement and routed pictures |
 | `make drop-maps` | Static drop maps of the last sign-off run |
