@@ -264,8 +264,12 @@ with the SRAM clock step of the closure stage; the ECO's spare group; LEF and
 Liberty views and netlist simulations in the hand-off; the moved-cell XOR
 probe; CI through `make test` (runs/release-02-clean-build.rst).
 
-Open: release 1.2 has nothing in signoff/pending. Every row there belongs to
-amf_chip4's first pass (section above).
+Open: the layouts of release 1.2 break the antenna rule at
+u_core.u_vec1.u_macro/A_BIST_ADDR[5] (233 against 200 on Metal4), which
+neither sign-off nor check_antennas sees. The layout with the SRAM diodes
+(section above) is not yet signed off. Every row in signoff/pending belongs
+to amf_chip4's first pass, which was built before the diodes and has not
+been given the strict antenna check.
 
 Known weaknesses: the first `make signoff` of release 1.2 asked for --record
 and --release together, which the sign-off command refuses (signoff-09); the
