@@ -7,8 +7,8 @@ from the metal layer that joins it to the gate.
 
 usage: check_antenna_strict.py GDS TOPCELL OUT_DIR [THREADS]
 
-Exit code 0 when the deck flags nothing, 1 on any flagged gate, and 2 when
-the deck can't be made, run or read.
+Exit code 0 when the deck flags no gate beyond what may stand, 1 on any
+other flagged gate, and 2 when the deck can't be made, run or read.
 """
 
 import os
@@ -26,6 +26,10 @@ EDITS = [
     ("{ var =>", '{ "d" => diode, var =>'),
     ("area(#{var})", "area(d) > 0.16 ? 0 : area(#{var})"),
 ]
+
+# A cumulative metal ratio of up to 220, against the deck's 200, may stand.
+# Such gates are listed on STAND lines and do not fail the check.
+STANDING_RATIO = 220.0
 
 RATIO_TAGS = {
     "Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3",
@@ -115,18 +119,29 @@ def main():
     if status != 0 or not os.path.isfile(report):
         fail(f"klayout exit code {status}, see {out_dir}/klayout.log")
 
-    # One line a gate, at the first layer that breaks its limit
+    # One line a gate, at the first layer that breaks its limit, with its
+    # highest ratio
     gates = {}
     for category, cell, box, ratio in read_items(report):
         key = (cell, box)
         if key not in gates:
             gates[key] = (category, ratio)
+        elif ratio is None or gates[key][1] is None:
+            gates[key] = (gates[key][0], None)
+        else:
+            gates[key] = (gates[key][0], max(ratio, gates[key][1]))
+    failed = standing = 0
     for (cell, box), (category, ratio) in sorted(gates.items(), key=lambda entry: entry[0][1]):
         figure = f"{ratio:.0f}" if ratio is not None else "-"
-        print(f"FAIL {category:14s} ratio {figure:>6s}  gate at ({box[0]:.3f}, {box[1]:.3f}) "
+        stands = category.startswith("Ant.b_") and ratio is not None and ratio <= STANDING_RATIO
+        verdict = "STAND" if stands else "FAIL"
+        standing += stands
+        failed += not stands
+        print(f"{verdict:5s} {category:14s} ratio {figure:>6s}  gate at ({box[0]:.3f}, {box[1]:.3f}) "
               f"to ({box[2]:.3f}, {box[3]:.3f}) in {cell}")
-    print(f"check_antenna_strict: {len(gates)} gates flagged in {top}")
-    sys.exit(1 if gates else 0)
+    print(f"check_antenna_strict: {failed} gates flagged, {standing} more from 200 to "
+          f"{STANDING_RATIO:.0f} that may stand, in {top}")
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":

@@ -13,15 +13,15 @@ def box(cell, layout, layer, x1, y1, x2, y2):
     cell.shapes(layout.layer(*layer)).insert(db.DBox(x1, y1, x2, y2))
 
 
-def gate_on_plate(cell, layout, x, diode, late_diode=False):
+def gate_on_plate(cell, layout, x, diode, late_diode=False, plate_height=6.0):
     # Transistor: 0.13 um poly across 1 um of Activ, contacted off the Activ
     box(cell, layout, ACTIV, x, 0.0, x + 2.0, 1.0)
     box(cell, layout, GATPOLY, x + 0.935, -0.3, x + 1.065, 1.5)
     box(cell, layout, GATPOLY, x + 0.8, 1.5, x + 1.2, 1.9)
     box(cell, layout, CONT, x + 0.92, 1.62, x + 1.08, 1.78)
 
-    # Plate: 60 um2, a ratio of about 460 to the 0.13 um2 gate
-    box(cell, layout, METAL1, x + 0.5, 1.5, x + 10.5, 7.5)
+    # Plate: 60 um2 by default, a ratio of about 460 to the 0.13 um2 gate
+    box(cell, layout, METAL1, x + 0.5, 1.5, x + 10.5, 1.5 + plate_height)
 
     if diode:
         box(cell, layout, ACTIV, x + 4.0, 4.0, x + 5.0, 5.0)
@@ -48,6 +48,9 @@ def main():
     gate_on_plate(top, layout, 0.0, diode=False)
     gate_on_plate(top, layout, 30.0, diode=True)
     gate_on_plate(top, layout, 60.0, diode=False, late_diode=True)
+
+    # 27.3 um2, a ratio of 210, which may stand
+    gate_on_plate(top, layout, 90.0, diode=False, plate_height=2.73)
     layout.write(sys.argv[1])
 
 
