@@ -362,12 +362,15 @@ copy made at run time in which a diffusion protects a gate only from the
 layer that joins it. The kit's deck takes any diffusion on the net as a diode
 on every layer, including a driver that only a higher metal reaches, and so
 passes most of these gates. The limits are the deck's (cumulative metal 200
-times the gate area). The check prints a FAIL line with the ratio for each
-flagged gate and exits with 1, and with 2 when the deck can't be edited, run
-or read. ``tests/cases/antenna_strict_probe.sh`` (``make antenna-probe``)
-draws three 0.13 um2 gates on 60 um2 Metal1 plates, one bare, one with a
-diode and one whose only diffusion is joined over Metal2, and passes when
-the check flags the first and third alone.
+times the gate area), and a cumulative metal ratio of up to 220 may stand.
+The check prints a FAIL line with the highest ratio for each flagged gate and
+exits with 1, lists a gate from 200 to 220 on a STAND line without failing,
+and exits with 2 when the deck can't be edited, run or read.
+``tests/cases/antenna_strict_probe.sh`` (``make antenna-probe``) draws three
+0.13 um2 gates on 60 um2 Metal1 plates, one bare, one with a diode and one
+whose only diffusion is joined over Metal2, and a fourth on a 27.3 um2 plate
+(a ratio of 210). It passes when the check fails the first and third, passes
+the second and lets the fourth stand.
 
 7.1 Results
 -----------

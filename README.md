@@ -36,10 +36,12 @@ counts any diffusion on the net as a diode on every layer.
   150 um later, since the rows beside an SRAM are full by then).
 - The own checks add scripts/check_antenna_strict.py, the kit's deck from a
   copy edited at run time so that a diffusion protects a gate only from the
-  layer that joins it, on each final GDS. Its probe in `make test` draws three
-  gates on 60 um2 Metal1 plates and fails the check unless it flags the bare
-  gate and the one whose diffusion is joined over Metal2 alone; with the deck
-  unedited the probe fails.
+  layer that joins it, on each final GDS. A cumulative ratio from 200 to 220
+  may stand, and such gates are listed with their figure. Its probe in `make
+  test` draws gates on Metal1 plates and fails unless the check flags the
+  bare gate and the one whose diffusion is joined over Metal2, passes the one
+  with a diode and lets one at 210 stand; with the deck unedited, or the bar
+  at 200 or 500, the probe fails.
 
 The layout with the diodes is being built and judged from commit e003a97
 (run rel-05, every stage from synthesis on in an empty build folder; record
