@@ -145,3 +145,22 @@ sg13g2_buf_1 driving 0.22 pF:
 
 Two other endpoints missed by 0.06 and 0.01 ns. The closure stage's cell
 swaps, which judge each cell by its delay and load, follow.
+
+Run ant-02 is the strict check on a stream of eco-11's database. It flags
+four gates of two cells on one net, none at an SRAM:
+
+.. code-block:: text
+
+   FAIL Ant.b_Metal3   ratio    202  gate at (1370.950, 979.620) ...   _163358_ (sg13g2_slgcp_1) SCE
+   FAIL Ant.b_Metal3   ratio    202  gate at (1370.950, 981.470) ...   the same cell
+   FAIL Ant.b_Metal3   ratio    203  gate at (1886.765, 991.050) ...   antenna_buffer_5 (sg13g2_buf_2) A
+   FAIL Ant.b_Metal3   ratio    203  gate at (1886.765, 992.495) ...   the same cell
+   check_antenna_strict: 4 gates flagged in amf_chip
+
+Both cells are loads of net5420, a scan enable branch, on which the ECO
+stage's antenna step had already put a buffer beside a gate that
+``check_antennas`` found over the ratio. The ratios (202 and 203 up to
+TopMetal2) lie within the 220 that may stand, and commit bdd98ae lets the
+check list such gates on STAND lines instead of failing them. The probe
+gained a gate at 210, which must stand; with the bar at 200 or at 500 the
+probe fails (ant-probe-03 and ant-probe-04).
