@@ -43,22 +43,25 @@ counts any diffusion on the net as a diode on every layer.
   with a diode and lets one at 210 stand; with the deck unedited, or the bar
   at 200 or 500, the probe fails.
 
-The layout with the diodes is being built and judged from commit e003a97
-(run rel-05, every stage from synthesis on in an empty build folder; record
-runs/antenna-01-sram-diodes.rst). Until its sign-off runs and strict checks
-are recorded here, the signed-off layout remains that of release 1.2, which
-has the antenna fault above.
+The layout with the diodes was built from commit e003a97 (run rel-05, every
+stage from synthesis on in an empty build folder) through the ECO stage and
+the first closing round; the rest of the closure, the delay stage, the final
+views, the GDS, the ECO layout, their sign-off runs and the strict check of
+the final GDS have not run yet. Until they are recorded here, the signed-off
+layout remains that of release 1.2, which has the antenna fault above. The
+figures come from these runs, recorded in runs/antenna-01-sram-diodes.rst:
 
 | Run | What was run | Result |
 |---|---|---|
-| ant-probe-01, ant-probe-02 | the probe with the project's check, and with the deck unedited | 2 gates flagged, probe passes; 1 gate flagged, probe fails |
+| ant-probe-01 to -04 | the probe with the project's check; with the deck unedited; with the standing bar at 200 and at 500 | probe passes; fails; fails; fails |
 | place-09 | placement with the diodes | 2,590 diodes; setup -0.788 ns, hold -0.166 ns before the tree |
 | grt-07 | global route | 478 more diodes; 0 overflow; setup -0.006 ns, hold +0.029 ns after repair |
 | route-05 | detailed route | 0 violations, 0 antenna violations (check_antennas) |
 | ant-01 | strict check on a stream of route-05 | 0 gates flagged (37 min) |
 | eco-10 | ECO stage with a reach of 25 um throughout | stopped in round 3: each session added diodes to the same pins (1,335 in one), up to 8 on a net |
 | eco-11 | ECO stage at e003a97 | 40 diodes added; setup -0.536 ns (tap_rd_buf to A_REN of u_taps0), hold +0.003 ns, shift hold -0.049 ns |
-| closure round 1 | closure on the sign-off parasitics | setup -0.719 ns before, +0.052 ns repaired, hold +0.051 ns |
+| ant-02 | strict check on a stream of eco-11 | 4 gates of two cells on the scan enable branch net5420 at 202 and 203, which may stand; none at an SRAM |
+| closure round 1 | closure on the sign-off parasitics | setup -0.719 ns before, +0.052 ns repaired, hold +0.051 ns; shift hold -0.029 ns for the shift session |
 
 ## Release 1.2
 
