@@ -164,3 +164,12 @@ TopMetal2) lie within the 220 that may stand, and commit bdd98ae lets the
 check list such gates on STAND lines instead of failing them. The probe
 gained a gate at 210, which must stand; with the bar at 200 or at 500 the
 probe fails (ant-probe-03 and ant-probe-04).
+
+Not run yet
+-----------
+
+The closing rounds after round 1 (setup +0.052 ns, hold +0.051 ns after its
+repair; its shift session read -0.029 ns of shift hold), the vid_clk delay
+stage, the finish, the GDS, the ECO layout, the sign-off runs of both levels
+and the strict check of both final GDS had not run when this record was
+written. The strict check was not run on the GDS of release 1.2.

@@ -274,7 +274,11 @@ u_core.u_vec1.u_macro/A_BIST_ADDR[5] (233 against 200 on Metal4), which
 neither sign-off nor check_antennas sees. The layout with the SRAM diodes
 (section above) is not yet signed off. Every row in signoff/pending belongs
 to amf_chip4's first pass, which was built before the diodes and has not
-been given the strict antenna check.
+been given the strict antenna check. Weaknesses of the fix so far: where the
+rows beside an SRAM are full, diodes sit up to 100 um from their pins, and
+their protection is judged by the strict check alone; the strict check was
+not run on release 1.2's own GDS here, so the fault it was written for is
+known from the customer's report only.
 
 Known weaknesses: the first `make signoff` of release 1.2 asked for --record
 and --release together, which the sign-off command refuses (signoff-09); the
