@@ -45,9 +45,10 @@ $(error LEVEL is amf_chip or amf_chip4)
 endif
 FINISH_FROM ?= closure
 export FINISH_FROM
-# After the closing rounds the finish reads the vid_clk divider's delay
-# stage; in a first pass it reads FINISH_FROM itself.
-FINISH_INPUT := $(if $(filter closure,$(FINISH_FROM)),vidclk,$(FINISH_FROM))
+# After the closing rounds the finish reads the clock slew stage, which
+# follows the vid_clk divider's delay stage; in a first pass it reads
+# FINISH_FROM itself.
+FINISH_INPUT := $(if $(filter closure,$(FINISH_FROM)),clkslew,$(FINISH_FROM))
 export FINISH_INPUT
 THREADS     ?= 4
 # The sign-off command's own jobs for each of the two levels run side by side
@@ -66,7 +67,7 @@ PICTURE   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/p
 
 export FLOW_DIR FLOW_HOME
 
-.PHONY: all test function synth floorplan pdn global place cts grt route eco touchup closure vidclk finish gds \
+.PHONY: all test function synth floorplan pdn global place cts grt route eco touchup closure vidclk clkslew finish gds \
         picture check-floorplan check-layout early vectors model-selftest accuracy signoff handoff drop-maps \
         unit unit-frontend unit-solver unit-conv2 unit-conv3 unit-conv4 clean-flow FORCE \
         eco-rtl eco-bench eco-model-selftest level-bench chip4-ci chip4-model-selftest place-picture lane-paths level-signoff \
@@ -131,6 +132,8 @@ $(FLOW_DIR)/closure.sum:   flow/closure.sh flow/closure.tcl flow/eco.tcl flow/ma
 	$(stamp)
 $(FLOW_DIR)/vidclk.sum:    flow/vidclk.sh flow/vidclk.tcl flow/setup.tcl sdc/shift.sdc sdc/common.sdc FORCE
 	$(stamp)
+$(FLOW_DIR)/clkslew.sum:   flow/clock_slew.sh flow/clock_slew.tcl sdc/func.sdc sdc/common.sdc FORCE
+	$(stamp)
 $(FLOW_DIR)/finish.sum:    $(FLOW_DIR)/passes.txt flow/finish.tcl flow/setup.tcl FORCE
 	$(stamp)
 $(FLOW_DIR)/gds.sum:       flow/gds.py FORCE
@@ -172,6 +175,7 @@ eco:       $(FLOW_DIR)/eco.odb
 touchup:   $(FLOW_DIR)/touchup.odb
 closure:   $(FLOW_DIR)/closure.odb
 vidclk:    $(FLOW_DIR)/vidclk.odb
+clkslew:   $(FLOW_DIR)/clkslew.odb
 finish:    $(FLOW_DIR)/final.odb
 gds:       $(FLOW_DIR)/final.gds
 
@@ -257,6 +261,13 @@ $(FLOW_DIR)/vidclk.odb: $(FLOW_DIR)/closure.odb $(FLOW_DIR)/vidclk.sum
 	$(stage_begin)
 	flow/vidclk.sh
 	@test -s $@ -a $@ -nt $(FLOW_DIR)/closure.odb
+	$(stage_end)
+
+# Clock slew at the register clock pins, on the delayed database
+$(FLOW_DIR)/clkslew.odb: $(FLOW_DIR)/vidclk.odb $(FLOW_DIR)/clkslew.sum
+	$(stage_begin)
+	flow/clock_slew.sh
+	@test -s $@ -a $@ -nt $(FLOW_DIR)/vidclk.odb
 	$(stage_end)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINISH_INPUT).odb $(FLOW_DIR)/finish.sum

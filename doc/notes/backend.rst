@@ -83,7 +83,20 @@ those registers; from the root it was 1.55 ns before them. After the closing
 rounds, ``flow/vidclk.tcl`` therefore measures that offset on an extraction
 and puts sg13g2_buf_2 stages (``vidclk_delay_<n>``, 0.11 ns each at the slow
 corner) in front of the divider's inverter until it is within 1.1 ns, and
-routes the touched nets again. The finish stage starts from its result.
+routes the touched nets again.
+
+The tree is built on estimated parasitics at the slow corner, and the
+sign-off command holds the slew at every register clock pin to 150 ps at the
+typical corner on its own extraction. On the routed layout of build rel-05,
+one leaf sg13g2_buf_8 drove four solver registers, one of them 270 um from
+the other three, over 0.21 pF of wire, and three of them had 160 to 164 ps
+(run signoff-09). ``flow/clock_slew.tcl`` therefore runs after the vid_clk
+delay stage on the sign-off command's typical parasitics of its result:
+every register clock pin over 135 ps (90% of the limit) gets its driver
+raised to the next sg13g2_buf size, and the touched nets are legalized and
+routed again. A driver that is not an sg13g2_buf or is already
+sg13g2_buf_16 stops the stage with an error. The finish stage starts from
+its result.
 
 Because the SRAM clock pins are sinks like the registers, each macro ends up
 clocked with the registers that capture its read data, which matters since

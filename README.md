@@ -321,7 +321,7 @@ targets:
 |---|---|
 | `make synth` | ORFS synthesis, build/flow/synth.v |
 | `make floorplan`, `pdn`, `global`, `place` | The project's OpenROAD stages, each saving build/flow/STAGE.odb |
-| `make cts`, `grt`, `route`, `eco`, `touchup`, `closure`, `vidclk`, `finish`, `gds` | Clock tree, global and detailed routing, repair rounds on the sign-off parasitics, the touch-up and closure stages, the vid_clk divider's clock delay, final views and the GDS with seal ring and fill |
+| `make cts`, `grt`, `route`, `eco`, `touchup`, `closure`, `vidclk`, `clkslew`, `finish`, `gds` | Clock tree, global and detailed routing, repair rounds on the sign-off parasitics, the touch-up and closure stages, the vid_clk divider's clock delay, the clock slew repair, final views and the GDS with seal ring and fill |
 | `make check-layout` | Decap, spare cells, keep-out, skew and insertion on the final database |
 | `make duty-sync-probe` | scripts/check_duty_sync.tcl on the project's constraints and on constraints that time clk at 50% only and leave the soft-reset and divider synchronizer hops untimed: it must find neither fault in the first and fail on both in the second (globally placed database; PROBE_STAGE=final for the final one) |
 | `make antenna-probe` | scripts/check_antenna_strict.py on a drawn GDS of three gates on large Metal1 plates: it must flag the bare gate and the one whose only diffusion is joined over Metal2, and pass the one with a diode |
