@@ -1251,26 +1251,29 @@ it receives no fill. The east signal pads are placed below it.
 -------------------------------
 
 The final database holds the instances below, as counted by
-``scripts/cell_classes.tcl`` on the final database of run touch-02. Logic, flops and clock gates are
+``scripts/cell_classes.tcl`` on the final database of build rel-05 (after
+the clock slew stage of run clkslew-01). Logic, flops and clock gates are
 the synthesized netlist's without ABC's buffers. Clock buffers are the tree
 builder's, the levelling and useful-skew chains and the fanout twins. Repair
 buffers are those of placement, global-route and ECO repair, including the
-SRAM output buffers.
+SRAM output buffers. Antenna diodes include those at every SRAM input and
+beside every gate that an SRAM output drives; the spare diodes are counted
+with the spares.
 
 ========================== ========= ==============
 Class                      Cells     Area (um2)
 ========================== ========= ==============
-Logic                      39,495    367,579
-Flops and lockup latches   5,535     351,398
+Logic                      39,495    367,608
+Flops and lockup latches   5,535     351,411
 Clock gates                106       3,270
-Clock buffers              2,979     64,442
-Repair buffers             5,486     48,992
-Hold and delay cells       970       15,840
+Clock buffers              3,566     69,753
+Repair buffers             5,792     52,066
+Hold and delay cells       1,244     20,314
 Ties                       1,178     8,549
 Spares                     1,728     18,986
-Antenna diodes             167       909
-Decap                      25,982    302,509
-Fill                       117,101   1,116,974
+Antenna diodes             3,304     17,984
+Decap                      28,475    318,115
+Fill                       111,521   1,071,392
 Macros                     12        925,099
 Pad ring                   336       1,836,600
 ========================== ========= ==============

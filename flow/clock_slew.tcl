@@ -6,7 +6,7 @@
 # The sign-off command holds the slew at every register clock pin to 150 ps
 # at the typical corner. The tree stage builds and repairs the tree on
 # estimated parasitics at the slow corner, and on the routed database of
-# build rel-05 three solver registers had 160 to 164 ps (run signoff-09):
+# build rel-05 three solver registers had 160 to 164 ps (run signoff-10):
 # their leaf buffer, an sg13g2_buf_8, drives four registers, one of them
 # 270 um from the other three, over 0.21 pF of wire.
 #

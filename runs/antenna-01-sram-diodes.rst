@@ -1,5 +1,5 @@
 ===================================================================
-Runs ant-probe-01 to rel-05: antenna diodes at the SRAMs
+Runs ant-probe-01 to ci-06: antenna diodes at the SRAMs
 ===================================================================
 
 The kit's antenna deck, run on the final GDS of release 1.2 with a diode or
@@ -165,11 +165,157 @@ check list such gates on STAND lines instead of failing them. The probe
 gained a gate at 210, which must stand; with the bar at 200 or at 500 the
 probe fails (ant-probe-03 and ant-probe-04).
 
-Not run yet
------------
+The closing rounds: closure-04
+------------------------------
 
-The closing rounds after round 1 (setup +0.052 ns, hold +0.051 ns after its
-repair; its shift session read -0.029 ns of shift hold), the vid_clk delay
-stage, the finish, the GDS, the ECO layout, the sign-off runs of both levels
-and the strict check of both final GDS had not run when this record was
-written. The strict check was not run on the GDS of release 1.2.
+The closure stage ran from the touch-up's database of the same build (run
+closure-04, 4,592 s). Each line is the stage's own report on the sign-off
+command's parasitics of its input; the shift lines are the shift session's
+reading before its hold repair:
+
+.. code-block:: text
+
+   round  session  before                               after
+   1      func     setup -0.719 ns (TNS -1.164), hold   setup +0.052 ns, hold +0.051 ns
+                   +0.007 ns, 14 slew pins over 2.25 ns
+   1      shift    hold -0.029 ns (TNS -0.168)
+   2      func     setup -0.125 ns (TNS -0.265), hold   setup +0.058 ns, hold +0.050 ns
+                   +0.050 ns
+   2      shift    hold +0.001 ns
+   3      func     setup +0.002 ns, hold +0.051 ns      nothing to repair; round 2's
+                                                        shift result is taken
+
+The vid_clk delay stage (run vidclk-02) measured the divider 1.534 ns before
+the mean of the 17 clk port registers in shift and put five stages in front
+of it, as in vidclk-01; the finish's own extraction read setup +0.271 ns and
+hold +0.043 ns, with 0 antenna violations. The final database holds 3,496
+sg13g2_antennanp, 192 of them spares.
+
+Sign-off of that layout: signoff-10, stopped
+--------------------------------------------
+
+Run signoff-10 is ``signoff run signoff/amf_chip.toml --record`` on it, with
+the own checks beside it (own-11). Every check that finished passed but
+clocks, 30 of 33 items:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 163.93 ps (at most 150), u_core.u_solver.buffer$_DFFE_PN0P_/CLK; 3 of 5631 pins over
+   (the same in shift and mbist)
+
+Setup read +0.002 ns at the slow corner in func and mbist and hold +0.039 ns
+(shift, fast). The three pins and a fourth hang on one leaf net,
+clknet_2_2_0__081197_: an sg13g2_buf_8 at (1945, 1412) drives
+``u_core.u_solver.buffer`` and ``tap_count[2]`` and ``[3]`` about 120 um to
+the north and ``tap_count[1]`` 270 um to the south, over 0.213 pF of wire.
+The registers sat there from placement on, and the tree stage grouped them
+under one leaf. The run was stopped during DRC, and the ECO layout's run
+(signoff-eco-06) during DRC and LVS, once its clocks check had failed on the
+same pins. Run ant-03, the strict antenna check of own-11 on the base GDS,
+flagged no gate (0 over 220 and 0 from 200 to 220, 2,489 s); the strict
+check of the ECO GDS was stopped with its sign-off run.
+
+The clock slew stage: clkslew-01
+--------------------------------
+
+Commit ce5b22c adds ``flow/clock_slew.tcl`` after the vid_clk delay stage,
+on the sign-off command's typical parasitics of its input. It found the same
+three pins over 135 ps, resized clkbuf_2_2_0__081197_ from sg13g2_buf_8 to
+sg13g2_buf_16 (an estimate of 128 ps on the input's parasitics, the four
+registers 0.016 ns earlier), legalized with no displacement, routed the 2
+touched nets again with 0 violations and 0 antenna violations (run
+clkslew-01, 671 s), and the finish and GDS followed.
+
+Sign-off of the final layouts: signoff-11 and signoff-eco-07
+------------------------------------------------------------
+
+Runs signoff-11 and signoff-eco-07 are ``signoff run`` with ``--record`` on
+the base and ECO layouts that follow clkslew-01, with the own checks of both
+beside them (own-12). ``runs/signoff.csv`` was not renewed from them, since
+no release follows. The sign-off command's figures:
+
+.. code-block:: text
+
+   figure                                   base (signoff-11)   ECO (signoff-eco-07)
+   verdict                                  SIGNOFF PASS        SIGNOFF PASS
+   checks passed                            29                  31 (frozen, faults among them)
+   clocks                                   33 of 33            33 of 33
+   setup, func and mbist, slow              +0.0017 ns          +0.0017 ns
+   setup, func, typical / fast              +1.899 / +2.545 ns  +1.890 / +2.539 ns
+   hold, func, slow / typical / fast        +0.130 / +0.083 / +0.051 ns   the same
+   hold, shift, fast                        +0.039 ns           +0.039 ns
+   DRC (markers counted, time)              0, 5,808 s          0, 5,317 s
+   standard-cell area, power                909,942 um2, 83.99 mW (base)
+   signal wire length                       3,004,080 um (base)
+
+DRC took more than four times release 1.2's 1,333 s, with the other runs
+beside it; the kit deck's first extra part alone ran about 80 minutes on
+each layout. The worst setup path runs from ``u_mac.partial_carry[120]`` to
+``u_mac.product_i[45]``; release 1.2 had +0.082 ns. The clock slew stage's
+resized buffer left every worst figure of the timing reports as it was in
+signoff-10.
+
+The own checks (own-12) pass on both layouts but for one item of the layout
+check:
+
+.. code-block:: text
+
+   FAIL sram_clock  worst macro clock against its read registers -0.350 ns (at most 0.15), 7 off:
+                    {u_core.u_bank_a0.u_macro -0.166 ns} {u_core.u_bank_a1.u_macro -0.322 ns}
+                    {u_core.u_bank_b2.u_macro -0.215 ns}
+   PASS antenna_strict  0 gates flagged, 0 more from 200 to 220 that may stand (base 2,689 s, ECO 2,532 s)
+   PASS utilization 54.5%; decap 13.83%, 0 of 4,340 windows open; spares 2.09%, farthest flop 137 um
+   PASS insertion_clk 3.442 to 4.216 ns without offsets (at most 4.34); skew_local 0 paths beyond their room
+   PASS duty_sync (+0.889 ns at 55% duty, slow), scan_flush, reset_rtl, reset_netlist, xor_frontend
+
+The strict check's runs on the final GDS are ant-04 (base) and ant-05 (ECO).
+own-11 had found the same SRAM clock figures on the layout before the clock
+slew stage.
+
+Open: the SRAM clocks
+---------------------
+
+A session of its own on the final database with the sign-off command's slow
+and fast parasitics gave each macro's offset against the mean clock of its
+read registers, and the worst slack at its inputs (hold at the fast corner)
+and at its read registers (setup at the slow corner):
+
+.. code-block:: text
+
+   macro       offset (ns)   input hold (ns)   read setup (ns)
+   u_bank_a0   -0.155        +0.138            +0.887
+   u_bank_a1   -0.349        +0.085            +1.335
+   u_bank_a2   -0.105        +0.181            +1.043
+   u_bank_a3   +0.083        +0.060            +0.852
+   u_bank_b0   -0.113        +0.091            +0.857
+   u_bank_b1   -0.119        +0.117            +0.975
+   u_bank_b2   -0.203        +0.173            +1.066
+   u_bank_b3   -0.105        +0.064            +0.974
+   u_taps0     -0.357        +0.241            +2.284
+   u_taps1     +0.269        +0.058            +1.808
+   u_vec0      -0.213        +0.147            +1.850
+   u_vec1      -0.288        +0.098            +2.551
+
+The layout check reads the finish stage's extraction, so its offsets differ
+from these by up to 0.03 ns. Each macro has its own clock gate on the macro
+tree (clk_core), and its read registers sit on the register tree
+(clk_core_regs). The closure stage takes delay out only where a clkdly chain
+feeds a late macro's leaf directly; u_taps1's chains lie above its clock
+gate, so nothing was taken out, and no stage adds delay in front of an early
+macro. Delay in front of u_bank_a1 or u_vec1 would take their input hold at
+the fast corner below zero unless hold is repaired with it, so the fix
+belongs in the closing rounds. This is open, and it is why no release was
+made from this layout.
+
+CI
+--
+
+Run ci-06 is ``.ci/run`` on a clean clone of ce5b22c, with the sign-off runs
+above beside it: it passed in 1,354 s.
+
+Not run
+-------
+
+The release runs (``--release``) and the hand-off of this layout were not
+run, and ``runs/signoff.csv`` keeps release 1.2's record. The strict check
+was not run on the GDS of release 1.2.

@@ -108,6 +108,12 @@ grt-07         b538951    global    -0.006   -0.01    +0.029   0         -     n
 route-05       b538951    routed    not read not read not read 0         0     not read     antenna-01-sram-diodes.rst
 eco-10         b538951    routed    -0.225   -1.10    +0.025   -         -     not read     antenna-01-sram-diodes.rst
 eco-11         e003a97    routed    -0.536   -0.61    +0.003   0         0     not read     antenna-01-sram-diodes.rst
+closure-04     e003a97    routed    +0.002   0        +0.051   0         0     not read     antenna-01-sram-diodes.rst
+vidclk-02      e003a97    routed    +0.271   0        +0.043   0         0     not read     antenna-01-sram-diodes.rst
+signoff-10     e003a97    sign-off  +0.002   0        +0.039   0         -     not read     antenna-01-sram-diodes.rst
+clkslew-01     ce5b22c    routed    not read not read not read 0         0     not read     antenna-01-sram-diodes.rst
+signoff-11     ce5b22c    sign-off  +0.002   0        +0.039   0         0     909,942      antenna-01-sram-diodes.rst
+signoff-eco-07 ce5b22c    sign-off  +0.002   0        +0.039   0         0     not read     antenna-01-sram-diodes.rst
 ============== ========== ========= ======== ======== ======== ========= ===== ============ ====================================
 
 Run cts-01 was made on the database of run place-02 by the clock tree script
@@ -207,6 +213,11 @@ Rows from place-09 on were built with the diodes at the SRAMs
 antenna-01-sram-diodes.rst. Row eco-10 is the ECO stage's first round, which
 was stopped in round 3 because each session added diodes to the same pins.
 Row eco-11 is the ECO stage run again at e003a97 on the same routed database,
-with its final report. The strict antenna runs (ant-01 and later), their
+with its final report. Row closure-04 is the closure stage's own reading at
+the start of its third round, row vidclk-02 the finish stage's extraction
+after the delay stage. Rows signoff-10, signoff-11 and signoff-eco-07 give
+the sign-off command's figures as row signoff-01 does; signoff-10 was
+stopped during DRC once its clock check had failed, and row clkslew-01 is
+the clock slew stage that followed. The strict antenna runs (ant-01 and later), their
 probes and the CI runs of these commits are not flow runs and are recorded
 there too.

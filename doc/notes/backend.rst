@@ -90,7 +90,7 @@ sign-off command holds the slew at every register clock pin to 150 ps at the
 typical corner on its own extraction. On the routed layout of build rel-05,
 one leaf sg13g2_buf_8 drove four solver registers, one of them 270 um from
 the other three, over 0.21 pF of wire, and three of them had 160 to 164 ps
-(run signoff-09). ``flow/clock_slew.tcl`` therefore runs after the vid_clk
+(run signoff-10). ``flow/clock_slew.tcl`` therefore runs after the vid_clk
 delay stage on the sign-off command's typical parasitics of its result:
 every register clock pin over 135 ps (90% of the limit) gets its driver
 raised to the next sg13g2_buf size, and the touched nets are legalized and

@@ -11,11 +11,12 @@ macros and a 60-pad ring and is placed and routed flat.
 
 ![Routed amf_chip](flow/amf_chip_routed.png)
 
-The routed chip of release 1.2 is shown above (run rel-04): set B banks at
-the bottom, the lane channel, set A banks, the tap memories, the solver band
-and the vector memories at the top, with the empty keep-out at the northeast
-core corner. `make picture` writes it and the placement picture,
-flow/amf_chip_place.png.
+The routed chip of build rel-05 is shown above: the layout with the antenna
+diodes at the SRAMs and the clock slew stage (commit ce5b22c), which is not
+yet signed off (section below). Set B banks sit at the bottom, then the lane
+channel, set A banks, the tap memories, the solver band and the vector
+memories at the top, with the empty keep-out at the northeast core corner.
+`make picture` writes it and the placement picture, flow/amf_chip_place.png.
 
 ## Antenna diodes at the SRAMs
 
@@ -43,13 +44,26 @@ counts any diffusion on the net as a diode on every layer.
   with a diode and lets one at 210 stand; with the deck unedited, or the bar
   at 200 or 500, the probe fails.
 
-The layout with the diodes was built from commit e003a97 (run rel-05, every
-stage from synthesis on in an empty build folder) through the ECO stage and
-the first closing round; the rest of the closure, the delay stage, the final
-views, the GDS, the ECO layout, their sign-off runs and the strict check of
-the final GDS have not run yet. Until they are recorded here, the signed-off
-layout remains that of release 1.2, which has the antenna fault above. The
-figures come from these runs, recorded in runs/antenna-01-sram-diodes.rst:
+- flow/clock_slew.tcl, a stage after the vid_clk delay stage (`make
+  clkslew`), reads the sign-off command's typical parasitics and gives the
+  driver of every register clock pin over 135 ps the next sg13g2_buf size,
+  then routes the touched nets again. It was added because the first
+  sign-off run of the new layout failed its clock check on three solver
+  register clock pins at up to 164 ps against 150 ps (signoff-10).
+
+The layout with the diodes was built from an empty build folder (run rel-05,
+every stage from synthesis on; the netlists are those of v1.2), through the
+ECO stage at e003a97 and the closing rounds, delay stage, clock slew stage,
+finish and GDS at ce5b22c. On that layout the sign-off command passes every
+check of both levels (signoff-11 and signoff-eco-07, with --record), and the
+strict antenna check flags no gate on either GDS. It is not signed off at
+the project's targets: the own layout check finds seven of the twelve SRAMs
+clocked more than 0.15 ns from the registers that read them (worst -0.350
+ns), so no release was made from it, and release 1.2's layouts, with the
+reported antenna fault, remain the released ones. No release run or
+hand-off was made of it, and runs/signoff.csv keeps release 1.2's record.
+The figures come from these runs, recorded in
+runs/antenna-01-sram-diodes.rst:
 
 | Run | What was run | Result |
 |---|---|---|
@@ -61,7 +75,11 @@ figures come from these runs, recorded in runs/antenna-01-sram-diodes.rst:
 | eco-10 | ECO stage with a reach of 25 um throughout | stopped in round 3: each session added diodes to the same pins (1,335 in one), up to 8 on a net |
 | eco-11 | ECO stage at e003a97 | 40 diodes added; setup -0.536 ns (tap_rd_buf to A_REN of u_taps0), hold +0.003 ns, shift hold -0.049 ns |
 | ant-02 | strict check on a stream of eco-11 | 4 gates of two cells on the scan enable branch net5420 at 202 and 203, which may stand; none at an SRAM |
-| closure round 1 | closure on the sign-off parasitics | setup -0.719 ns before, +0.052 ns repaired, hold +0.051 ns; shift hold -0.029 ns for the shift session |
+| closure-04 | three closing rounds on the sign-off parasitics | setup -0.719 ns before round 1, +0.058 ns after round 2, round 3 found nothing to repair; hold +0.050 ns; shift hold +0.001 ns |
+| signoff-10, own-11 | sign-off with --record and own checks of that layout (stopped in DRC) | clocks FAIL: 3 register clock pins at up to 164 ps against 150 ps at the typical corner; setup +0.002 ns; ant-03 (strict check, base GDS): 0 gates flagged; layout check FAIL on the SRAM clocks |
+| clkslew-01 | the clock slew stage at ce5b22c, then finish and GDS | one sg13g2_buf_8 made sg13g2_buf_16, 2 nets routed again, 0 violations |
+| signoff-11, signoff-eco-07 | `signoff run ... --record` of both levels on the final layouts | SIGNOFF PASS, 29 checks (DRC 5,808 s); SIGNOFF PASS, 31 checks, the frozen layout and the overflow fault among them (DRC 5,317 s); setup +0.0017 ns, hold +0.039 ns on both |
+| own-12 | own checks of both final layouts | layout check FAIL on both: sram_clock, 7 of 12 macros off, worst -0.350 ns; every other own check passes; strict antenna check (ant-04, ant-05): 0 gates flagged, none from 200 to 220; the same |
 
 ## Release 1.2
 
@@ -272,13 +290,26 @@ probe; CI through `make test` (runs/release-02-clean-build.rst).
 Open: the layouts of release 1.2 break the antenna rule at
 u_core.u_vec1.u_macro/A_BIST_ADDR[5] (233 against 200 on Metal4), which
 neither sign-off nor check_antennas sees. The layout with the SRAM diodes
-(section above) is not yet signed off. Every row in signoff/pending belongs
-to amf_chip4's first pass, which was built before the diodes and has not
-been given the strict antenna check. Weaknesses of the fix so far: where the
-rows beside an SRAM are full, diodes sit up to 100 um from their pins, and
-their protection is judged by the strict check alone; the strict check was
-not run on release 1.2's own GDS here, so the fault it was written for is
-known from the customer's report only.
+(section above) clears it on the strict check and passes the sign-off
+command, but misses the SRAM clock budget of specification 7.5 (within
+0.15 ns of the read registers): seven macros are off, six of them early by
+0.155 to 0.357 ns (u_taps0 the worst) and u_taps1 late by 0.269 ns. The
+closure stage only takes delay out in front of a late macro's leaf, where a
+delay chain feeds it; it adds none in front of an early one, and u_taps1's
+leaf has no chain to take out. Delay in front of an early macro moves its
+input hold at the fast corner, which is +0.085 ns at u_bank_a1, so the fix
+belongs in the closing rounds, with their hold repair, and needs the closure
+and every later stage again. The two misses stand as rows
+amf_chip.layout.sram_clock and amf_chip-eco.layout.sram_clock in
+signoff/pending, beside the rows of amf_chip4's first pass, which was built
+before the diodes and has not been given the strict antenna check.
+Weaknesses of the antenna fix: where the rows beside an SRAM are full,
+diodes sit up to 100 um from their pins, and their protection is judged by
+the strict check alone; the strict check was not run on release 1.2's own
+GDS here, so the fault it was written for is known from the customer's
+report only. The new layout's setup margin is +0.002 ns at the slow corner
+(u_mac.partial_carry to product_i, signoff-11), against +0.082 ns in release
+1.2.
 
 Known weaknesses: the first `make signoff` of release 1.2 asked for --record
 and --release together, which the sign-off command refuses (signoff-09); the
@@ -314,7 +345,7 @@ the duty and synchronizer check (`make duty-sync-probe`) and of the strict
 antenna check (`make antenna-probe`), then the ECO's bench and the
 derivative's model self-test, bench, flow through global placement,
 floorplan check and early check (`make chip4-ci`). From a clean checkout it
-took 1,487 s at e003a97, on a machine that was also running the flow. Other
+took 1,354 s at ce5b22c (run ci-06), on a machine that was also running the sign-off command. Other
 targets:
 
 | Target | Result |
