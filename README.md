@@ -328,7 +328,11 @@ tdp-01). The timing models include the input driver of common.sdc and leave
 out OCV and clock uncertainty (integration notes, section 10.4). The netlist
 simulations of the hand-off are two-state. The stubs of physical-only cells
 are made by the same short Python in scripts/scan_flush, mbist_gatesim and
-reset_xcheck. Drop maps of run release-04 are scripts/VDD_drop.png and
+reset_xcheck. The procedure that finds the nets to route again after an edit
+(net signatures) and the reroute loop stand in flow/eco.tcl, closure.tcl,
+touchup.tcl, vidclk.tcl and now clock_slew.tcl alike; one shared file would
+change every one of those stages' inputs, so it waits for the next rebuild
+from the ECO stage on. Drop maps of run release-04 are scripts/VDD_drop.png and
 scripts/VSS_drop.png (`make drop-maps`).
 
 ## Use
