@@ -304,8 +304,25 @@ feeds a late macro's leaf directly; u_taps1's chains lie above its clock
 gate, so nothing was taken out, and no stage adds delay in front of an early
 macro. Delay in front of u_bank_a1 or u_vec1 would take their input hold at
 the fast corner below zero unless hold is repaired with it, so the fix
-belongs in the closing rounds. This is open, and it is why no release was
-made from this layout.
+belongs in the closing rounds. A trial in the same session, not a flow
+stage, put sg13g2_buf_2 stages in memory between each early macro's leaf and
+its A_CLK, with no wire on the new nets:
+
+.. code-block:: text
+
+   macro       stages   offset (ns)        input hold, fast (ns)
+   u_bank_a0   1        -0.155 -> -0.058   +0.138 -> +0.096
+   u_bank_a1   3        -0.349 -> -0.055   +0.085 -> -0.043
+   u_bank_b2   2        -0.203 -> -0.006   +0.173 -> +0.096
+   u_taps0     3        -0.357 -> -0.064   +0.241 -> +0.113
+   u_vec0      2        -0.213 -> -0.017   +0.147 -> +0.061
+   u_vec1      3        -0.288 -> +0.005   +0.098 -> -0.028
+
+So the stages bring every early macro within the budget, and u_bank_a1 and
+u_vec1 then need hold repair at their inputs; each new net to A_CLK also
+needs its own diode (flow/macro_diodes.tcl). u_taps1, the late one, is not
+covered by the trial. This is open, and it is why no release was made from
+this layout.
 
 CI
 --
