@@ -1,5 +1,5 @@
 ===================================================================
-Runs ant-probe-01 to ci-06: antenna diodes at the SRAMs
+Runs ant-probe-01 to ci-07: antenna diodes at the SRAMs
 ===================================================================
 
 The kit's antenna deck, run on the final GDS of release 1.2 with a diode or
@@ -328,7 +328,9 @@ CI
 --
 
 Run ci-06 is ``.ci/run`` on a clean clone of ce5b22c, with the sign-off runs
-above beside it: it passed in 1,354 s.
+above beside it: it passed in 1,354 s. Run ci-07, the same on a clean clone of 71b597a
+(the records and the comment of ``flow/clock_slew.tcl`` changed), passed in
+1,251 s.
 
 Not run
 -------
